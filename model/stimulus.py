@@ -1,0 +1,168 @@
+# ==============================================================================
+# stimulus.py: microphone array, far-field sources and PDM modulators
+# ==============================================================================
+
+import math
+
+import numpy as np
+
+import magdalena_model as model
+
+FULL_SCALE  = 0.8
+PDM_RATE    = 4.8e6
+PITCH       = 1200
+GRID_X      = 8
+GRID_Y      = 4
+
+
+# Each PDM clock drives one tile of 4 x 2 microphones, tiles in two columns
+def grid_position(channel):
+    tile = channel >> 3
+    column = (tile & 1) * 4 + (channel & 3)
+    row = (tile >> 1) * 2 + ((channel >> 2) & 1)
+    return column, row
+
+
+def grid_coordinates():
+    x = []
+    y = []
+    for channel in range(model.CHANNELS):
+        column, row = grid_position(channel)
+        x.append(column * PITCH - (GRID_X - 1) * PITCH // 2)
+        y.append(row * PITCH - (GRID_Y - 1) * PITCH // 2)
+    return x, y
+
+
+def config_writes(window_hops):
+    x, y = grid_coordinates()
+    writes = [(model.REG_WINDOW_HOPS, window_hops)]
+    writes += [(model.REG_MIC_X0 + c, x[c] & 0xFFFF) for c in range(model.CHANNELS)]
+    writes += [(model.REG_MIC_Y0 + c, y[c] & 0xFFFF) for c in range(model.CHANNELS)]
+    return writes
+
+
+def bin_frequency(k):
+    return k * 96000.0 / model.POINTS
+
+
+def amplitude(level_db):
+    return FULL_SCALE * 10 ** (level_db / 20)
+
+
+# ==============================================================================
+# Far-field plane wave
+# ==============================================================================
+
+def plane_wave(config, periods, frequency, level_db, band, row, column, gains=None, phase=0.0):
+    ux, uy = model.directions(config)
+    x = np.array(config.mic_x, dtype=float)
+    y = np.array(config.mic_y, dtype=float)
+
+    # The map steers every bin of a band with the phase of the band centre, so
+    # a tone away from the centre is placed at the direction scaled by the
+    # ratio of the two frequencies to make it peak at (row, column). A
+    # microphone displaced towards the source hears it earlier.
+    scale = model.BAND_CENTRES[band] / frequency / 32768
+    lead = (x * ux[column] + y * uy[row]) * scale * model.COORD_UNIT / model.SPEED_OF_SOUND
+
+    if gains is None:
+        gains = np.ones(model.CHANNELS)
+    t = np.arange(periods) / PDM_RATE
+    angle = 2 * math.pi * frequency * (t[None, :] + lead[:, None]) + phase
+    return amplitude(level_db) * np.asarray(gains, dtype=float)[:, None] * np.sin(angle)
+
+
+# ==============================================================================
+# Second-order sigma-delta modulator
+# ==============================================================================
+
+def modulate(signal, seed):
+    signal = np.asarray(signal, dtype=float)
+    channels, periods = signal.shape
+    rng = np.random.default_rng(seed)
+    first = rng.uniform(-0.1, 0.1, channels)
+    second = rng.uniform(-0.1, 0.1, channels)
+    bits = np.empty((channels, periods), dtype=np.uint8)
+
+    for n in range(periods):
+        output = np.where(second >= 0, 1.0, -1.0)
+        bits[:, n] = second >= 0
+        first = first + signal[:, n] - output
+        second = second + first - output
+    return bits
+
+
+def noise(periods, level_db, seed):
+    rng = np.random.default_rng(seed)
+    return amplitude(level_db) * rng.standard_normal((model.CHANNELS, periods))
+
+
+# ==============================================================================
+# Scenarios
+# ==============================================================================
+
+WORKLOAD_SOURCES = (
+    # band  bin  row  column  level
+    (1,     21,  5,   16,     -12.0),
+    (3,     45,  12,  6,      -12.0),
+)
+
+LEVELS_GROUPS = (
+    # first pair  last pair  level
+    (0,           3,         None),
+    (4,           7,         -40.0),
+    (8,           11,        0.0),
+    (12,          15,        -60.0),
+)
+LEVELS_BIN = 13
+LEVELS_ROW = 9
+LEVELS_COLUMN = 14
+
+
+def workload(hops=8):
+    window_hops = 2
+    config = model.Config(config_writes(window_hops))
+    periods = hops * model.PERIODS_PER_HOP
+
+    signal = noise(periods, -50.0, seed=11)
+    sources = []
+    for index, (band, k, row, column, level) in enumerate(WORKLOAD_SOURCES):
+        frequency = bin_frequency(k)
+        signal += plane_wave(config, periods, frequency, level, band, row, column, phase=0.4 + 1.3 * index)
+        sources.append((band, row, column, frequency, level))
+
+    tones = ", ".join("%.0f Hz from row %d column %d" % (frequency, row, column)
+                      for _, row, column, frequency, _ in sources)
+    description = "Two far-field tones at -12 dBFS (%s) with -50 dBFS noise per microphone" % tones
+    return {
+        "name":        "workload",
+        "writes":      config_writes(window_hops),
+        "config":      config,
+        "bits":        modulate(signal, seed=12),
+        "sources":     sources,
+        "description": description,
+    }
+
+
+def levels(hops=4):
+    window_hops = 1
+    config = model.Config(config_writes(window_hops))
+    periods = hops * model.PERIODS_PER_HOP
+    frequency = bin_frequency(LEVELS_BIN)
+
+    gains = np.zeros(model.CHANNELS)
+    for first, last, level in LEVELS_GROUPS:
+        if level is not None:
+            gains[2 * first:2 * last + 2] = 10 ** (level / 20)
+    signal = plane_wave(config, periods, frequency, 0.0, 0, LEVELS_ROW, LEVELS_COLUMN, gains=gains, phase=0.7)
+
+    description = ("%.0f Hz tone from row %d column %d: FFT pairs 0-3 silent, 4-7 at -40 dBFS, "
+                   "8-11 at 0 dBFS, 12-15 at -60 dBFS" % (frequency, LEVELS_ROW, LEVELS_COLUMN))
+    return {
+        "name":        "levels",
+        "writes":      config_writes(window_hops),
+        "config":      config,
+        "bits":        modulate(signal, seed=21),
+        "sources":     [(0, LEVELS_ROW, LEVELS_COLUMN, frequency, 0.0)],
+        "description": description,
+    }
