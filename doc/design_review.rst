@@ -1,0 +1,220 @@
+.. =============================================================================
+.. design_review.rst: faults found in the plan and their fixes
+.. =============================================================================
+
+##########################
+Magdalena-BF Design Review
+##########################
+
+==================
+1. Plan review
+==================
+
+Before design work began, the architecture was checked against the
+requirements by working concrete cases through it and recomputing its budgets:
+areas and pin counts against the floorplan, timing across boundaries and
+corners, the clock and power plans, and the hazards of the design itself. Each
+finding is listed in the following table with its failing case, its severity,
+the fix now in the specification and the test or run that covers it. Section
+references are to the Magdalena-BF Specification unless another document is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - The BIST start was a toggle carried from ``tck`` to ``clk``. After one
+       run the toggle stays at 1. Pulsing ``rst_n`` alone clears the ``clk``
+       copies, they differ two cycles after release and a run starts.
+       Pulsing ``trst_n`` alone during imaging does the same, and March data
+       overwrite the ring and the CSM in the middle of a window
+     - The request is a level. The ``clk`` side starts a run only on a high
+       request while armed, and the arm flag is set only by a low request
+       seen after its own reset (section 9.1)
+     - Testbench run ``resets``: after a completed BIST run with the request
+       left high, ``rst_n`` alone in mid-traffic and ``trst_n`` alone in
+       mid-imaging start no run, and a later map matches the model
+   * - R2
+     - High
+     - A BIST start lands on any cycle. During the butterflies ``work_ram``
+       is accessed every cycle, so ``A_BIST_EN`` changes next to an access,
+       which the macro forbids. From idle the memory clock gates are closed
+       and BIST never runs. ``A_BIST_EN`` has no arc in the macro Liberty,
+       so no mode times it
+     - Fixed entry and exit sequence with the processing held in soft reset
+       and the gates opened (section 9.2). The ``A_BIST_EN`` nets are bounded
+       to one period in the bist mode by a commented constraint
+     - Assertion in each memory wrapper. Testbench runs ``bist_idle`` (from
+       idle after reset) and ``bist_busy`` (during imaging, with a map in
+       output), also on the final netlist. The bist timing report shows the
+       ``A_BIST_EN`` nets constrained
+   * - R3
+     - High
+     - A band sum of 12 products of 16-bit bins reaches 2\ :sup:`34.6`
+       against a 32-bit accumulator, and exponents of 0 to 7 over a 64-hop
+       window need about 55 bits against a 32-bit CSM entry. A -20 dBFS tone
+       wraps in the first hop, while a fixed shift loses every source below
+       about -48 dBFS. The map fed 32-bit entries into 16 x 16 lanes
+     - Products shifted right by 4 before the accumulate. CSM in floating
+       form (28-bit mantissas, 8-bit exponent, autos 26 and 6 bits) with
+       alignment, rounding and saturation. Windows of up to 1,024 hops. Each
+       band cut to 16 bits at an exponent set by its largest auto-spectrum
+       (sections 4.8 to 4.10)
+     - Model test with a full-scale and a -60 dBFS tone over the longest
+       window. Testbench runs ``levels`` and ``workload`` compare CSM entries
+       and maps with the model
+   * - R4
+     - High
+     - The corridor, about 330 um of the 1,940 um core, was to hold the
+       lanes, the crossbar registers and the whole map datapath, 0.20 to
+       0.23 mm\ :sup:`2` at synthesis (58 to 67%, and 67 to 81% after clock
+       tree and repair). It was also the only north-south path across the
+       field for about 370 nets
+     - The corridor holds only the lanes, row buffer, corridor registers and
+       sine stage, at no more than 50% density after placement. Map control,
+       phase writer and CSM adders move to the south band or channels C and
+       D. Both columns are flush with the core edges, and a 35 um core margin
+       carries pad escapes and ring traffic (section 10.5)
+     - Placement and global route of the full chip: corridor density and
+       overflow around the corridor and the channel mouths. The CI floorplan
+       check holds the corridor density
+   * - R5
+     - Medium
+     - In map mode every pair of every band needs the cosine and sine of its
+       phase difference, eight values a cycle, and no unit produced them
+     - A sine table stage between the corridor register and the first
+       multiplier stage, counted in the pipeline (section 5.4) and the size
+     - Testbench run ``workload`` with sources at known directions: each
+       peak is at the expected pixel and the map matches the model
+   * - R6
+     - Medium
+     - With a register at each channel exit as well as in the corridor, the
+       pair path took eight cycles and the map path nine, over the limit of
+       eight
+     - No register at the channel exit. Both modes take seven cycles
+       (section 5.4)
+     - Stage table, the latency assertion in the RTL, and the placed timing
+       of the pin-edge-to-corridor paths at the slow corner
+   * - R7
+     - Medium
+     - The PDM bit entered the CIC as 0 or 1, so silence gave a DC of 7,812
+       and every FFT block exponent was at least 4, losing 4 to 5 bits of
+       every bin in use
+     - The bit enters as +1 or -1 (section 4.2)
+     - Model test with silence and a low tone: block exponents stay at their
+       minimum. Testbench run ``levels`` with silent channels against the
+       model
+   * - R8
+     - Medium
+     - ``work_ram`` was to transform one FFT while unloading the previous and
+       loading the next, 2,016 accesses in 1,792 cycles on one port
+     - Load, transform and unload of one FFT run one after another (section
+       3.2). The hop budget already adds them in series
+     - The ``hop_cycles`` figure of the ``workload`` run against the hop
+       budget (section 5.2)
+   * - R9
+     - Medium
+     - Only ``trst_n`` clears the TAP. With ``trst_n`` open or high at
+       power-up the instruction register holds a random value, which can be
+       SCAN_MODE, and test mode is unknown in a four-state simulation
+     - Power-up requires ``trst_n`` low with ``rst_n``, and a board without a
+       tester ties ``trst_n`` low (Magdalena-BF Interface, section 6.2)
+     - Four-state simulation from power-up with both resets low: no control
+       output is unknown after reset
+   * - R10
+     - Medium
+     - In shift and capture the macros were clocked with enables from scan
+       flops, so ``A_BIST_EN`` toggled next to accesses in about 3 shift
+       cycles of 8, and the read registers captured undefined data in every
+       pattern
+     - While test mode is set each memory wrapper holds ``A_MEN``,
+       ``A_BIST_MEN`` and ``A_BIST_EN`` low and loads its read register from
+       its write data (section 3.1)
+     - Scan shift simulation through every chain, asserting that no macro is
+       enabled in test mode. Wrapper assertion
+   * - R11
+     - Medium
+     - The die formula, core + 640 um, left no room for the core ring or the
+       escapes of pads beside a macro column and disagreed with the stated
+       die. Below about 370,000 um\ :sup:`2` of cells the die becomes
+       pad-limited on the east side
+     - Die = core + 710 um with a 35 um margin. The east pad row is checked
+       at each resize (sections 10.1 and 10.2)
+     - The floorplan script stops if the east pad row does not fit. The CI
+       floorplan check reports die, core and pad row
+
+The review found these parts of the plan sound: the macro area of
+1,443,466 um\ :sup:`2`, all memory capacities, the hop budget, March C- in 5,120
+cycles, a slack of about 1.2 ns at the 512x64 read register, the port budgets
+with the pad loads inside the pads' delay tables, a static IR drop near 0.7%,
+write-data hold repair at 3 to 4% of the cell area and a clock insertion near
+2.6 ns. The pad loads exceed the pads' Liberty maximum capacitance, so the pad
+pins carry explicit entries with that reason in the sign-off configuration.
+
+
+==================
+2. Later findings
+==================
+
+Cases found after the plan review are listed in the following table with their
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 20 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Outcome
+   * - S1
+     - High
+     - The beam power is the sum of the autos plus twice the sum of the real
+       parts of the steered pairs. With pairs weighted as the autos, one
+       plane wave of equal power at every microphone reads 528 instead of
+       32 + 2 x 496 = 1,024 units at the source pixel, and a true null reads
+       16 instead of 0
+     - Pair terms weighted 2 (shifted right by 9, autos by 10), negative
+       sums clamped to 0 (section 4.13)
+     - The model's own plane-wave test, which must also reject an
+       equal-weight map. The map comparison of the ``workload`` run
+     - Fixed
+   * - S2
+     - High
+     - The host could not tell the abort marker from pixel data, so after a
+       map cut short it read the next packet as pixels
+     - 0xFFFF reserved as the marker, pixels limited to 0xFFFE and header
+       words kept below 0xFFFF. The output framer is outside the soft reset
+       and finishes the word in progress first (Magdalena-BF Interface,
+       section 4)
+     - Testbench run ``resets``: soft reset during a map in output
+     - Fixed
+   * - S3
+     - Medium
+     - Scan capture across the three asynchronous clocks is untimed. A
+       capture that pulses two clocks launches and captures across crossings
+       that no mode times, so patterns can fail on good parts
+     - Each capture pulses only one of ``clk``, ``host_clk`` and ``tck``,
+       with the other two held low (Magdalena-BF Integration Notes,
+       section 3.4)
+     - To be applied by the pattern generation
+     - Open: rule stated, no pattern generator exists yet
+   * - S4
+     - High
+     - A core reset could start a BIST run. With the request held high,
+       ``rst_n`` alone reset the request synchronizer to 0, which armed the
+       start, and the high request then started a run
+     - Both synchronizer stages preset to 1 by the ``clk`` reset (section
+       9.1)
+     - Testbench run ``resets``: ``rst_n`` alone with the request held
+       high
+     - Fixed

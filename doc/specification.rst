@@ -1,0 +1,1076 @@
+.. =============================================================================
+.. specification.rst: Magdalena-BF chip specification
+.. =============================================================================
+
+##########################
+Magdalena-BF Specification
+##########################
+
+=========
+1. Design
+=========
+
+1.1 Function
+============
+
+Magdalena-BF is the imaging beamformer of a handheld leak and fault camera. It
+takes the bit streams of 32 PDM MEMS microphones, two on each of sixteen data
+pads, and returns acoustic power maps of 24 x 18 pixels in four frequency bands.
+Each microphone is decimated to 96 kS/s. Every 64 samples (one hop) the chip
+transforms a 128-sample Hann-windowed frame of every channel and folds the
+spectra into a four-band cross-spectral matrix (CSM). At the end of each
+integration window it steers the array to every pixel, forms the map from the
+CSM and sends it to the host over an 8-bit link, which also carries the
+configuration.
+
+The main figures of the chip are given in the following table.
+
+=============================  ================================================
+Item                           Value
+=============================  ================================================
+Process                        IHP SG13G2
+Core clock ``clk``             115.2 MHz (8.6806 ns)
+PDM clock                      4.8 MHz (``clk`` / 24)
+Sample rate after decimation   96 kS/s (1,200 ``clk`` cycles per sample)
+Hop                            64 samples, 76,800 ``clk`` cycles, 667 us
+Frame                          128 samples, Hann window, 50% overlap
+Bins kept                      48 (3.0 to 38.25 kHz at 750 Hz spacing)
+Bands                          4 of 12 bins, centres 7.125, 16.125, 25.125
+                               and 34.125 kHz
+Channel pairs                  496, plus 32 auto-spectra per band
+Map                            24 x 18 pixels x 4 bands, 16 bits per pixel
+Integration window             1 to 1,024 hops, 64 after reset
+Size (estimate)                about 31,000 cells, 12 SRAMs, 69 pads
+=============================  ================================================
+
+1.2 Structure
+=============
+
+The chip is one signed-off level. The top module ``magdalena`` holds the pad
+ring and the core ``magdalena_core``. The design is kept flat because a
+partition boundary would cut the crossbar between the memories and the
+multiply-accumulate lanes, which carries the tightest timing of the chip, and
+no part of it is reused elsewhere.
+
+``magdalena_core`` has one sizing parameter, ``LANES``, the number of complex
+multiply-accumulate lanes. It is 2 in the product and may be set from 1 to 3.
+It moves the area more than any other choice.
+
+The arithmetic of section 4 is followed bit for bit by the project's Python
+reference model, and the testbench compares the chip's CSM entries and maps
+with the model's.
+
+
+======================
+2. Units and pipeline
+======================
+
+The core is built from the units in the following table. Each is one module or
+a few, and SRAMs, clock gates and synchronizers sit behind wrappers
+(``sram_wrapper``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 12 46
+
+   * - Unit
+     - Modules
+     - Clock
+     - Function
+   * - Capture
+     - ``capture``
+     - ``clk``, gated
+     - PDM clock divider, sampling of the 16 synchronized data pads at two
+       programmed offsets, 32 third-order CIC integrators of 15 bits
+   * - Decimator
+     - ``decimator``
+     - ``clk``, gated
+     - One comb (R = 25, to 192 kS/s) and one half-band filter (to 96 kS/s),
+       shared by the 32 channels, with their state in ``comb_ram``. Writes
+       16-bit samples into the ring
+   * - Frame unit
+     - ``frame_unit``, ``butterfly``
+     - ``clk``, gated
+     - Reads two hop segments from the ring, applies the window and runs 16
+       complex 128-point FFTs per hop on one radix-2 butterfly, each FFT
+       carrying two channels. Separates the two spectra and writes 48 bins
+       per channel with one block exponent per FFT
+   * - Pair engine
+     - ``pair_engine``, ``mac_lane``, ``float_accumulate``
+     - ``clk``, gated
+     - Schedules the pairs, holds the row word of a band in a row buffer
+       while column words stream through the crossbar into the lanes, and
+       adds each band sum into its CSM entry by read-modify-write
+   * - Map unit
+     - ``map_unit``
+     - ``clk``, gated
+     - Computes the band exponents and the steering phases, drives the lanes
+       in real-part mode over all pairs of the four bands at once, adds the
+       auto-spectra and formats the pixels
+   * - Crossbar
+     - ``spectral_crossbar``
+     - ``clk``, gated
+     - Shares the bin, CSM and auto memories between the frame unit, pair
+       engine, map unit and host memory reads
+   * - Host link
+     - ``host_link``, ``async_fifo``, ``command_decoder``,
+       ``config_registers``, ``output_framer``
+     - ``host_clk``, ``clk``
+     - Byte interfaces, the two FIFOs, packet decoding, registers and the
+       output packets
+   * - Memory BIST
+     - ``mbist``
+     - ``clk``
+     - March C- on all twelve SRAMs at once through their BIST ports, with a
+       comparator and fail flag beside each macro
+   * - TAP
+     - ``jtag_tap``
+     - ``tck``
+     - JTAG state machine, instruction register and data registers
+   * - Clock and reset
+     - ``clock_control``
+     - ``clk``
+     - Unit and memory clock gates, soft reset, capture enable, and the BIST
+       entry and exit sequence
+
+The work of frame n runs during hop n+1 while the decimator writes segment n+1.
+The frame unit and the pair engine pass the frame through the bin memories, and
+the pair engine starts on a frame when the frame unit signals that all its bins
+are written. The block exponents of the 16 FFTs of a hop are held in registers
+until the next frame starts.
+
+
+===========
+3. Memories
+===========
+
+3.1 Macros
+==========
+
+The chip contains twelve single-port IHP SRAM macros with BIST ports, listed in
+the following table. Their area is 1,443,466 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 18 28
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``comb_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - Comb delays and half-band delay line, 8 words per channel
+   * - ``ring0`` to ``ring2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - One hop segment each, 64 samples of 32 channels
+   * - ``work_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - Two halves of 128 complex points, used by alternate FFTs
+   * - ``bin_lo``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - Bins 0 to 31
+   * - ``bin_hi``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - Bins 32 to 47
+   * - ``csm0`` to ``csm3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - CSM of one band each, 496 pair entries and 16 spare words
+   * - ``auto_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - Auto-spectra of 32 channels in 4 bands
+
+Each macro sits behind ``sram_wrapper``. ``A_DLY`` is tied to 1. The read data
+is loaded into a register placed at the macro's pin edge, with no logic between
+``A_DOUT`` and that register, so a read requested in cycle t is available from
+cycle t+2 and is held until the next read. While test mode is set the wrapper
+holds ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low and loads the read
+register from the write data, so scan never accesses a macro and the read
+registers are no source of unknown values.
+
+3.2 Sharing
+===========
+
+The three ring segments rotate. Segment s is written into ``ring[s mod 3]``
+while the two previous segments are read from the other two macros, so the
+decimator and the frame unit never meet on one macro. In ``work_ram`` the load,
+transform and unload of one FFT run one after another on the single port.
+
+During a map the frame unit and the pair engine are stopped at a hop boundary,
+which frees the bin memories. The map unit keeps its steering table there, 32
+microphones with the 16-bit phases of four bands in one 64-bit word per
+microphone. It writes the table of the next pixel into one bin memory while it
+reads the current table from the other.
+
+The CSM is kept in a floating form because 16-bit bins with block exponents
+over a window of up to 1,024 hops span about 60 bits, which no fixed 32-bit
+entry can hold.
+
+3.3 Word formats
+================
+
+The word formats of the ring, bin, CSM and auto memories are given in the
+following table. In the ring, channel c of sample n of a segment is at word
+address n x 8 + (c >> 2), in the 16-bit lane c & 3, with lane 0 in bits 15:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Memory
+     - Address
+     - Fields
+   * - Ring
+     - n x 8 + (c >> 2)
+     - Four 16-bit samples, lane c & 3
+   * - ``bin_lo``
+     - b x 16 + m, for bin b < 32 and FFT m
+     - [15:0] re(2m), [31:16] im(2m), [47:32] re(2m+1), [63:48] im(2m+1)
+   * - ``bin_hi``
+     - (b - 32) x 16 + m, for bin b >= 32
+     - As ``bin_lo``
+   * - ``csm0`` to ``csm3``
+     - pair index p(i, j) = i(63 - i)/2 + (j - i - 1), for i < j
+     - [27:0] real mantissa Mr, [55:28] imaginary mantissa Mi,
+       [63:56] exponent F
+   * - ``auto_ram``
+     - band x 16 + (i >> 1)
+     - [31:0] channel i even, [63:32] channel i odd, each {F[5:0], M[25:0]}
+
+The pair index runs from 0 for (0, 1) to 495 for (30, 31). Words 496 to 511 of
+each CSM memory are not used.
+
+
+=============
+4. Arithmetic
+=============
+
+4.1 Conventions
+===============
+
+This section fixes every operation that changes a value, so that the chip and
+the reference model agree bit for bit. In the formulas ``>>>`` is an arithmetic
+shift right of a signed integer, which rounds toward minus infinity, and
+``sat16`` clamps to the range -32,768 to 32,767. ``round`` is to the nearest
+integer of the double-precision value. Products are exact.
+
+4.2 CIC integrators
+===================
+
+The bit of channel c in PDM period n (Interface, section 2) enters as
+s[n] = +1 for a 1 and -1 for a 0, so silence carries no offset. Each channel has
+three integrators of 15 bits, which start at 0 and are updated together for each
+bit, modulo 2\ :sup:`15`, with the old values on the right:
+
+::
+
+    i3 <- i3 + i2
+    i2 <- i2 + i1
+    i1 <- i1 + s[n]
+
+Sample j of the comb input is v[j], the value of i3 after the update for bit
+25j + 24.
+
+4.3 Comb and half-band filter
+=============================
+
+The comb has three delays d1, d2 and d3, which start at 0, and works modulo
+2\ :sup:`15`:
+
+::
+
+    c1 = v - d1     d1 <- v
+    c2 = c1 - d2    d2 <- c1
+    c3 = c2 - d3    d3 <- c2
+
+The comb output x[j] is c3 read as a signed 15-bit value. Its magnitude stays
+within 25\ :sup:`3` = 15,625.
+
+The half-band filter has the coefficients
+h = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3], which sum to 512, and keeps
+every second output. Output sample m is:
+
+::
+
+    acc  = sum over k = 0..10 of h[k] * x[2m + 1 - k]     (x[j] = 0 for j < 0)
+    y[m] = sat16((acc + 128) >>> 8)
+
+y is the 16-bit sample at 96 kS/s.
+
+4.4 Hops and frames
+===================
+
+Sample m belongs to segment s = floor(m / 64) at index m mod 64. Hop s ends when
+samples 64s to 64s + 63 of all 32 channels are in the ring. At the end of hop h,
+for h >= 1, the frame unit can take frame h, which is made of samples 64(h - 1)
+to 64h + 63 of segments h - 1 and h (section 5.1 gives when a frame is taken).
+
+4.5 Window
+==========
+
+The window is held as 64 unsigned 16-bit coefficients and used symmetrically:
+
+::
+
+    W[n]  = round(65535 * sin(pi * (n + 0.5) / 128)^2)     n = 0..63
+    w(n)  = W[n] for n < 64,  W[127 - n] for n >= 64
+    xw[n] = (x[n] * w(n) + 32768) >>> 16
+
+The windowed sample is signed and fits 16 bits.
+
+4.6 FFT
+=======
+
+FFT m (m = 0 to 15) transforms channels 2m and 2m + 1 together as the complex
+sequence z[n] = xw\ :sub:`2m`\ [n] + j xw\ :sub:`2m+1`\ [n], n = 0 to 127. It is a
+radix-2 decimation-in-time FFT of 7 stages with the input in bit-reversed order,
+A[bitrev7(n)] = z[n]. The twiddle factors are:
+
+::
+
+    Tr[k] = round( 16384 * cos(2 * pi * k / 128))     k = 0..63
+    Ti[k] = round(-16384 * sin(2 * pi * k / 128))
+
+Each stage st (0 to 6, half = 2\ :sup:`st`) first chooses its block shift from
+M, the largest magnitude of a real or imaginary part over the 128 points
+entering the stage. The shift s is 0 if M < 8,192, 1 if M < 16,384 and 2
+otherwise. For every block start
+b = 0, 2 x half, ... and every j = 0 to half - 1, with a = A[b + j],
+q = A[b + j + half] and k = j x (64 >> st):
+
+::
+
+    tr = (qr * Tr[k] - qi * Ti[k] + 8192) >>> 14
+    ti = (qr * Ti[k] + qi * Tr[k] + 8192) >>> 14
+    A[b + j]        = ((ar + tr) >>> s, (ai + ti) >>> s)
+    A[b + j + half] = ((ar - tr) >>> s, (ai - ti) >>> s)
+
+The block exponent e\ :sub:`m` is the sum of the seven shifts (0 to 14).
+Afterwards Z[k] = A[k] in natural order. Every value stays within 16 bits.
+
+4.7 Spectrum separation
+=======================
+
+Bins k = 4 to 51 are kept as bin index b = k - 4 = 0 to 47. With
+Zc = Z[128 - k]:
+
+::
+
+    X(2m)   = ((Zr[k] + Zc_r) >>> 1, (Zi[k] - Zc_i) >>> 1)
+    X(2m+1) = ((Zi[k] + Zc_i) >>> 1, (Zc_r - Zr[k]) >>> 1)
+
+Both channels of FFT m carry the exponent e\ :sub:`m`. For channel c,
+e(c) = e\ :sub:`c>>1`. Bin b belongs to band b / 12 (bins 0 to 11, 12 to 23,
+24 to 35 and 36 to 47).
+
+4.8 Band sums
+=============
+
+For each band the pair engine sums the 12 bins of a pair (i, j), i < j, and of
+each channel alone. Each pair of products is added exactly and then shifted
+right by 4, so that 12 terms fit a 32-bit accumulator:
+
+::
+
+    Sr = sum over b of ((Xr_i * Xr_j + Xi_i * Xi_j) >>> 4)     exponent e(i) + e(j) + 4
+    Si = sum over b of ((Xi_i * Xr_j - Xr_i * Xi_j) >>> 4)
+    A  = sum over b of ((Xr_i^2 + Xi_i^2) >>> 4)               exponent 2 e(i) + 4
+
+All three fit 32 bits signed, and A is below 2\ :sup:`31`.
+
+4.9 Floating accumulation
+=========================
+
+Each CSM entry holds signed mantissas Mr and Mi of W = 28 bits and an unsigned
+exponent F of P = 8 bits. Each auto entry holds one mantissa of W = 26 bits,
+always at least 0, and an exponent of P = 6 bits, and is handled as a complex
+entry with Mi = 0 and Si = 0. A band sum (Sr, Si) with exponent E is added in
+five steps:
+
+1. Reduce the sum: Br = Sr >>> (32 - W), Bi = Si >>> (32 - W),
+   EB = E + (32 - W).
+2. Align both operands to G = max(F, EB). An operand is shifted by
+   d = G minus its exponent as (v + 2\ :sup:`d-1`) >>> d for d >= 1 (round half
+   up), and it is taken as 0 for d >= W + 2. The aligned entry and the aligned
+   band sum are added into T on W + 2 bits per component.
+3. Normalize. If either component of T lies outside -2\ :sup:`W-1` to
+   2\ :sup:`W-1` - 1, shift T right by 1 (``>>>``) and add 1 to G once.
+   Otherwise find the largest L from 0 to G for which both components shifted
+   left by L stay in range (L = G when T = 0), shift T left by L and subtract L
+   from G.
+4. Saturate. If G exceeds 2\ :sup:`P` - 1, set each component to
+   2\ :sup:`W-1` - 1 if it is at least 0 and to -2\ :sup:`W-1` otherwise, and
+   set G to 2\ :sup:`P` - 1.
+5. Store (T, G).
+
+The first frame of a window is added to (0, 0) with F = 0 instead of the stored
+entry, so the memories need no clearing between windows.
+
+4.10 Band exponents and 16-bit cut
+==================================
+
+Before the pixels of a map are formed, one exponent is found for each band from
+its 32 auto entries (M, F), where bitlen(0) = 0:
+
+::
+
+    Eb = max(0, max over the autos of (F + bitlen(M) - 15))
+
+Every CSM component and every auto entry of the band is then cut to 16 bits at
+Eb:
+
+::
+
+    v   = M << (F - Eb)    if F >= Eb
+    v   = M >>> (Eb - F)   if F <  Eb
+    c16 = sat16(v)
+
+A cross-spectrum is never larger than the larger of its two auto-spectra, so the
+same 16 x 16 lanes serve both the pair mode and the map mode.
+
+4.11 Steering phases
+====================
+
+Pixel (row q = 0 to 17, column p = 0 to 23) looks in the direction with the
+direction cosines ux = UX0 + p x DUX and uy = UY0 + q x DUY, each formed on 17
+bits signed without wrap from the Q1.15 registers. For microphone i at
+(x\ :sub:`i`, y\ :sub:`i`) and band b, with the phase factor K\ :sub:`b`:
+
+::
+
+    d_i      = (x_i * ux + y_i * uy) >>> 15
+    phi_i,b  = ((d_i * K_b) >>> 8) mod 2^16
+
+The phase is in turns with 16 fractional bits. The reset values of
+K\ :sub:`b` are round(f\ :sub:`b` x 10\ :sup:`-5` / 343 x 2\ :sup:`24`) for the
+band centres f\ :sub:`b` (Interface, section 5).
+
+4.12 Cosine and sine
+====================
+
+A quarter-wave table of 256 entries gives the cosine and sine of a phase
+difference D of 16 bits:
+
+::
+
+    S[t] = round(32767 * sin(2 * pi * (t + 0.5) / 1024))     t = 0..255
+    n    = D >> 6        (10 bits)
+    qd   = n[9:8]        t = n[7:0]
+    sin(n) = S[t], S[255 - t], -S[t], -S[255 - t]    for qd = 0, 1, 2, 3
+    cos(n) = sin((n + 256) mod 1024)
+
+4.13 Pixel value
+================
+
+For band b and each pair i < j, D\ :sub:`ij` = (phi\ :sub:`i,b` -
+phi\ :sub:`j,b`) mod 2\ :sup:`16`. With a16, cr16 and ci16 the 16-bit cuts of
+section 4.10, the pixel is accumulated on 32 bits signed:
+
+::
+
+    P = sum over i of (a16_i << 5)
+      + sum over i < j of ((cr16_ij * cos(D_ij) + ci16_ij * sin(D_ij)) >>> 9)
+
+    pixel = 0                        if P < 0
+    pixel = min(P >>> 14, 0xFFFE)    otherwise
+
+The two products of a pair term are added exactly before the shift. An auto
+term has weight 1 (2\ :sup:`15` shifted right by 10) and a pair term weight 2,
+because only one half of the Hermitian matrix is stored and each pair stands for
+two of its entries. A plane wave of equal power at every microphone therefore
+reads 32 + 2 x 496 = 1,024 times one auto-spectrum at its own pixel. Negative sums, which noise can
+produce away from a source, are clamped to 0. The value 0xFFFF is never a pixel
+because it marks an aborted map (Interface, section 4).
+
+
+=================================
+5. Scheduling and cycle budgets
+=================================
+
+5.1 Hops and windows
+====================
+
+A frame is taken at each hop boundary h >= 1 at which capture runs and no map is
+running or pending. The frame count of a window starts at 0 with its first such
+frame. After ``WINDOW_HOPS`` frames the map starts, right after the pair
+engine's last write of the last frame. Hop boundaries that fall while the map
+runs are not integrated, and the first boundary after the map ends, or is
+aborted, starts a new window. If a hop boundary arrives while the previous frame
+is still being processed, the new frame is skipped and ``STATUS.overrun`` is set.
+
+5.2 Hop budget
+==============
+
+The frame and pair work of one hop must finish within the hop of 76,800 cycles.
+The following table gives the estimated cycles for two lanes.
+
+=======================  ===============================================  ==============
+Phase                    Work                                             Cycles
+=======================  ===============================================  ==============
+Window and load          16 FFTs x 128 points, 64 ring reads each                  2,048
+Butterflies              16 x 448 butterflies x 4 single-port accesses            28,672
+Separate and store       16 x 96 reads, 48 bin writes each                         1,600
+Pipeline turnarounds     16 FFTs x 7 stages                                 about 1,000
+Pair engine              (496 + 32) x 48 complex MACs / 2 lanes,            about 14,300
+                         12,672, plus row fetches
+Total                                                                      about 47,600
+=======================  ===============================================  ==============
+
+The total is 62% of the hop. The frame work of about 33,300 cycles does not
+depend on ``LANES``, and the lane count sets the rest as the following table
+shows.
+
+=====  ==================  ===================
+LANES  Hop (estimate)      Share of the hop
+=====  ==================  ===================
+1      about 60,300        79%
+2      about 47,600        62%
+3      about 43,400        57%
+=====  ==================  ===================
+
+The hop time of a frame is the number of ``clk`` cycles from the hop boundary at
+which its processing starts to the pair engine's last CSM or auto write for that
+frame. ``HOP_CYCLES`` holds the largest hop time since capture started, and the
+testbench reports the same figure as ``hop_cycles`` from its sustained workload
+run. The limit is 76,800 cycles.
+
+5.3 Map budget
+==============
+
+A map visits 432 pixels and, at each pixel, the 496 pairs with all four bands at
+once, so it takes at least 432 x 496 = 214,272 cycles with two or more lanes and
+twice that with one. The band exponent pass over ``auto_ram`` and the steering
+table of the first pixel come on top, and the tables of later pixels are written
+while the current pixel is formed. At two lanes the map lasts about 2.8 hops
+(1.86 ms), and at one lane about 5.6 hops. The map stalls while the output FIFO
+is full.
+
+With the default window of 64 hops a window and its map take about 67 hops, so
+about 22 maps are made each second and 95% of the hops are integrated. A MAP
+packet is 1,733 words or 3,466 bytes, which the host link carries in about
+139 us at one byte per ``host_clk`` cycle.
+
+5.4 Bank-to-accumulator pipeline
+================================
+
+The SRAM read sets the pipeline. A 512x64 read takes 6.4 to 6.7 ns of the
+8.68 ns period at the slow corner (5.1 to 5.5 ns for the smaller macros), so the
+data are registered at the pin edge and cross to the corridor in the next cycle
+over about 1.1 mm of buffered wire (about 0.6 ns). There is no register at the
+channel exit. Counted in clock edges from the bank address register to the
+accumulator, both modes take seven cycles, one fewer than the limit of eight, as
+the following table shows.
+
+====  ==============================  ====================================================
+Edge  Pair mode                       Map mode
+====  ==============================  ====================================================
+1     SRAM captures the address       SRAM captures the address
+2     Read register at the pin edge   Read register at the pin edge
+3     Corridor register               Corridor register, phase difference formed on entry
+4     Multiplier stage 1              Sine table, cosine and sine per band
+5     Multiplier stage 2              Multiplier stage 1
+6     Alignment                       Multiplier stage 2
+7     32-bit accumulate               Fixed shift and 32-bit accumulate
+====  ==============================  ====================================================
+
+In map mode the CSM operands wait one cycle in the corridor for the sine stage.
+The 32-bit accumulate loop is one cycle in both modes. An assertion in the RTL
+checks the latency from address to accumulator.
+
+
+=========
+6. Clocks
+=========
+
+6.1 Clock domains
+=================
+
+Three clocks enter from north pads. They are mutually asynchronous in every mode
+except scan shift. The clocks are listed in the following table.
+
+==============  ==========  =======================================================
+Clock           Period      Contents
+==============  ==========  =======================================================
+``clk``         8.6806 ns   All processing, registers, BIST, PDM divider
+``host_clk``    40 ns       Host byte interfaces and the FIFO ends on that side
+``tck``         100 ns      TAP and its data registers
+``pdm_clk0-3``  208.33 ns   Forwarded on ``pdm_clk[3:0]`` from the divider, and
+                            no register is clocked by them
+==============  ==========  =======================================================
+
+6.2 Crossings
+=============
+
+Every crossing except the static test mode uses two-stage synchronizers behind
+the synchronizer wrapper, as
+the following table lists.
+
+===================================  ======================  =================================
+Signal                               From, to                Scheme
+===================================  ======================  =================================
+PDM data pads                        pin, ``clk``            Two-stage synchronizer per pad
+Command FIFO pointers                ``host_clk``, ``clk``   Gray code
+Output FIFO pointers                 ``clk``, ``host_clk``   Gray code
+Reset state of each domain           ``clk``, ``host_clk``   Synchronizer, for ready and valid
+BIST request (level)                 ``tck``, ``clk``        Synchronizer preset to 1
+BIST done                            ``clk``, ``tck``        Synchronizer. Result word held
+                                                             stable and read after done
+Test mode                            ``tck``, all            Static in every mode
+===================================  ======================  =================================
+
+6.3 Clock gating
+================
+
+``clock_control`` gates ``clk`` with eleven ``clock_gate`` instances, one for
+each group in the following table. The spectral back end (pair engine, map unit
+and crossbar) shares one gate.
+
+==============================  ===================================================
+Gate                            Open while
+==============================  ===================================================
+Capture, decimator, frame       Capture is enabled
+Spectral back end               Capture is enabled, a map runs or a host memory
+                                read is served
+Ring, comb, work memories       Capture is enabled or a BIST run is in progress
+Bin, CSM, auto memories         As the spectral back end, or a BIST run is in
+                                progress
+BIST                            A BIST run is in progress
+==============================  ===================================================
+
+An idle chip, configured but not imaging, therefore clocks only the registers,
+the command decoder, the output framer, ``clock_control``, the reset
+synchronizers and the FIFO ends. The idle standard-cell power must stay at or
+below 15% of the full-load power. A unit may have its clock stopped only while
+it is idle.
+
+
+=========
+7. Resets
+=========
+
+The chip has two reset pins and one soft reset. The following table gives what
+each does on its own. What is seen at the pins is given in the Interface,
+section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Domains
+     - Behaviour
+   * - ``rst_n``
+     - ``clk`` and ``host_clk``
+     - Asserted asynchronously, released by a two-stage reset synchronizer in
+       each domain. Every unit, register, FIFO and the BIST controller return
+       to reset. The BIST request synchronizer is preset to 1 and the arm flag
+       cleared, so a request that stays high starts no run. The TAP keeps its
+       state
+   * - ``trst_n``
+     - ``tck``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, test mode is
+       cleared and the BIST request falls. A run in progress completes and no
+       new run starts. The ``clk`` and ``host_clk`` domains continue
+   * - Soft reset
+     - Processing units in ``clk``
+     - Capture, decimator, frame unit, pair engine, map unit and the state of
+       the crossbar are reset through ``proc_rst_n`` for at least 32 cycles.
+       The divider stops with ``pdm_clk`` low, the integrators, comb and
+       half-band state are cleared and the hop count returns to 0. The command
+       path, registers, output FIFO, output framer and the ``host_clk`` domain
+       keep their state
+
+A soft reset comes from the SOFT_RESET command, from clearing
+``CONTROL.enable`` and from the BIST entry sequence. In test mode the reset
+synchronizers are bypassed and every reset follows the ``rst_n`` pin directly,
+so that scan controls the resets.
+
+
+========
+8. Modes
+========
+
+The chip has four modes, set by ``scan_en`` and by the test-mode output of the
+TAP. The constraints select each mode by case analysis on these two signals.
+The modes are listed in the following table.
+
+==========  =========  ===========  ==================  ====================================================
+Mode        scan_en    test mode    Clocks              Timed paths
+==========  =========  ===========  ==================  ====================================================
+func        0          0            Functional periods  All functional paths and port budgets
+bist        0          0            Functional periods  BIST controller to the macro BIST pins, with the
+                                                        BIST-active register held at 1
+shift       1          1            All at 50 ns        Scan chains, lockup latches, scan-in and scan-out
+capture     0          1            Functional periods  Functional paths with clock gates forced on and
+                                                        reset synchronizers bypassed
+==========  =========  ===========  ==================  ====================================================
+
+``A_BIST_EN`` has no timing arc in the macro Liberty, so its nets are bounded
+to one ``clk`` period in the bist mode. In shift all three clocks come from one
+tester clock and are timed together. The PDM clocks are not defined in shift,
+where ``pdm_clk[3:0]`` are plain outputs of scan flops. Test mode forces every
+clock gate on. The scan chains and the test procedures are described in the
+Magdalena-BF Integration Notes.
+
+
+==============
+9. Memory BIST
+==============
+
+9.1 Request and start
+=====================
+
+The BIST request is a level written through the TAP. It reaches ``clk`` through
+a two-stage synchronizer whose stages are preset to 1 by the ``clk`` domain
+reset. An arm flag in ``clk`` is cleared by that reset, set while the
+synchronized request is 0 and cleared when a run starts. A run starts when the
+synchronized request is 1 and the flag is set, and it waits for a host memory
+read in flight to be answered. A reset of either side alone can therefore never
+start a run, and a request must be seen low before every run.
+
+9.2 Entry and exit
+==================
+
+The macros must see no access in the cycle before or after ``A_BIST_EN``
+changes, and a run can begin on any cycle of the processing. ``clock_control``
+therefore enters and leaves a run by a fixed sequence, given in the following
+table. An assertion in each memory wrapper checks the rule.
+
+====  =====================================================================
+Step  Action
+====  =====================================================================
+1     Hold the processing units in soft reset and open every memory clock
+      gate and the BIST gate
+2     Hold every functional ``A_MEN`` low for one cycle
+3     Raise ``A_BIST_EN`` and wait one idle cycle
+4     Run March C- on all twelve macros at once
+5     Wait one idle cycle and lower ``A_BIST_EN``
+6     Hold every functional enable low for one cycle
+7     Release the soft reset. Imaging restarts with a new window if
+      ``CONTROL.enable`` is 1
+====  =====================================================================
+
+A map in output when the run starts is closed with the abort marker.
+
+9.3 Algorithm
+=============
+
+The March C- sequence uses solid backgrounds, all zeros or all ones in every
+word:
+
+::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+One 9-bit address counter sweeps all macros together. A macro with fewer words
+is accessed only while the counter is below its size, and the address bits above
+its own width mask the access. The comparator beside each macro checks every
+read against the expected background and sets a sticky fail flag. A run takes
+10 x 512 = 5,120 operation cycles plus the entry and exit, about 5,130 ``clk``
+cycles or 45 us, against a limit of 10,000 cycles. The testbench reports the
+count as ``bist_cycles``.
+
+The result (twelve fail flags, done, pass and the run length in cycles) is held
+until the next run starts. Its format is given in the Interface, section 7.
+
+
+=============
+10. Floorplan
+=============
+
+10.1 Die and core
+=================
+
+The die is square and core-limited, inside a seal ring and filled. The core is
+sized so that cells and macros fill 53% of it:
+
+::
+
+    core side = sqrt((synthesized cell area + 1,443,466 um2) / 0.53)
+    die side  = core side + 710 um
+
+The core side is rounded up to a whole number of 30.24 um steps, the common
+multiple of the 0.48 um site and the 3.78 um row, so the core ends on both
+grids. The pad ring takes 320 um on each side (seal ring offset 70 um, bond pad
+70 um, I/O cell 180 um), and a margin of 35 um between the I/O cells and the
+core holds the TopMetal core ring and the escape routes of pads that stand
+beside a macro column. Hence 2 x (320 + 35) = 710 um. The following table gives
+the sizes for the planned cell area. They are estimates until the synthesized
+cell area is entered in the formula.
+
+============================  ========================
+Item                          Planned (estimate)
+============================  ========================
+Standard-cell area            0.55 mm\ :sup:`2`
+Macro area                    1.443 mm\ :sup:`2`
+Core side                     1,965.6 um (65 steps)
+Die side                      2,676 um
+Utilization after rounding    51.6%
+Pad row per side              2,036 um
+Corridor width                397 um
+============================  ========================
+
+10.2 Pad ring
+=============
+
+The corners take 320 um at each end of a side, so a pad row is the die side
+less 640 um. Every pad is 80 um wide and needs the narrowest I/O filler (1 um)
+on both sides, because some supply pads break the spacing rules where they abut
+another pad, so a row of n pads needs 80n + (n + 1) um. The pinout puts the
+microphones on the west and south, the host on the east, and clock, reset, JTAG
+and test on the north. The pad rows are given in the following table.
+
+=====  ====  ==========  ================
+Side   Pads  Needed      Spare (estimate)
+=====  ====  ==========  ================
+North    13    1,054 um          982 um
+East     24    1,945 um           91 um
+South    16    1,297 um          739 um
+West     16    1,297 um          739 um
+=====  ====  ==========  ================
+
+The east row fixes the smallest die. It fits while the die side is at least
+2,585 um, which needs a core side of 1,875 um (62 steps) and holds while the
+synthesized cell area is above about 360,000 um\ :sup:`2`. Below that the die
+becomes pad-limited. The floorplan script stops if a row does not fit, and the
+check is repeated at each resize. The pad cells and the pin sides are given in
+the Interface, section 1, and the pad order in the Integration Notes.
+
+10.3 Macro field
+================
+
+The SRAM macros block Metal1 to Metal4, and Metal5 runs east-west, so a signal
+can cross a macro only east-west on Metal5. The field is therefore laid out so
+that the crossbar runs east-west. Ten large macros stand in two columns flush
+with the west and east core edges, below an 80 um north channel, with the lanes
+in a corridor between them. Macros are placed in R0 or MX only, with their pins
+on the bottom edge in R0. Two macros face each other across one shared pin
+channel, and macros that stand back to back are kept two rows (7.56 um) apart,
+blocked for cells. The arrangement is sketched below and listed in the
+following table.
+
+::
+
+                         north pads (clock, reset, JTAG, test)
+    +------------------------------------------------------------------+
+    | north channel: pad routes, TAP                                   |
+    | bin_lo    R0  pins v   |          | csm0      R0  pins v         |
+    | ------ channel B ----- | corridor | ------ channel D ------      |
+    | bin_hi    MX  pins ^   |  lanes   | csm1      MX  pins ^         |
+    | ring2     R0  pins v   |  row     | csm2      R0  pins v         |
+    | ------ channel A ----- |  buffer  | ------ channel C ------      |
+    | ring1     MX  pins ^   |  sine    | csm3      MX  pins ^         |
+    | ring0     R0  pins v   |  stage   | auto_ram  R0  pins v         |
+    |------------------------+          +------------------------------|
+    | map control, phase writer, CSM adders                            |
+    | capture  decimator  frame  mbist  host link                      |
+    | comb_ram  work_ram (on the south core edge, pins up)             |
+    +------------------------------------------------------------------+
+     west pads: pdm_dat[7:0], pdm_clk[1:0]     east pads: host link
+     south pads: pdm_dat[15:8], pdm_clk[3:2]
+
+==========  ======  ===========  ========================================
+Macro       Column  Orientation  Pins face
+==========  ======  ===========  ========================================
+bin_lo      West    R0           Channel B
+bin_hi      West    MX           Channel B
+ring2       West    R0           Channel A
+ring1       West    MX           Channel A
+ring0       West    R0           South band
+csm0        East    R0           Channel D
+csm1        East    MX           Channel D
+csm2        East    R0           Channel C
+csm3        East    MX           Channel C
+auto_ram    East    R0           South band
+comb_ram    South   MX           South band, under the west quarter of
+                                 the ring column
+work_ram    South   MX           South band, under the east quarter of
+                                 the ring column
+==========  ======  ===========  ========================================
+
+With the channels and gaps the west column is about 1,060 um high and the east
+column about 1,005 um, both below the north channel. Ring traffic from channel A
+leaves the column to the west and runs south in the core margin. Bin traffic
+runs east from channel B to the corridor, and CSM traffic runs west from
+channels C and D. The upper east host pads run south in the east margin. The
+floorplan script finds macros and pads by query and computes every coordinate
+from the macro and core sizes.
+
+10.4 Pin channels
+=================
+
+Each 512x64 macro has 348 signal pins, all on Metal2 along its pin edge, and a
+channel serves two facing macros, so about 700 pins open into each of channels
+A to D. Each pin lands on a cell in the channel: the read register, the write
+data register, the address and control registers or the BIST comparator of its
+macro. The height of a channel follows from these cells and from the nets that
+leave it at its mouths, as the following table shows for one channel of two
+512x64 macros.
+
+==================================================  =========================
+Item                                                Estimate
+==================================================  =========================
+Flops per macro (64 read, 64 write data, about 12   140
+address and control), as scan flops
+Area per macro: flops 8,900, comparator 1,100,      11,100 um\ :sup:`2`
+write hold delay cells 1,100 um\ :sup:`2`
+Area per channel                                    22,200 um\ :sup:`2`
+Length for cells, less a 40 um keep-out at each     704 um
+mouth
+Rows at 60% density                                 14 rows, 53 um
+Nets leaving at the mouths                          about 300
+Horizontal tracks in an 80 um channel, Metal3 and   333
+Metal5 at 0.48 um
+Channel height                                      80 um
+==================================================  =========================
+
+The routing sets the height. About 300 nets leave each channel at its mouths,
+and an 80 um channel gives 333 horizontal tracks on Metal3 and Metal5, so the
+cells fit in the same height. Metal5 over the two macros beside a channel adds
+650 to 800 tracks, less about 15% for the grid straps, as a reserve. Channel B
+has the same height, since ``bin_hi`` has nearly the same pin count. The
+keep-outs at the mouths are soft placement blockages, so that routes can enter
+and leave every channel.
+
+10.5 Corridor and margins
+=========================
+
+The corridor between the columns is about 397 um wide and, at the height of the
+west column, about 1,060 um long. It is the only north-south path across the
+field inside the core, so it is budgeted for both cells and wires. It holds only
+the lanes, the row buffer, the corridor registers and the sine stage, at no more
+than 50% cell density after placement, and global placement runs at a target
+density of 45% to keep below that. At 397 x 1,060 um the corridor allows about
+0.21 mm\ :sup:`2` of cells, and the synthesized area of those modules must stay
+below that. The steering-phase writer, pixel formatting, CSM read-modify-write
+adders and map control sit at the top of the south band or in channels C and D.
+
+For wires, the corridor offers about 945 vertical tracks on each of Metal2 and
+Metal4 at their 0.42 um pitch. With half of Metal2 taken by the corridor cells,
+about 1,400 tracks remain for the lanes' own wiring and for the nets that cross
+the field from north to south, estimated at 370.
+
+The 35 um west margin carries the ring traffic of channel A south to the frame
+unit, at least about 170 nets (two read words and the 16-bit write path with
+its addresses and controls), together with the routes of the west pads beside
+the column. Metal2 and Metal4 give about 166 vertical tracks there, so the
+margin is full. The read data of ``ring1`` and ``ring2`` may instead run east to
+the corridor and south through it, which its track budget allows.
+
+10.6 Logic placement
+====================
+
+The south band holds capture next to the PDM pads, the decimator above
+``comb_ram``, the frame unit above ``work_ram``, the BIST controller, the map
+control and the host link next to the east pads. Each macro's read register,
+write data register and BIST comparator are placed in its pin channel.
+
+
+===============
+11. Clock tree
+===============
+
+``clk`` enters at the north, runs down the corridor and meets a root cluster of
+clock gates at the top of the south band, with one gate for each processing unit
+and each memory group. Each gate drives its own subtree, so the twelve macros do
+not load a single gate near the root. A macro's clock pins (``A_CLK`` and
+``A_BIST_CLK``, tied together) hang on its group's branch, and the read
+registers in its pin channel share that branch, so the macro's clock never
+arrives later than theirs. The clock gates are ``sg13g2_slgcp_1`` with the test
+enable tied to test mode.
+
+The insertion delay from the ``clk`` pad must be at most 3.5 ns. The farthest
+sink is a read register at the west end of channel B. The following table
+estimates its clock path.
+
+=======================================================  =============
+Segment                                                  Length (um)
+=======================================================  =============
+Pad to core edge (I/O cell and margin)                   about 215
+Down the corridor to the root cluster                    about 1,140
+Up from the root cluster to channel B                    about 830
+West from the corridor to the far end of channel B       about 980
+Total                                                    about 3,200
+=======================================================  =============
+
+With trunk repeaters about 500 um apart the wire costs about 0.9 ns per mm at
+the slow corner, so the insertion is estimated at 2.9 ns, 0.6 ns inside the
+limit. The ``host_clk`` and ``tck`` trees are small.
+
+
+===============
+12. Power grid
+===============
+
+The core supply enters only at the six VDD and six VSS pads, and the SRAM array
+supply ``VDDARRAY!`` is joined to VDD. The grid is listed in the following
+table.
+
+===============  ===========  =================================================
+Layer            Direction    Use
+===============  ===========  =================================================
+TopMetal1/2      ring         Core ring joined to the pads, 5 um wide
+TopMetal1        north-south  Straps 2.2 um wide at a 75.6 um pitch
+TopMetal2        east-west    Straps 2.2 um wide at a 75.6 um pitch
+Metal5           east-west    Pairs 2 um wide every 30 um over each macro,
+                              crossing its Metal4 ``VDD!``, ``VDDARRAY!``
+                              and ``VSS!`` pins and joining TopMetal1
+Metal1           east-west    Follow-pin rails of the rows
+===============  ===========  =================================================
+
+The Metal5 pairs over a macro take about 15% of the Metal5 tracks there, and the
+rest carry the crossbar.
+
+The static IR drop must stay below 2% per rail at 1.25 times the peak power.
+The peak power is the larger of sustained imaging and all twelve SRAMs in BIST
+at once. The design is flat, so the whole drop belongs to this level. The
+sign-off run checks 1.6% at the imaging workload's power, which is the same
+limit when the workload sets the peak. A separate check of the project runs the
+drop at 1.25 times the larger of the two measured powers. The drop with this
+grid is estimated at about 0.7%.
+
+
+==========
+13. Risks
+==========
+
+The main risks and their handling are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Risk
+     - Handling
+   * - SRAM read at about 6.5 ns of 8.68 ns
+     - Read register at the pin edge on the macro's clock branch, with
+       nothing else on that path. The slack is about 1.2 ns with derate and
+       uncertainty (estimate)
+   * - SRAM write-data hold near 1 ns at the slow corner
+     - About 0.7 ns of delay on each of about 700 write nets, 3 to 4% of the
+       cell area (estimate), inside the limit of 8% for hold buffers
+   * - Crossbar across the field, only Metal5 over the macros
+     - East-west layout, one register at the pin edge and one in the
+       corridor, channel mouths kept free, corridor cells and through-nets
+       budgeted (section 10.5)
+   * - Bank to accumulator within eight cycles
+     - Seven cycles in both modes (section 5.4)
+   * - Shift hold across three clock trees
+     - Chains grouped by clock, lockup latches at every crossing, hold repair
+       with the shift constraints loaded
+   * - Clock gates near a root loaded by twelve macros
+     - One gate per memory group at the root cluster, each driving its own
+       subtree
+   * - East pad row
+     - Fits while the synthesized cells exceed about 360,000 um\ :sup:`2`
+       (section 10.2)
+   * - West margin full with ring traffic
+     - Ring read data moved to the corridor if the global route shows
+       overflow there (section 10.5)
