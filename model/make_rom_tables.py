@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# make_rom_tables.py: window and twiddle ROMs of the frame unit
+# make_rom_tables.py: window, twiddle and sine ROMs
 # ==============================================================================
 
 import os
@@ -50,12 +50,29 @@ def twiddle_rom():
     return "".join(lines)
 
 
+def sine_rom():
+    lines = [HEADER, RULE, "// sine_rom.v: quarter-wave sine table, 256 entries of 15 bits\n", RULE, "\n"]
+    lines += ["// Entry t holds round(32767 * sin(2 * pi * (t + 0.5) / 1024)).\n\n",
+              "module sine_rom (\n",
+              "  input  wire [7:0]  index,\n",
+              "  output reg  [14:0] value\n",
+              ");\n\n",
+              "  always @(*) begin\n",
+              "    case (index)\n"]
+    for t, v in enumerate(model.SINE_ROM):
+        lines.append("      8'd%-3d : value = 15'd%d;\n" % (t, v))
+    lines += ["    endcase\n", "  end\n\n", "endmodule\n"]
+    return "".join(lines)
+
+
 def main():
     rtl = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "rtl")
     with open(os.path.join(rtl, "hann_rom.v"), "w") as output:
         output.write(hann_rom())
     with open(os.path.join(rtl, "twiddle_rom.v"), "w") as output:
         output.write(twiddle_rom())
+    with open(os.path.join(rtl, "sine_rom.v"), "w") as output:
+        output.write(sine_rom())
 
 
 if __name__ == "__main__":
