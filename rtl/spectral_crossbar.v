@@ -415,8 +415,8 @@ module spectral_crossbar #(
                          | ({8{read_hi}}  & {3'd0, map_bin_read_address})
                          | ({8{write_hi}} & {3'd0, map_bin_write_address});
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
       bin_lo_en     <= 1'b0;
       bin_lo_we     <= 1'b0;
       bin_lo_addr   <= 9'd0;
@@ -468,8 +468,8 @@ module spectral_crossbar #(
       reg [8:0]  address;
       reg [63:0] data;
 
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always @(posedge clk or negedge proc_rst_n) begin
+        if (!proc_rst_n) begin
           enable  <= 1'b0;
           write   <= 1'b0;
           address <= 9'd0;
@@ -520,8 +520,8 @@ module spectral_crossbar #(
 
   wire host_auto_read = host_read & host_auto;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
       auto_ram_en   <= 1'b0;
       auto_ram_we   <= 1'b0;
       auto_ram_addr <= 6'd0;
