@@ -48,7 +48,7 @@ module magdalena (
   // Core
   // ---------------------------------------------------------------------------
 
-  magdalena_core #(.LANES(2)) u_core (
+  magdalena_core u_core (
     .clk             (clk_core),
     .host_clk        (host_clk_core),
     .tck             (tck_core),

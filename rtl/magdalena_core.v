@@ -3,7 +3,7 @@
 // =============================================================================
 
 module magdalena_core #(
-  parameter LANES = 2
+  parameter LANES = 1
 ) (
   input  wire        clk,
   input  wire        host_clk,
