@@ -113,6 +113,9 @@ module frame_unit (
   wire [1:0] shift_next = above_16383_next ? 2'd2 :
                           above_8191_next  ? 2'd1 : 2'd0;
 
+  // Exponents shift in from the top, so pair m sits in bits 4m+3:4m once all
+  // sixteen pairs are done. The synthesis front end misreads a variable
+  // part-select on the left of an assignment.
   always @(posedge clk or negedge proc_rst_n) begin
     if (!proc_rst_n) begin
       phase       <= IDLE;
@@ -167,8 +170,8 @@ module frame_unit (
             above_8191  <= 1'b0;
             above_16383 <= 1'b0;
             if (stage == 3'd6) begin
-              phase                  <= SEPARATE;
-              exponents[4*pair +: 4] <= exponent;
+              phase     <= SEPARATE;
+              exponents <= {exponent, exponents[63:4]};
             end else begin
               stage    <= stage + 3'd1;
               shift    <= shift_next;

@@ -184,8 +184,15 @@ module steering_phase (
       x_term <= product;
     if (partial_valid && partial_op == OP_Y)
       delay <= delay_sum[33:15];
+    // Constant lanes, because the synthesis front end misreads a variable
+    // part-select on the left of an assignment
     if (partial_valid && partial_op[2])
-      write_data[16*partial_op[1:0]+:16] <= product[23:8];
+      case (partial_op[1:0])
+        2'd0:    write_data[15:0]  <= product[23:8];
+        2'd1:    write_data[31:16] <= product[23:8];
+        2'd2:    write_data[47:32] <= product[23:8];
+        default: write_data[63:48] <= product[23:8];
+      endcase
   end
 
   always @(posedge clk or negedge proc_rst_n) begin

@@ -1,0 +1,151 @@
+// =============================================================================
+// jtag_agent.sv : IEEE 1149.1 driver with TAP state tracking
+// =============================================================================
+module jtag_agent
+    import magdalena_tb_pkg::*;
+(
+    input  logic tck,
+    input  logic trst_n,
+    output logic tms,
+    output logic tdi,
+    input  logic tdo
+);
+
+// Inputs change 60 ns after the rising edge, inside the board's share of the period
+localparam real DRIVE_DELAY_NS = 10.0;
+
+typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE,
+    SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+} tap_state_t;
+
+tap_state_t state        = TEST_LOGIC_RESET;
+bit         reset_seen   = 1'b1;
+realtime    update_time  = 0.0;
+realtime    capture_time = 0.0;
+
+initial begin
+    tms = 1'b1;
+    tdi = 1'b0;
+end
+
+function automatic tap_state_t next_state(input tap_state_t current, input logic mode);
+    case (current)
+        TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+        RUN_TEST_IDLE:    return mode ? SELECT_DR : RUN_TEST_IDLE;
+        SELECT_DR:        return mode ? SELECT_IR : CAPTURE_DR;
+        CAPTURE_DR:       return mode ? EXIT1_DR : SHIFT_DR;
+        SHIFT_DR:         return mode ? EXIT1_DR : SHIFT_DR;
+        EXIT1_DR:         return mode ? UPDATE_DR : PAUSE_DR;
+        PAUSE_DR:         return mode ? EXIT2_DR : PAUSE_DR;
+        EXIT2_DR:         return mode ? UPDATE_DR : SHIFT_DR;
+        UPDATE_DR:        return mode ? SELECT_DR : RUN_TEST_IDLE;
+        SELECT_IR:        return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+        CAPTURE_IR:       return mode ? EXIT1_IR : SHIFT_IR;
+        SHIFT_IR:         return mode ? EXIT1_IR : SHIFT_IR;
+        EXIT1_IR:         return mode ? UPDATE_IR : PAUSE_IR;
+        PAUSE_IR:         return mode ? EXIT2_IR : PAUSE_IR;
+        EXIT2_IR:         return mode ? UPDATE_IR : SHIFT_IR;
+        default:          return mode ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+endfunction
+
+// -----------------------------------------------------------------------------
+// State tracking and tdo check
+// -----------------------------------------------------------------------------
+// tdo is set on the falling edge from the state entered at the rising edge
+// before it, so outside Shift-IR and Shift-DR it must read 0 here.
+always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+        state      = TEST_LOGIC_RESET;
+        reset_seen = 1'b1;
+    end else begin
+        if (!reset_seen && state != SHIFT_IR && state != SHIFT_DR && tdo !== 1'b0)
+            error($sformatf("jtag: tdo is %b outside Shift-IR and Shift-DR (state %s)", tdo, state.name()));
+        reset_seen = 1'b0;
+        if (next_state(state, tms) == UPDATE_DR)
+            update_time = $realtime;
+        if (state == CAPTURE_DR)
+            capture_time = $realtime;
+        state = next_state(state, tms);
+    end
+end
+
+// -----------------------------------------------------------------------------
+// Steps
+// -----------------------------------------------------------------------------
+// tdo moves only on falling edges, so it is read 1 ns after the rising edge,
+// once the state tracker above has seen that edge.
+task automatic step(input logic mode, input logic data, output logic sampled);
+    @(negedge tck);
+    #(DRIVE_DELAY_NS);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    #1;
+    sampled = tdo;
+endtask
+
+task automatic idle_cycles(input int count);
+    logic unused;
+    for (int i = 0; i < count; i++)
+        step(1'b0, 1'b0, unused);
+endtask
+
+// Five cycles with tms high reach Test-Logic-Reset from any state
+task automatic reset_by_tms();
+    logic unused;
+    for (int i = 0; i < 5; i++)
+        step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    if (state != RUN_TEST_IDLE)
+        error($sformatf("jtag: not in Run-Test/Idle after reset (%s)", state.name()));
+endtask
+
+task automatic shift_ir(input logic [3:0] value, output logic [3:0] captured);
+    logic unused;
+    if (state != RUN_TEST_IDLE && state != TEST_LOGIC_RESET)
+        error($sformatf("jtag: IR scan started in %s", state.name()));
+    if (state == TEST_LOGIC_RESET)
+        step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+        step(i == 3, value[i], captured[i]);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    if (captured != IR_CAPTURE)
+        error($sformatf("jtag: Capture-IR gave %b, expected %b", captured, IR_CAPTURE));
+endtask
+
+task automatic shift_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
+    logic unused;
+    captured = 64'h0;
+    if (state != RUN_TEST_IDLE && state != TEST_LOGIC_RESET)
+        error($sformatf("jtag: DR scan started in %s", state.name()));
+    if (state == TEST_LOGIC_RESET)
+        step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++)
+        step(i == length - 1, value[i], captured[i]);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+endtask
+
+task automatic load_instruction(input logic [3:0] value);
+    logic [3:0] captured;
+    shift_ir(value, captured);
+endtask
+
+task automatic read_dr32(output logic [31:0] value);
+    logic [63:0] captured;
+    shift_dr(32, 64'h0, captured);
+    value = captured[31:0];
+endtask
+
+endmodule

@@ -1,0 +1,1192 @@
+// =============================================================================
+// magdalena_tb.sv : chip-level self-checking testbench
+// =============================================================================
+module magdalena_tb;
+
+import magdalena_tb_pkg::*;
+
+// -----------------------------------------------------------------------------
+// Pins
+// -----------------------------------------------------------------------------
+logic        clk      = 1'b0;
+logic        host_clk = 1'b0;
+logic        tck      = 1'b0;
+logic        rst_n    = 1'b1;
+logic        trst_n   = 1'b1;
+logic        scan_en  = 1'b0;
+logic        tms;
+logic        tdi;
+wire         tdo;
+logic [7:0]  host_din;
+logic        host_din_valid;
+wire         host_din_ready;
+wire  [7:0]  host_dout;
+wire         host_dout_valid;
+logic        host_dout_ready;
+logic [15:0] pdm_dat;
+wire  [3:0]  pdm_clk;
+
+magdalena dut (
+    .clk             (clk),
+    .host_clk        (host_clk),
+    .tck             (tck),
+    .tms             (tms),
+    .tdi             (tdi),
+    .tdo             (tdo),
+    .trst_n          (trst_n),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .host_din        (host_din),
+    .host_din_valid  (host_din_valid),
+    .host_din_ready  (host_din_ready),
+    .host_dout       (host_dout),
+    .host_dout_valid (host_dout_valid),
+    .host_dout_ready (host_dout_ready),
+    .pdm_dat         (pdm_dat),
+    .pdm_clk         (pdm_clk)
+);
+
+// -----------------------------------------------------------------------------
+// Board
+// -----------------------------------------------------------------------------
+logic       checks_enabled = 1'b0;
+logic       scan_window    = 1'b0;
+logic [1:0] pdm_expect     = 2'd0;
+
+localparam logic [1:0] PDM_ANY     = 2'd0;
+localparam logic [1:0] PDM_RUNNING = 2'd1;
+localparam logic [1:0] PDM_STOPPED = 2'd2;
+
+host_link_agent host (
+    .host_clk        (host_clk),
+    .rst_n           (rst_n),
+    .host_din        (host_din),
+    .host_din_valid  (host_din_valid),
+    .host_din_ready  (host_din_ready),
+    .host_dout       (host_dout),
+    .host_dout_valid (host_dout_valid),
+    .host_dout_ready (host_dout_ready)
+);
+
+jtag_agent jtag (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+);
+
+pdm_microphones microphones (
+    .pdm_clk (pdm_clk),
+    .pdm_dat (pdm_dat)
+);
+
+magdalena_pin_checker pins (
+    .clk             (clk),
+    .host_clk        (host_clk),
+    .rst_n           (rst_n),
+    .enabled         (checks_enabled),
+    .scan_window     (scan_window),
+    .pdm_expect      (pdm_expect),
+    .host_din_ready  (host_din_ready),
+    .host_dout       (host_dout),
+    .host_dout_valid (host_dout_valid),
+    .host_dout_ready (host_dout_ready),
+    .pdm_clk         (pdm_clk)
+);
+
+// -----------------------------------------------------------------------------
+// Clocks
+// -----------------------------------------------------------------------------
+// The three clocks start at unrelated fractions of a nanosecond so that their
+// edges never line up.
+real    clk_period_ns  = 8.6806;
+real    host_period_ns = 40.0;
+real    tck_period_ns  = 100.0;
+longint clk_cycles     = 0;
+
+initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+        clk_period_ns = 8.6806;
+    #(1.37);
+    forever begin
+        clk = 1'b1;
+        #(clk_period_ns / 2.0);
+        clk = 1'b0;
+        #(clk_period_ns / 2.0);
+    end
+end
+
+initial begin
+    #(3.91);
+    forever begin
+        host_clk = 1'b1;
+        #(host_period_ns / 2.0);
+        host_clk = 1'b0;
+        #(host_period_ns / 2.0);
+    end
+end
+
+initial begin
+    #(17.29);
+    forever begin
+        tck = 1'b1;
+        #(tck_period_ns / 2.0);
+        tck = 1'b0;
+        #(tck_period_ns / 2.0);
+    end
+end
+
+always @(posedge clk)
+    clk_cycles++;
+
+task automatic wait_clk(input longint cycles);
+    repeat (cycles) @(posedge clk);
+endtask
+
+function automatic longint host_cycles(input longint clk_count);
+    return longint'(real'(clk_count) * clk_period_ns / host_period_ns) + 100;
+endfunction
+
+// -----------------------------------------------------------------------------
+// Scenario files
+// -----------------------------------------------------------------------------
+string       test_name = "";
+bit   [24:0] config_file [0:255];
+bit   [16:0] map_file    [0:MAP_WORDS-1];
+bit   [64:0] csm_file    [0:CSM_FILE_WORDS-1];
+int          config_count = 0;
+int          info_window_hops = -1;
+int          info_pdm_lines   = -1;
+bit          peak_given  [0:MAP_BANDS-1];
+int          peak_row    [0:MAP_BANDS-1];
+int          peak_column [0:MAP_BANDS-1];
+
+task automatic load_scenario(input string name);
+    string path;
+    string line;
+    int    file;
+    int    band;
+    int    row;
+    int    column;
+    int    value;
+
+    path = {"tests/cases/", name, "/"};
+
+    foreach (config_file[i])
+        config_file[i] = 25'h100_0000;
+    foreach (map_file[i])
+        map_file[i] = 17'h1_0000;
+    foreach (csm_file[i])
+        csm_file[i] = 65'h1_0000_0000_0000_0000;
+    $readmemh({path, "config.hex"}, config_file);
+    $readmemh({path, "map.hex"}, map_file);
+    $readmemh({path, "csm.hex"}, csm_file);
+
+    config_count = 0;
+    while (config_count < 256 && !config_file[config_count][24])
+        config_count++;
+    if (config_count == 0)
+        error($sformatf("scenario %s: config.hex holds no register writes", name));
+    foreach (map_file[i])
+        if (map_file[i][16]) begin
+            error($sformatf("scenario %s: map.hex ends at line %0d of %0d", name, i, MAP_WORDS));
+            break;
+        end
+    foreach (csm_file[i])
+        if (csm_file[i][64]) begin
+            error($sformatf("scenario %s: csm.hex ends at line %0d of %0d", name, i, CSM_FILE_WORDS));
+            break;
+        end
+
+    foreach (peak_given[band_index])
+        peak_given[band_index] = 1'b0;
+    file = $fopen({path, "info.txt"}, "r");
+    if (file == 0) begin
+        error($sformatf("scenario %s: info.txt cannot be read", name));
+    end else begin
+        while (!$feof(file)) begin
+            line = "";
+            void'($fgets(line, file));
+            if ($sscanf(line, "peak_band%d row %d column %d", band, row, column) == 3 && band >= 0 && band < MAP_BANDS) begin
+                peak_given[band]  = 1'b1;
+                peak_row[band]    = row;
+                peak_column[band] = column;
+            end else if ($sscanf(line, "window_hops %d", value) == 1) begin
+                info_window_hops = value;
+            end else if ($sscanf(line, "pdm_lines %d", value) == 1) begin
+                info_pdm_lines = value;
+            end
+        end
+        $fclose(file);
+    end
+
+    microphones.load({path, "pdm.hex"}, clk_period_ns);
+    if (info_pdm_lines != microphones.line_count)
+        error($sformatf("scenario %s: pdm.hex has %0d lines, info.txt says %0d", name,
+                        microphones.line_count, info_pdm_lines));
+    note($sformatf("scenario %s: %0d register writes, window of %0d hops", name, config_count, info_window_hops));
+endtask
+
+// -----------------------------------------------------------------------------
+// Resets
+// -----------------------------------------------------------------------------
+task automatic wait_link_ready(input int timeout_cycles = 400);
+    int cycles;
+    cycles = 0;
+    while (!host_din_ready && cycles < timeout_cycles) begin
+        @(posedge host_clk);
+        cycles++;
+    end
+    if (!host_din_ready)
+        error($sformatf("host_din_ready still low %0d host cycles after reset", cycles));
+endtask
+
+// Both resets fall together at power-up and rise apart, off every clock edge
+task automatic power_up();
+    rst_n  = 1'b1;
+    trst_n = 1'b1;
+    #(0.53);
+    rst_n  = 1'b0;
+    trst_n = 1'b0;
+    #(97.11);
+    checks_enabled = 1'b1;
+    #(213.37);
+    trst_n = 1'b1;
+    #(61.73);
+    rst_n = 1'b1;
+    wait_link_ready();
+    host.ready_mode = host.READY_ALWAYS;
+endtask
+
+// -----------------------------------------------------------------------------
+// Registers and imaging
+// -----------------------------------------------------------------------------
+task automatic load_config();
+    logic [7:0]  address;
+    logic [15:0] data;
+    logic [15:0] readback;
+    for (int i = 0; i < config_count; i++)
+        host.write_reg(config_file[i][23:16], config_file[i][15:0]);
+    for (int i = 0; i < config_count; i++)
+        host.request_reg(config_file[i][23:16]);
+    for (int i = 0; i < config_count; i++) begin
+        address = config_file[i][23:16];
+        data    = config_file[i][15:0];
+        host.take_reg(address, readback);
+        if (readback != (data & register_write_mask(address)))
+            error($sformatf("configuration register 0x%02h read 0x%04h after writing 0x%04h", address, readback, data));
+    end
+    host.check_reg(REG_WINDOW_HOPS, 16'(info_window_hops));
+endtask
+
+longint capture_start_cycle = 0;
+
+task automatic start_imaging();
+    int starts;
+    int cycles;
+    starts = microphones.starts[0];
+    host.write_reg(REG_CONTROL, 16'h0001);
+    cycles = 0;
+    while (microphones.starts[0] == starts && cycles < 4000) begin
+        @(posedge clk);
+        cycles++;
+    end
+    if (microphones.starts[0] == starts)
+        error("pdm_clk did not start after CONTROL.enable was set");
+    capture_start_cycle = clk_cycles;
+    pdm_expect          = PDM_RUNNING;
+endtask
+
+task automatic stop_imaging();
+    pdm_expect = PDM_ANY;
+    host.write_reg(REG_CONTROL, 16'h0000);
+    host.wait_sent();
+endtask
+
+task automatic read_status(output logic [15:0] status);
+    host.read_reg(REG_STATUS, status);
+endtask
+
+// Polls STATUS for a time and fails on any sign of a BIST run
+task automatic expect_no_bist(input longint cycles, input string reason, input bit done = 1'b0);
+    logic [15:0] status;
+    longint      end_cycle;
+    int          polls;
+    end_cycle = clk_cycles + cycles;
+    polls     = 0;
+    while (clk_cycles < end_cycle) begin
+        read_status(status);
+        polls++;
+        if (status[STATUS_BIST_RUN] || status[STATUS_BIST_DONE] != done) begin
+            error($sformatf("BIST run started %s (STATUS 0x%04h)", reason, status));
+            return;
+        end
+    end
+    note($sformatf("no BIST run %s over %0d clk cycles (%0d STATUS reads)", reason, cycles, polls));
+endtask
+
+// -----------------------------------------------------------------------------
+// Map checks
+// -----------------------------------------------------------------------------
+function automatic string map_word_name(input int index);
+    int pixel;
+    if (index < MAP_HEADER)
+        return $sformatf("header word %0d", index);
+    pixel = index - MAP_HEADER;
+    return $sformatf("word %0d (row %0d column %0d band %0d)", index, pixel / (MAP_COLUMNS * MAP_BANDS),
+                     (pixel / MAP_BANDS) % MAP_COLUMNS, pixel % MAP_BANDS);
+endfunction
+
+function automatic logic [15:0] expected_map_word(input int index, input int map_number);
+    if (index == 1)
+        return 16'(map_number);
+    return map_file[index][15:0];
+endfunction
+
+localparam int PREFIX_PIXELS = 40;
+
+// A map cut short must match the model up to the abort marker
+function automatic void check_map(input int map_number, input bit cut_short, input string label);
+    int mismatches;
+    int length;
+    logic [15:0] got;
+    logic [15:0] expected;
+    length     = host.map_length;
+    mismatches = 0;
+    if (cut_short && !host.map_aborted)
+        error($sformatf("%s: map was not closed by the abort marker", label));
+    if (!cut_short && host.map_aborted)
+        error($sformatf("%s: map ended by an abort marker after %0d words", label, length));
+    else if (!cut_short && length != MAP_WORDS)
+        error($sformatf("%s: map has %0d words, expected %0d", label, length, MAP_WORDS));
+    for (int i = 0; i < length; i++) begin
+        got      = host.map_words[i];
+        expected = expected_map_word(i, map_number);
+        if (got != expected) begin
+            mismatches++;
+            if (mismatches <= 12)
+                error($sformatf("%s: %s is 0x%04h, expected 0x%04h", label, map_word_name(i), got, expected));
+        end
+    end
+    if (mismatches > 0)
+        error($sformatf("%s: %0d of %0d words differ from the model", label, mismatches, length));
+    else if (cut_short)
+        note($sformatf("%s: %0d words match the model up to the abort marker", label, length));
+    else
+        note($sformatf("%s: %0d words match the model", label, length));
+endfunction
+
+// Every pixel sums all CSM entries, so a prefix already proves the whole matrix
+task automatic check_map_prefix(input int map_number, input int pixels, input string label);
+    int mismatches;
+    host.wait_map_words(MAP_HEADER + MAP_BANDS * pixels, host_cycles(longint'(pixels) * 4000));
+    mismatches = 0;
+    for (int i = 0; i < MAP_HEADER + MAP_BANDS * pixels; i++)
+        if (host.map_words[i] != expected_map_word(i, map_number)) begin
+            mismatches++;
+            if (mismatches <= 12)
+                error($sformatf("%s: %s is 0x%04h, expected 0x%04h", label, map_word_name(i), host.map_words[i],
+                                expected_map_word(i, map_number)));
+        end
+    if (mismatches == 0)
+        note($sformatf("%s: header and %0d pixels match the model with map number %0d", label, pixels, map_number));
+endtask
+
+function automatic void check_peaks(input string label);
+    int best_row;
+    int best_column;
+    logic [15:0] best;
+    logic [15:0] value;
+    for (int band = 0; band < MAP_BANDS; band++) begin
+        if (!peak_given[band])
+            continue;
+        best        = 16'h0000;
+        best_row    = 0;
+        best_column = 0;
+        for (int row = 0; row < MAP_ROWS; row++)
+            for (int column = 0; column < MAP_COLUMNS; column++) begin
+                value = host.map_words[MAP_HEADER + (row * MAP_COLUMNS + column) * MAP_BANDS + band];
+                if (value > best) begin
+                    best        = value;
+                    best_row    = row;
+                    best_column = column;
+                end
+            end
+        if (best_row != peak_row[band] || best_column != peak_column[band])
+            error($sformatf("%s: band %0d peaks at row %0d column %0d, expected row %0d column %0d", label, band,
+                            best_row, best_column, peak_row[band], peak_column[band]));
+        else
+            note($sformatf("%s: band %0d peak %0d at row %0d column %0d as expected", label, band, best,
+                           best_row, best_column));
+    end
+endfunction
+
+// -----------------------------------------------------------------------------
+// Memory readback
+// -----------------------------------------------------------------------------
+function automatic string memory_word_name(input int index);
+    if (index < 4 * CSM_WORDS)
+        return $sformatf("csm%0d[%0d]", index / CSM_WORDS, index % CSM_WORDS);
+    return $sformatf("auto_ram[%0d]", index - 4 * CSM_WORDS);
+endfunction
+
+function automatic string memory_word_fields(input int index, input logic [63:0] word);
+    if (index < 4 * CSM_WORDS)
+        return $sformatf("Mr 0x%07h Mi 0x%07h F %0d", word[27:0], word[55:28], word[63:56]);
+    return $sformatf("odd M 0x%07h F %0d, even M 0x%07h F %0d", word[57:32], word[63:58], word[25:0], word[31:26]);
+endfunction
+
+task automatic check_memories(input string label);
+    logic [3:0]  id;
+    logic [15:0] address;
+    logic [15:0] status;
+    logic [63:0] data;
+    logic [63:0] expected;
+    int          mismatches;
+    mismatches = 0;
+    for (int index = 0; index < CSM_FILE_WORDS; index++) begin
+        id      = (index < 4 * CSM_WORDS) ? 4'(index / CSM_WORDS) : 4'(MEM_ID_AUTO);
+        address = (index < 4 * CSM_WORDS) ? 16'(index % CSM_WORDS) : 16'(index - 4 * CSM_WORDS);
+        host.request_mem(id, address);
+    end
+    for (int index = 0; index < CSM_FILE_WORDS; index++) begin
+        id       = (index < 4 * CSM_WORDS) ? 4'(index / CSM_WORDS) : 4'(MEM_ID_AUTO);
+        address  = (index < 4 * CSM_WORDS) ? 16'(index % CSM_WORDS) : 16'(index - 4 * CSM_WORDS);
+        expected = csm_file[index][63:0];
+        host.take_mem(id, address, status, data);
+        if (status != MEM_DONE) begin
+            mismatches++;
+            if (mismatches <= 12)
+                error($sformatf("%s: READ_MEM %s gave status 0x%04h", label, memory_word_name(index), status));
+        end else if (data != expected) begin
+            mismatches++;
+            if (mismatches <= 12)
+                error($sformatf("%s: %s is 0x%016h (%s), expected 0x%016h (%s)", label, memory_word_name(index),
+                                data, memory_word_fields(index, data), expected,
+                                memory_word_fields(index, expected)));
+        end
+    end
+    if (mismatches > 0)
+        error($sformatf("%s: %0d of %0d memory words differ from the model", label, mismatches, CSM_FILE_WORDS));
+    else
+        note($sformatf("%s: %0d CSM and auto words match the model", label, CSM_FILE_WORDS));
+endtask
+
+// -----------------------------------------------------------------------------
+// BIST through the TAP
+// -----------------------------------------------------------------------------
+realtime bist_request_time = 0.0;
+
+task automatic bist_request(input logic level);
+    logic [63:0] captured;
+    jtag.load_instruction(IR_BIST_CTRL);
+    jtag.shift_dr(1, {63'h0, level}, captured);
+    bist_request_time = jtag.update_time;
+endtask
+
+task automatic bist_wait_done(output logic [31:0] result, output longint bound_cycles,
+                              input longint timeout_cycles = 20000);
+    longint end_cycle;
+    jtag.load_instruction(IR_BIST_STATUS);
+    end_cycle = clk_cycles + timeout_cycles;
+    result    = 32'h0;
+    while (!result[BIST_DONE_BIT] && clk_cycles < end_cycle)
+        jtag.read_dr32(result);
+    bound_cycles = longint'((jtag.capture_time - bist_request_time) / clk_period_ns) + 1;
+    if (!result[BIST_DONE_BIT])
+        error($sformatf("BIST not done %0d clk cycles after the request (BIST_STATUS 0x%08h)", timeout_cycles, result));
+endtask
+
+function automatic void check_bist_result(input logic [31:0] result, input longint bound_cycles, input string label);
+    int cycles;
+    cycles = result[31:16];
+    if (!result[BIST_PASS_BIT] || result[11:0] != 12'h000)
+        error($sformatf("%s: BIST failed, BIST_STATUS 0x%08h (fail bits %03h)", label, result, result[11:0]));
+    if (cycles < MARCH_CYCLES || cycles > BIST_CYCLES_LIMIT)
+        error($sformatf("%s: BIST run took %0d cycles, expected %0d to %0d", label, cycles, MARCH_CYCLES,
+                        BIST_CYCLES_LIMIT));
+    if (cycles > bound_cycles)
+        error($sformatf("%s: BIST reports %0d cycles, more than the %0d clk cycles from request to done", label,
+                        cycles, bound_cycles));
+    note($sformatf("%s: BIST_STATUS 0x%08h, %0d run cycles, %0d clk cycles from request to done seen", label,
+                   result, cycles, bound_cycles));
+endfunction
+
+// -----------------------------------------------------------------------------
+// Run: workload
+// -----------------------------------------------------------------------------
+// Idle power is taken between idle_start_ns and idle_end_ns, imaging power
+// between idle_end_ns and imaging_end_ns.
+localparam real IDLE_WINDOW_NS = 60000.0;
+
+task automatic run_workload();
+    logic [15:0] hop_cycles;
+    logic [15:0] status;
+    logic [15:0] map_count;
+    longint      enable_cycle;
+
+    load_scenario("workload");
+    power_up();
+    host.check_reg(REG_ID, CHIP_ID);
+    load_config();
+    host.wait_sent();
+
+    pdm_expect = PDM_STOPPED;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    #(IDLE_WINDOW_NS);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    enable_cycle = clk_cycles;
+    pdm_expect   = PDM_ANY;
+    start_imaging();
+    host.wait_map_header(1, host_cycles(longint'(info_window_hops + 3) * HOP_CYCLES));
+    note($sformatf("first map header %0d clk cycles after imaging was enabled", clk_cycles - enable_cycle));
+    host.wait_map_end(1, host_cycles(600000));
+    note($sformatf("first map ended %0d clk cycles after imaging was enabled", clk_cycles - enable_cycle));
+    check_map(0, 1'b0, "workload map 0");
+    check_peaks("workload map 0");
+
+    // Stop before the next window writes the CSM
+    host.request_reg(REG_HOP_CYCLES);
+    host.request_reg(REG_STATUS);
+    host.request_reg(REG_MAP_COUNT);
+    $display("FIGURE imaging_end_ns %0d", longint'($realtime));
+    stop_imaging();
+    host.take_reg(REG_HOP_CYCLES, hop_cycles);
+    host.take_reg(REG_STATUS, status);
+    host.take_reg(REG_MAP_COUNT, map_count);
+
+    $display("FIGURE hop_cycles %0d", hop_cycles);
+    if (hop_cycles == 0 || hop_cycles > HOP_CYCLES_LIMIT)
+        error($sformatf("HOP_CYCLES is %0d, expected 1 to %0d", hop_cycles, HOP_CYCLES_LIMIT));
+    if (!status[STATUS_CAPTURING] || status[STATUS_OVERRUN] || status[STATUS_BIST_RUN])
+        error($sformatf("STATUS 0x%04h while imaging, expected capturing without overrun or BIST", status));
+    if (map_count != 16'd1)
+        error($sformatf("MAP_COUNT is %0d after the first map, expected 1", map_count));
+
+    wait_clk(200);
+    pdm_expect = PDM_STOPPED;
+    read_status(status);
+    if (status[STATUS_CAPTURING] || status[STATUS_MAP_RUNNING])
+        error($sformatf("STATUS 0x%04h after imaging was disabled", status));
+
+    check_memories("workload window 0");
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: levels
+// -----------------------------------------------------------------------------
+// The map runs under random stalls of host_dout_ready and is then cut short
+// by clearing CONTROL.enable, which leaves the CSM of the first window.
+task automatic run_levels();
+    load_scenario("levels");
+    power_up();
+    load_config();
+    host.wait_sent();
+
+    host.ready_mode = host.READY_RANDOM;
+    start_imaging();
+    host.wait_map_header(1, host_cycles(longint'(info_window_hops + 3) * HOP_CYCLES));
+    check_map_prefix(0, PREFIX_PIXELS + $urandom_range(20), "levels map 0 under backpressure");
+
+    host.abort_allowed = 1'b1;
+    stop_imaging();
+    host.wait_map_end(1, host_cycles(40000));
+    check_map(0, 1'b1, "levels map 0 cut by clearing CONTROL.enable");
+    host.abort_allowed = 1'b0;
+    host.ready_mode    = host.READY_ALWAYS;
+    wait_clk(100);
+    pdm_expect = PDM_STOPPED;
+    host.check_reg(REG_STATUS, 16'h0000, 16'h000F);
+
+    check_memories("levels window 0");
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: host
+// -----------------------------------------------------------------------------
+task automatic run_host();
+    logic [15:0] data;
+    logic [15:0] pattern;
+    logic [15:0] status;
+    logic [63:0] first;
+    logic [63:0] second;
+    longint      accepted;
+    longint      last_accepted;
+    int          quiet;
+    int          commands;
+    int          packets;
+    logic [7:0]  read_only [0:9];
+
+    power_up();
+    host.valid_gaps = 1'b1;
+
+    // Reset values
+    for (int a = 0; a < 256; a++)
+        host.request_reg(8'(a));
+    for (int a = 0; a < 256; a++) begin
+        host.take_reg(8'(a), data);
+        if (data != register_reset_value(8'(a)))
+            error($sformatf("register 0x%02h resets to 0x%04h, expected 0x%04h", a, data, register_reset_value(8'(a))));
+    end
+    note("reset values of all 256 register addresses checked");
+
+    // Read and write registers
+    for (int a = 8'h08; a < 8'h60; a++) begin
+        if (register_write_mask(8'(a)) != 16'hFFFF)
+            continue;
+        pattern = 16'(a * 40503) ^ 16'h5A3C;
+        host.write_reg(8'(a), pattern);
+        host.check_reg(8'(a), pattern);
+        host.write_reg(8'(a), ~pattern);
+        host.check_reg(8'(a), ~pattern);
+    end
+    for (int value = 0; value < 5; value++) begin
+        data = (value == 0) ? 16'd1 : (value == 1) ? 16'd2 : (value == 2) ? 16'h0155 : (value == 3) ? 16'h02AA : 16'd1024;
+        host.write_reg(REG_WINDOW_HOPS, data);
+        host.check_reg(REG_WINDOW_HOPS, data);
+    end
+    host.write_reg(REG_WINDOW_HOPS, 16'hFFFF);
+    host.read_reg(REG_WINDOW_HOPS, data);
+    if (data != 16'h07FF && data != 16'd1024)
+        error($sformatf("WINDOW_HOPS reads 0x%04h after writing 0xFFFF", data));
+    host.write_reg(REG_WINDOW_HOPS, 16'h0000);
+    host.read_reg(REG_WINDOW_HOPS, data);
+    if (data != 16'h0000 && data != 16'h0001)
+        error($sformatf("WINDOW_HOPS reads 0x%04h after writing 0", data));
+    for (int value = 0; value < 4; value++) begin
+        data = (value == 0) ? 16'h1105 : (value == 1) ? 16'h0A17 : (value == 2) ? 16'h1700 : 16'h0012;
+        host.write_reg(REG_PDM_OFFSET, data);
+        host.check_reg(REG_PDM_OFFSET, data);
+    end
+    host.write_reg(REG_PDM_OFFSET, 16'hFFFF);
+    host.read_reg(REG_PDM_OFFSET, data);
+    if ((data & 16'hE0E0) != 16'h0000 || (data[4:0] != 5'd31 && data[4:0] != 5'd23)
+        || (data[12:8] != 5'd31 && data[12:8] != 5'd23))
+        error($sformatf("PDM_OFFSET reads 0x%04h after writing 0xFFFF", data));
+    host.write_reg(REG_PDM_OFFSET, 16'h1206);
+    host.write_reg(REG_CONTROL, 16'hFFFE);
+    host.check_reg(REG_CONTROL, 16'h0000);
+    note("read and write registers checked");
+
+    // Writes to read-only addresses
+    read_only = '{REG_ID, REG_STATUS, REG_HOP_CYCLES, REG_MAP_COUNT, 8'h07, 8'h10, 8'h1F, 8'h60, 8'h9C, 8'hFF};
+    foreach (read_only[i])
+        host.write_reg(read_only[i], 16'hFFFF);
+    foreach (read_only[i])
+        host.check_reg(read_only[i], register_reset_value(read_only[i]));
+    note("writes to read-only addresses ignored");
+
+    // Unknown command bytes
+    packets = host.packets_received;
+    for (int value = 0; value < 256; value++)
+        if (value == 0 || value > 4)
+            host.send_byte(8'(value));
+    host.check_reg(REG_ID, CHIP_ID);
+    wait_clk(400);
+    if (host.packets_received != packets + 1 || host.reg_queue.size() != 0 || host.mem_queue.size() != 0)
+        error($sformatf("%0d packets after 252 unknown command bytes and one READ_REG, expected 1",
+                        host.packets_received - packets));
+    note("unknown command bytes skipped");
+
+    // Memory reads while idle
+    for (int id = 5; id < 16; id += 5) begin
+        host.read_mem(4'(id), 16'h0010, status, first);
+        if (status != MEM_BAD_ID || first != 64'h0)
+            error($sformatf("READ_MEM id %0d gave status 0x%04h data 0x%016h, expected bad id and 0", id, status, first));
+    end
+    host.read_mem(4'(MEM_ID_AUTO), 16'h0005, status, first);
+    host.read_mem(4'(MEM_ID_AUTO), 16'h0045, status, second);
+    if (status != MEM_DONE || first != second)
+        error($sformatf("READ_MEM auto_ram 0x45 gave status 0x%04h data 0x%016h, expected the word at 5 (0x%016h)",
+                        status, second, first));
+    host.read_mem(4'd2, 16'h0011, status, first);
+    host.read_mem(4'd2, 16'hFE11, status, second);
+    if (status != MEM_DONE || first != second)
+        error($sformatf("READ_MEM csm2 0xFE11 gave status 0x%04h data 0x%016h, expected the word at 0x011 (0x%016h)",
+                        status, second, first));
+
+    // Memory reads while imaging
+    start_imaging();
+    read_status(status);
+    if (!status[STATUS_CAPTURING])
+        error($sformatf("STATUS 0x%04h while imaging, capturing bit clear", status));
+    host.read_mem(4'd0, 16'h0000, status, first);
+    if (status != MEM_BUSY || first != 64'h0)
+        error($sformatf("READ_MEM while imaging gave status 0x%04h data 0x%016h, expected busy and 0", status, first));
+    host.read_mem(4'(MEM_ID_AUTO), 16'h0003, status, first);
+    if (status != MEM_BUSY || first != 64'h0)
+        error($sformatf("READ_MEM auto_ram while imaging gave status 0x%04h, expected busy", status));
+    stop_imaging();
+    wait_clk(100);
+    pdm_expect = PDM_STOPPED;
+    host.check_reg(REG_CONTROL, 16'h0000);
+    host.read_mem(4'd0, 16'h0000, status, first);
+    if (status != MEM_DONE)
+        error($sformatf("READ_MEM after imaging stopped gave status 0x%04h, expected done", status));
+    note("READ_MEM status checked for bad id, address wrap, idle and imaging");
+
+    // Command FIFO until host_din_ready drops
+    host.ready_mode = host.READY_LOW;
+    host.valid_gaps = 1'b0;
+    accepted        = host.bytes_accepted;
+    commands        = 40;
+    for (int i = 0; i < commands; i++)
+        host.request_reg(REG_ID);
+    quiet         = 0;
+    last_accepted = host.bytes_accepted;
+    while (quiet < 200) begin
+        @(posedge host_clk);
+        if (host.bytes_accepted != last_accepted)
+            quiet = 0;
+        else
+            quiet++;
+        last_accepted = host.bytes_accepted;
+    end
+    accepted = host.bytes_accepted - accepted;
+    if (host_din_ready)
+        error($sformatf("host_din_ready still high after %0d command bytes with the output held", accepted));
+    if (accepted < 16 || accepted > 40)
+        error($sformatf("%0d command bytes taken before host_din_ready fell, expected 16 plus the decoder's share",
+                        accepted));
+    note($sformatf("host_din_ready fell after %0d command bytes with host_dout_ready low", accepted));
+    host.ready_mode = host.READY_ALWAYS;
+    for (int i = 0; i < commands; i++) begin
+        host.take_reg(REG_ID, data);
+        if (data != CHIP_ID)
+            error($sformatf("READ_REG %0d of %0d after the FIFO filled gave 0x%04h", i, commands, data));
+    end
+    wait_clk(400);
+    if (host.reg_queue.size() != 0)
+        error($sformatf("%0d extra REG responses after the FIFO test", host.reg_queue.size()));
+    note("command FIFO filled and drained without loss");
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: tap
+// -----------------------------------------------------------------------------
+// In shift mode the scan chains are flushed with zeros so that host_dout reads
+// 0 both in RTL, where scan-out is tied low, and in a netlist with chains.
+localparam longint SCAN_FLUSH_CYCLES = 12000;
+
+task automatic run_tap();
+    logic [31:0] value;
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    logic [3:0]  bypass_codes [0:4];
+    logic [15:0] data;
+
+    power_up();
+    pdm_expect = PDM_STOPPED;
+
+    // IDCODE after reset
+    jtag.read_dr32(value);
+    if (value != IDCODE)
+        error($sformatf("IDCODE after reset is 0x%08h, expected 0x%08h", value, IDCODE));
+
+    // BYPASS and unused codes
+    bypass_codes = '{IR_BYPASS, 4'h0, 4'h5, 4'hC, 4'hE};
+    pattern      = 64'h0000_0000_000B_5A93;
+    foreach (bypass_codes[i]) begin
+        jtag.load_instruction(bypass_codes[i]);
+        jtag.shift_dr(20, pattern, captured);
+        if (captured[19:0] != {pattern[18:0], 1'b0})
+            error($sformatf("IR 0x%01h: DR gave 0x%05h for 0x%05h, expected a one-cycle bypass", bypass_codes[i],
+                            captured[19:0], pattern[19:0]));
+    end
+
+    jtag.load_instruction(IR_IDCODE);
+    jtag.read_dr32(value);
+    if (value != IDCODE)
+        error($sformatf("IDCODE instruction gave 0x%08h", value));
+
+    // BIST registers idle
+    jtag.load_instruction(IR_BIST_CTRL);
+    jtag.shift_dr(1, 64'h0, captured);
+    if (captured[0] != 1'b0)
+        error("BIST_CTRL captured a request after reset");
+    jtag.load_instruction(IR_BIST_STATUS);
+    jtag.read_dr32(value);
+    if (value[BIST_DONE_BIT])
+        error($sformatf("BIST_STATUS 0x%08h reports done after reset", value));
+
+    // Test-Logic-Reset by TMS
+    jtag.load_instruction(IR_BYPASS);
+    jtag.reset_by_tms();
+    jtag.read_dr32(value);
+    if (value != IDCODE)
+        error($sformatf("IDCODE after Test-Logic-Reset by TMS is 0x%08h", value));
+    note("IDCODE, BYPASS, Capture-IR, BIST registers and TMS reset checked");
+
+    // A byte held on the host output shows the functional path
+    host.ready_mode = host.READY_LOW;
+    host.request_reg(REG_ID);
+    wait_clk(300);
+    if (!host_dout_valid || host_dout != 8'hFF)
+        error($sformatf("host_dout %02h valid %b with a REG response held, expected FF", host_dout, host_dout_valid));
+
+    // trst_n leaves SCAN_MODE
+    scan_window = 1'b1;
+    jtag.load_instruction(IR_SCAN_MODE);
+    jtag.shift_dr(8, 64'h96, captured);
+    if (captured[7:0] != 8'h2C)
+        error($sformatf("SCAN_MODE DR gave 0x%02h, expected a one-bit bypass (0x2C)", captured[7:0]));
+    #(311.7);
+    trst_n = 1'b0;
+    #(230.9);
+    trst_n = 1'b1;
+    wait_clk(20);
+    if (!host_dout_valid || host_dout != 8'hFF)
+        error($sformatf("host_dout %02h valid %b after trst_n in SCAN_MODE, expected FF", host_dout, host_dout_valid));
+    jtag.read_dr32(value);
+    if (value != IDCODE)
+        error($sformatf("IDCODE in the first tck cycles after trst_n is 0x%08h", value));
+    jtag.reset_by_tms();
+
+    // SCAN_MODE entry with shift and exit
+    jtag.load_instruction(IR_SCAN_MODE);
+    scan_en = 1'b1;
+    wait_clk(SCAN_FLUSH_CYCLES);
+    if (host_dout != 8'h00)
+        error($sformatf("host_dout is %02h in SCAN_MODE after flushing the chains with 0, expected 00", host_dout));
+    scan_en = 1'b0;
+    jtag.load_instruction(IR_IDCODE);
+    #(127.3);
+    rst_n = 1'b0;
+    #(181.9);
+    rst_n = 1'b1;
+    wait_link_ready();
+    scan_window = 1'b0;
+    host.ready_mode = host.READY_LOW;
+    host.request_reg(REG_ID);
+    wait_clk(300);
+    if (!host_dout_valid || host_dout != 8'hFF)
+        error($sformatf("host_dout %02h valid %b after SCAN_MODE exit, expected FF", host_dout, host_dout_valid));
+    host.ready_mode = host.READY_ALWAYS;
+    host.take_reg(REG_ID, data);
+    if (data != CHIP_ID)
+        error($sformatf("ID reads 0x%04h after SCAN_MODE exit", data));
+    jtag.read_dr32(value);
+    if (value != IDCODE)
+        error($sformatf("IDCODE after SCAN_MODE exit is 0x%08h", value));
+    note("SCAN_MODE entry, exit by instruction and by trst_n checked on host_dout");
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: bist_idle
+// -----------------------------------------------------------------------------
+bit status_polling      = 1'b0;
+bit status_poller_busy  = 1'b0;
+bit status_seen_running = 1'b0;
+
+task automatic poll_status();
+    logic [15:0] status;
+    status_poller_busy  = 1'b1;
+    status_seen_running = 1'b0;
+    while (status_polling) begin
+        read_status(status);
+        if (status[STATUS_BIST_RUN])
+            status_seen_running = 1'b1;
+    end
+    status_poller_busy = 1'b0;
+endtask
+
+task automatic run_bist_idle();
+    logic [31:0] result;
+    logic [31:0] again;
+    logic [63:0] captured;
+    logic [15:0] status;
+    longint      bound;
+
+    power_up();
+    pdm_expect = PDM_STOPPED;
+    read_status(status);
+    if (status[STATUS_BIST_RUN] || status[STATUS_BIST_DONE] || status[STATUS_BIST_PASS])
+        error($sformatf("STATUS 0x%04h shows BIST before any request", status));
+
+    status_polling = 1'b1;
+    fork
+        poll_status();
+    join_none
+    bist_request(1'b1);
+    bist_wait_done(result, bound);
+    status_polling = 1'b0;
+    while (status_poller_busy)
+        @(posedge host_clk);
+    check_bist_result(result, bound, "bist_idle run 1");
+    $display("FIGURE bist_cycles %0d", result[31:16]);
+    if (!status_seen_running)
+        error("STATUS never showed BIST running during the run");
+
+    read_status(status);
+    if (!status[STATUS_BIST_DONE] || !status[STATUS_BIST_PASS] || status[STATUS_BIST_RUN])
+        error($sformatf("STATUS 0x%04h after BIST, expected done and pass", status));
+    jtag.read_dr32(again);
+    if (again != result)
+        error($sformatf("BIST_STATUS changed to 0x%08h without a new run", again));
+    jtag.load_instruction(IR_BIST_CTRL);
+    jtag.shift_dr(1, 64'h1, captured);
+    if (captured[0] != 1'b1)
+        error("BIST_CTRL does not capture the held request");
+
+    // A second run needs the request low first
+    bist_request(1'b0);
+    wait_clk(200);
+    bist_request(1'b1);
+    jtag.load_instruction(IR_BIST_STATUS);
+    jtag.read_dr32(again);
+    if (again[BIST_DONE_BIT])
+        error($sformatf("BIST_STATUS 0x%08h still done after a new request", again));
+    bist_wait_done(again, bound);
+    check_bist_result(again, bound, "bist_idle run 2");
+    if (again[31:16] != result[31:16])
+        error($sformatf("second BIST run took %0d cycles, the first %0d", again[31:16], result[31:16]));
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: bist_busy
+// -----------------------------------------------------------------------------
+task automatic run_bist_busy();
+    logic [31:0] result;
+    logic [15:0] status;
+    longint      bound;
+    int          starts;
+    int          cycles;
+
+    load_scenario("levels");
+    power_up();
+    load_config();
+    start_imaging();
+    host.wait_map_header(1, host_cycles(longint'(info_window_hops + 3) * HOP_CYCLES));
+    host.wait_map_words(MAP_HEADER + MAP_BANDS * PREFIX_PIXELS + $urandom_range(7), host_cycles(400000));
+
+    host.abort_allowed = 1'b1;
+    pdm_expect         = PDM_ANY;
+    starts             = microphones.starts[0];
+    note($sformatf("BIST requested at map word %0d, %0d clk cycles after the map header", host.map_length,
+                   longint'(($realtime - host.map_header_time) / clk_period_ns)));
+    bist_request(1'b1);
+    host.wait_map_end(1, host_cycles(20000));
+    check_map(0, 1'b1, "map cut by BIST");
+    host.abort_allowed = 1'b0;
+
+    bist_wait_done(result, bound);
+    check_bist_result(result, bound, "bist_busy");
+    read_status(status);
+    if (!status[STATUS_BIST_DONE] || !status[STATUS_BIST_PASS])
+        error($sformatf("STATUS 0x%04h after BIST, expected done and pass", status));
+
+    cycles = 0;
+    while (microphones.starts[0] == starts && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+    end
+    if (microphones.starts[0] == starts)
+        error("pdm_clk did not restart after the BIST run");
+    pdm_expect = PDM_RUNNING;
+
+    host.ready_mode = host.READY_RANDOM;
+    host.wait_map_header(2, host_cycles(longint'(info_window_hops + 3) * HOP_CYCLES));
+    check_map_prefix(1, PREFIX_PIXELS, "first map after BIST under backpressure");
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: resets
+// -----------------------------------------------------------------------------
+
+task automatic run_resets();
+    logic [31:0] result;
+    logic [31:0] after;
+    logic [15:0] data;
+    logic [63:0] captured;
+    longint      bound;
+    int          headers;
+    int          ready_edges;
+    int          starts;
+    longint      pending;
+    longint      received;
+    longint      target;
+    logic [7:0]  address;
+
+    load_scenario("levels");
+    power_up();
+    load_config();
+
+    // Completed BIST run, request left high
+    bist_request(1'b1);
+    bist_wait_done(result, bound);
+    check_bist_result(result, bound, "resets BIST run 1");
+    host.check_reg(REG_STATUS, 16'h0030, 16'h0034);
+
+    // trst_n alone in mid-imaging
+    start_imaging();
+    jtag.load_instruction(IR_BYPASS);
+    wait_clk(5000 + $urandom_range(5000));
+    #(41.3);
+    trst_n = 1'b0;
+    #(230.7);
+    trst_n = 1'b1;
+    jtag.read_dr32(after);
+    if (after != IDCODE)
+        error($sformatf("first DR scan after trst_n gave 0x%08h, expected IDCODE", after));
+    jtag.reset_by_tms();
+    jtag.load_instruction(IR_BIST_CTRL);
+    jtag.shift_dr(1, 64'h0, captured);
+    if (captured[0] != 1'b0)
+        error("BIST request still set after trst_n");
+    host.check_reg(REG_STATUS, 16'h0031, 16'h0035);
+    expect_no_bist(15000, "after trst_n", 1'b1);
+    jtag.load_instruction(IR_BIST_STATUS);
+    jtag.read_dr32(after);
+    if (after != result)
+        error($sformatf("BIST_STATUS changed from 0x%08h to 0x%08h across trst_n", result, after));
+
+    // The request seen low re-arms, so a new request runs. It is placed in the
+    // butterflies of frame 1, where work_ram is accessed every cycle.
+    target = capture_start_cycle + 2 * HOP_CYCLES + 8000 + $urandom_range(16000);
+    if (clk_cycles < target)
+        wait_clk(target - clk_cycles);
+    note($sformatf("BIST run 2 requested %0d clk cycles after capture start", clk_cycles - capture_start_cycle));
+    pdm_expect = PDM_ANY;
+    starts     = microphones.starts[0];
+    bist_request(1'b1);
+    jtag.load_instruction(IR_BIST_STATUS);
+    jtag.read_dr32(after);
+    if (after[BIST_DONE_BIT])
+        error($sformatf("BIST_STATUS 0x%08h still done after a new request", after));
+    bist_wait_done(result, bound);
+    check_bist_result(result, bound, "resets BIST run 2");
+    wait_clk(1000);
+    if (microphones.starts[0] == starts)
+        error("imaging did not restart after the second BIST run");
+    pdm_expect = PDM_RUNNING;
+
+    // rst_n alone in mid-traffic, request still high
+    wait_clk(20000 + $urandom_range(20000));
+    host.ready_mode = host.READY_RANDOM;
+    for (int i = 0; i < 24; i++)
+        host.request_reg(8'(i % 16));
+    #(1100.0 + real'($urandom_range(900)));
+    pending  = host.pending_bytes();
+    received = host.bytes_received;
+    pdm_expect = PDM_ANY;
+    rst_n      = 1'b0;
+    host.flush();
+    host.request_reg(REG_ID);
+    host.ready_mode = host.READY_ALWAYS;
+    note($sformatf("rst_n asserted with %0d command bytes queued and %0d response bytes received", pending,
+                   received));
+    #(263.3);
+    pdm_expect = PDM_STOPPED;
+    rst_n      = 1'b1;
+
+    // First cycle after reset: the command byte is already waiting
+    ready_edges = 0;
+    while (!host_din_ready && ready_edges < 400) begin
+        @(posedge host_clk);
+        ready_edges++;
+    end
+    if (!host_din_valid || host_din != CMD_READ_REG)
+        error("bench: the access was not waiting when host_din_ready rose");
+    host.take_reg(REG_ID, data);
+    if (data != CHIP_ID)
+        error($sformatf("ID reads 0x%04h in the first access after rst_n", data));
+    note($sformatf("first access after rst_n taken %0d host cycles after release", ready_edges));
+    wait_clk(200);
+    if (host.reg_queue.size() != 0)
+        error("responses from before rst_n arrived after it");
+    for (int a = 0; a < 16; a++) begin
+        address = 8'(a);
+        host.check_reg(address, register_reset_value(address));
+    end
+    host.check_reg(REG_MIC_X0 + 8'd5, 16'h0000);
+
+    // No run with the request held high across rst_n
+    load_config();
+    start_imaging();
+    expect_no_bist(15000, "after rst_n with the request held high");
+
+    // Soft reset during a map in output
+    headers = host.map_headers;
+    host.wait_map_header(headers + 1, host_cycles(longint'(info_window_hops + 3) * HOP_CYCLES));
+    host.wait_map_words(MAP_HEADER + MAP_BANDS * PREFIX_PIXELS + $urandom_range(7), host_cycles(400000));
+    host.abort_allowed = 1'b1;
+    pdm_expect         = PDM_ANY;
+    host.soft_reset();
+    host.request_reg(REG_MAP_COUNT);
+    host.take_reg(REG_MAP_COUNT, data);
+    if (data != 16'd1)
+        error($sformatf("MAP_COUNT is %0d after a soft reset during map 0, expected 1", data));
+    host.wait_map_end(headers + 1, host_cycles(20000));
+    check_map(0, 1'b1, "map cut by soft reset");
+    host.abort_allowed = 1'b0;
+    host.check_reg(REG_CONTROL, 16'h0001);
+    host.check_reg(REG_WINDOW_HOPS, 16'(info_window_hops));
+
+    host.wait_map_header(headers + 2, host_cycles(longint'(info_window_hops + 3) * HOP_CYCLES));
+    check_map_prefix(1, PREFIX_PIXELS, "map after soft reset");
+
+    // CONTROL.enable cleared during a map in output
+    host.abort_allowed = 1'b1;
+    stop_imaging();
+    host.wait_map_end(headers + 2, host_cycles(20000));
+    check_map(1, 1'b1, "map cut by clearing CONTROL.enable");
+    host.abort_allowed = 1'b0;
+    wait_clk(100);
+    pdm_expect = PDM_STOPPED;
+    host.check_reg(REG_STATUS, 16'h0000, 16'h0007);
+    host.check_reg(REG_MAP_COUNT, 16'd2);
+endtask
+
+// -----------------------------------------------------------------------------
+// Sequence
+// -----------------------------------------------------------------------------
+longint watchdog_ns = 0;
+
+initial begin
+    if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+    case (test_name)
+        "workload":  watchdog_ns = 14_000_000;
+        "levels":    watchdog_ns = 12_000_000;
+        "host":      watchdog_ns = 3_000_000;
+        "tap":       watchdog_ns = 2_000_000;
+        "bist_idle": watchdog_ns = 2_000_000;
+        "bist_busy": watchdog_ns = 12_000_000;
+        "resets":    watchdog_ns = 12_000_000;
+        default:     watchdog_ns = 1_000;
+    endcase
+    fork
+        begin
+            #(real'(watchdog_ns));
+            error($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+            finish_run();
+        end
+    join_none
+
+    note($sformatf("test %s, clk period %0.4f ns", test_name, clk_period_ns));
+    case (test_name)
+        "workload":  run_workload();
+        "levels":    run_levels();
+        "host":      run_host();
+        "tap":       run_tap();
+        "bist_idle": run_bist_idle();
+        "bist_busy": run_bist_busy();
+        "resets":    run_resets();
+        default:     error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_clk(50);
+    finish_run();
+end
+
+function automatic void finish_run();
+    note($sformatf("test %s ends after %0d clk cycles", test_name, clk_cycles));
+    if (error_count == 0)
+        $display("BENCH PASS");
+    else
+        $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+endfunction
+
+endmodule

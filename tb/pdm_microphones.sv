@@ -1,0 +1,73 @@
+// =============================================================================
+// pdm_microphones.sv : 32 PDM microphone models from a vector file
+// =============================================================================
+module pdm_microphones
+    import magdalena_tb_pkg::*;
+(
+    input  logic [3:0]  pdm_clk,
+    output logic [15:0] pdm_dat
+);
+
+localparam int  MAX_LINES     = 65536;
+localparam real DATA_DELAY_NS = 5.0;
+
+// Bit 32 marks a line that the file did not fill
+bit [32:0] lines [0:MAX_LINES-1];
+int        line_count   = 0;
+real       clock_period = 8.6806;
+int        starts       [0:3];
+longint    period_index [0:3];
+realtime   last_edge    [0:3];
+
+initial begin
+    pdm_dat = 16'h0000;
+    foreach (starts[group]) begin
+        starts[group]       = 0;
+        period_index[group] = 0;
+        last_edge[group]    = -1.0e9;
+    end
+end
+
+task automatic load(input string path, input real clk_period_ns);
+    clock_period = clk_period_ns;
+    foreach (lines[i])
+        lines[i] = 33'h1_0000_0000;
+    $readmemh(path, lines);
+    line_count = 0;
+    while (line_count < MAX_LINES && !lines[line_count][32])
+        line_count++;
+    if (line_count == 0)
+        error($sformatf("microphones: no PDM lines in %s", path));
+    else
+        note($sformatf("microphones: %0d PDM periods from %s", line_count, path));
+endtask
+
+// -----------------------------------------------------------------------------
+// One model per PDM clock, eight microphones each
+// -----------------------------------------------------------------------------
+// Period 0 starts at the first rising edge after the clock was stopped for
+// longer than 12 core cycles, so every capture start replays the file.
+for (genvar group = 0; group < 4; group++) begin : g_group
+    always @(pdm_clk[group]) begin
+        automatic realtime now = $realtime;
+        automatic realtime gap = now - last_edge[group];
+        automatic bit      high = pdm_clk[group];
+        automatic int      line;
+        last_edge[group] = now;
+        if (high) begin
+            if (gap > 12.5 * clock_period) begin
+                period_index[group] = 0;
+                starts[group]++;
+            end else begin
+                period_index[group]++;
+            end
+        end
+        line = (line_count == 0) ? 0 : int'(period_index[group] % line_count);
+
+        #(DATA_DELAY_NS);
+        for (int pad = 4 * group; pad < 4 * group + 4; pad++)
+            pdm_dat[pad] = lines[line][2 * pad + (high ? 0 : 1)];
+    end
+end
+
+endmodule
