@@ -659,6 +659,10 @@ A run starts only on a high request that follows a low one. A request held high
 starts one run, and lowering it during a run does not stop that run. The same
 result is visible at the host link in ``STATUS`` bits 2, 4 and 5.
 
+A run overwrites every memory. Because March C- ends with a read of the
+all-zeros background, every word of every SRAM reads 0 after a run, so the
+CSM and autos of an earlier window are lost.
+
 
 ======================
 8. Concurrent requests

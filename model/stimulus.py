@@ -108,15 +108,15 @@ WORKLOAD_SOURCES = (
 )
 
 LEVELS_GROUPS = (
-    # first pair  last pair  level
-    (0,           3,         None),
-    (4,           7,         -40.0),
-    (8,           11,        0.0),
-    (12,          15,        -60.0),
+    # first pair  last pair  level   level change per hop (dB)
+    (0,           3,         None,   (0, 0, 0, 0, 0, 0)),
+    (4,           7,         -40.0,  (0, 0, 27, -9, 0, 0)),
+    (8,           11,        0.0,    (0, 0, -20, -3, 0, 0)),
+    (12,          15,        -60.0,  (0, 0, -6, 31, 0, 0)),
 )
 LEVELS_BIN = 13
-LEVELS_ROW = 9
-LEVELS_COLUMN = 14
+LEVELS_ROW = 2
+LEVELS_COLUMN = 21
 
 
 def workload(hops=8):
@@ -144,20 +144,26 @@ def workload(hops=8):
     }
 
 
-def levels(hops=4):
-    window_hops = 1
+def levels(hops=6):
+    window_hops = 3
     config = model.Config(config_writes(window_hops))
     periods = hops * model.PERIODS_PER_HOP
     frequency = bin_frequency(LEVELS_BIN)
 
-    gains = np.zeros(model.CHANNELS)
-    for first, last, level in LEVELS_GROUPS:
+    # Levels step at hop boundaries, so that the later frames of the window
+    # add band sums well below and well above the stored entries
+    envelope = np.zeros((model.CHANNELS, periods))
+    hop_of_period = np.arange(periods) // model.PERIODS_PER_HOP
+    for first, last, level, steps in LEVELS_GROUPS:
         if level is not None:
-            gains[2 * first:2 * last + 2] = 10 ** (level / 20)
-    signal = plane_wave(config, periods, frequency, 0.0, 0, LEVELS_ROW, LEVELS_COLUMN, gains=gains, phase=0.7)
+            hop_levels = level + np.cumsum(steps)
+            envelope[2 * first:2 * last + 2, :] = 10 ** (hop_levels[hop_of_period] / 20)
+    envelope = np.minimum(envelope, 1.0)
+    signal = plane_wave(config, periods, frequency, 0.0, 0, LEVELS_ROW, LEVELS_COLUMN, phase=0.7) * envelope
 
-    description = ("%.0f Hz tone from row %d column %d: FFT pairs 0-3 silent, 4-7 at -40 dBFS, "
-                   "8-11 at 0 dBFS, 12-15 at -60 dBFS" % (frequency, LEVELS_ROW, LEVELS_COLUMN))
+    description = ("%.0f Hz tone from row %d column %d: FFT pairs 0-3 silent, 4-7 from -40 dBFS, "
+                   "8-11 from 0 dBFS, 12-15 from -60 dBFS, levels stepping at hops 2 and 3"
+                   % (frequency, LEVELS_ROW, LEVELS_COLUMN))
     return {
         "name":        "levels",
         "writes":      config_writes(window_hops),

@@ -601,6 +601,35 @@ task automatic run_levels();
     host.check_reg(REG_STATUS, 16'h0000, 16'h000F);
 
     check_memories("levels window 0");
+    check_cleared_by_bist();
+endtask
+
+// A March C- run ends on a read of the all-zeros background, so every word
+// of every memory reads 0 after BIST, whatever imaging left there
+task automatic check_cleared_by_bist();
+    logic [31:0] result;
+    longint      bound;
+    logic [15:0] status;
+    logic [63:0] data;
+    logic [15:0] address;
+    int          nonzero;
+    bist_request(1'b1);
+    bist_wait_done(result, bound);
+    check_bist_result(result, bound, "BIST after the levels window");
+    nonzero = 0;
+    for (int id = 0; id <= MEM_ID_AUTO; id++) begin
+        for (int sample = 0; sample < 6; sample++) begin
+            address = (id == MEM_ID_AUTO) ? 16'($urandom_range(63)) : 16'($urandom_range(CSM_WORDS - 1));
+            host.read_mem(4'(id), address, status, data);
+            if (status != MEM_DONE || data != 64'h0) begin
+                nonzero++;
+                error($sformatf("after BIST: memory %0d word %0d reads 0x%016h with status 0x%04h, expected 0",
+                                id, address, data, status));
+            end
+        end
+    end
+    if (nonzero == 0)
+        note("after BIST: sampled CSM and auto words read 0");
 endtask
 
 // -----------------------------------------------------------------------------
