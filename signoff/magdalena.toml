@@ -74,3 +74,37 @@ reason = "10 pF of board load lies above the 16 mA pad's Liberty maximum capacit
 [[timing.macro_pin]]
 name   = ["u_pad_pdm_clk_*/pad"]
 reason = "each PDM clock drives eight microphones and their trace, 24 pF, inside the 30 mA pad's delay tables"
+
+# ------------------------------------------------------------------------------
+# Board drivers of the clock, PDM and reset pads in the functional modes
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name   = "clk"
+modes  = ["func", "bist", "capture"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "host_clk"
+modes  = ["func", "bist", "capture"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "tck"
+modes  = ["func", "bist", "capture"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "pdm_dat*"
+modes  = ["func", "bist", "capture"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+modes  = ["func", "bist", "capture"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "trst_n"
+modes  = ["func", "bist", "capture"]
+driver = "sg13g2_buf_4"

@@ -1,0 +1,64 @@
+# ==============================================================================
+# shift.sdc: scan shift at 20 MHz on every clock
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# One tester clock drives all three clock pads, so the clocks share one
+# waveform and the crossings between them, with their lockup latches, are timed.
+# The PDM clock pads are plain outputs of scan flops here.
+create_clock -name clk      -period 50.0 [get_ports clk]
+create_clock -name host_clk -period 50.0 [get_ports host_clk]
+create_clock -name tck      -period 50.0 [get_ports tck]
+
+set_clock_uncertainty -setup 1.5  [get_clocks {clk host_clk tck}]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk host_clk tck}]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# scan_en is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# The TAP holds SCAN_MODE, with tms low keeping it in Run-Test/Idle, so the
+# scan pins are routed to the chains and every clock gate is forced on
+set_case_analysis 1 [get_pins {u_core.u_tap.test_mode$*/Q}]
+
+source constraints/environment.sdc
+
+# ------------------------------------------------------------------------------
+# Tester pins
+# ------------------------------------------------------------------------------
+
+# Scan-in k enters on pdm_dat[k] and scan-out k leaves on host_dout[k]. The
+# tester drives every other pin against the same clock, so no port is
+# asynchronous in this mode.
+set scan_clock   [at_mean_arrival clk]
+set core_inputs  [get_ports {pdm_dat[*] rst_n}]
+set core_outputs [get_ports {host_dout[*] pdm_clk[*]}]
+
+set_input_delay  {*}$scan_clock -max 30.0 $core_inputs
+set_input_delay  {*}$scan_clock -min 0.0  $core_inputs
+set_output_delay {*}$scan_clock -max 30.0 $core_outputs
+set_output_delay {*}$scan_clock -min 0.0  $core_outputs
+
+set host_clock   [at_mean_arrival host_clk]
+set host_inputs  [get_ports {host_din[*] host_din_valid host_dout_ready}]
+set host_outputs [get_ports {host_dout_valid host_din_ready}]
+
+set_input_delay  {*}$host_clock -max 30.0 $host_inputs
+set_input_delay  {*}$host_clock -min 0.0  $host_inputs
+set_output_delay {*}$host_clock -max 30.0 $host_outputs
+set_output_delay {*}$host_clock -min 0.0  $host_outputs
+
+set jtag_clock [at_mean_arrival tck]
+
+set_input_delay {*}$jtag_clock -max 30.0 [get_ports {tms tdi trst_n}]
+set_input_delay {*}$jtag_clock -min 0.0  [get_ports {tms tdi trst_n}]
+
+# tdo changes on the falling edge of tck, so its budget counts from that edge
+set_output_delay {*}$jtag_clock -clock_fall -max 30.0 [get_ports tdo]
+set_output_delay {*}$jtag_clock -clock_fall -min 0.0  [get_ports tdo]
