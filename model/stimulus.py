@@ -110,7 +110,7 @@ WORKLOAD_SOURCES = (
 LEVELS_GROUPS = (
     # first pair  last pair  level   level change per hop (dB)
     (0,           3,         None,   (0, 0, 0, 0, 0, 0)),
-    (4,           7,         -40.0,  (0, 0, 27, -9, 0, 0)),
+    (4,           7,         -40.0,  (0, 0, 36, -20, 0, 0)),
     (8,           11,        0.0,    (0, 0, -20, -3, 0, 0)),
     (12,          15,        -60.0,  (0, 0, -6, 31, 0, 0)),
 )
