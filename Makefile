@@ -14,7 +14,7 @@ ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan place check-floorplan ci-flow clean-flow ci ci-sim ci-model ci-early vectors roms
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -42,6 +42,36 @@ check-floorplan: place
 ci-flow:
 	$(MAKE) clean-flow
 	$(MAKE) check-floorplan
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF  = signoff run signoff/magdalena.toml
+CI_PLACE = $(WORK_HOME)/results/ihp-sg13g2/magdalena/ci/3_3_place_gp.odb
+
+# Simulation and flow run side by side: make -j3 ci
+ci: ci-sim ci-model ci-early
+
+ci-sim:
+	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/ci-sim
+
+ci-model:
+	python3 model/test_model.py
+
+ci-early:
+	$(MAKE) ci-flow FLOW_VARIANT=ci
+	$(SIGNOFF) --early $(CI_PLACE) -j 4 --out build/signoff/ci-early
+
+# ------------------------------------------------------------------------------
+# Generated sources
+# ------------------------------------------------------------------------------
+
+vectors:
+	python3 model/make_vectors.py
+
+roms:
+	python3 model/make_rom_tables.py
 
 # ------------------------------------------------------------------------------
 # Housekeeping
