@@ -108,3 +108,65 @@ driver = "sg13g2_buf_4"
 name   = "trst_n"
 modes  = ["func", "bist", "capture"]
 driver = "sg13g2_buf_4"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings and asynchronous inputs
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "trst_n"]
+modes  = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester controls every reset from the pads"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pdm_dat"]
+to     = ["u_core.g_pdm_sync[*].u_sync.stage1"]
+reason = "microphone data pads, asynchronous to clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_host_link.u_command_fifo.read_gray", "u_core.u_host_link.u_command_fifo.write_gray",
+          "u_core.u_host_link.u_command_fifo.read_binary[4]", "u_core.u_host_link.u_command_fifo.write_binary[4]",
+          "u_core.u_host_link.u_output_fifo.read_gray", "u_core.u_host_link.u_output_fifo.write_gray",
+          "u_core.u_host_link.u_output_fifo.read_binary[4]", "u_core.u_host_link.u_output_fifo.write_binary[4]"]
+reason = "Gray-coded FIFO pointers between host_clk and clk; synthesis merges the top binary bit with the top Gray bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tap.bist_request"]
+reason = "BIST request level from the TAP into clk, synchronizer preset to 1 by the clk reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_clock_control.bist_done"]
+to     = ["u_core.u_tap.u_done_sync.stage1"]
+reason = "BIST done level from clk into tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_clock_control.bist_done", "u_core.u_clock_control.bist_cycles", "u_core.u_*.bist_fail"]
+to     = ["u_core.u_tap.data_shift"]
+reason = "BIST result, held stable from done until the next run and captured by the TAP only once done is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_host_link.u_command_fifo.storage", "u_core.u_host_link.u_output_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2", "u_core.u_host_reset.stage1", "u_core.u_host_reset.stage2"]
+reason = "chip reset: asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_host_link.core_out_of_reset"]
+reason = "the host side holds ready and valid low until the clk domain has left reset, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 test reset, asynchronous to tck by definition; the TAP leaves Test-Logic-Reset only on TMS low at a tck edge"
