@@ -107,6 +107,25 @@ module capture (
     end
   end
 
+  // The ring selects are registered from the next phase and integration
+  // state, so no select is decoded in the cycle that it drives the ring. The
+  // clear follows capture_enable one cycle late, which is harmless because
+  // the processing reset has already cleared the ring whenever capture is off.
+  wire update_next = capture_enable && (integrating || phase == LAST_PHASE) && (phase_next < UPDATES);
+
+  reg update;
+  reg pass;
+
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
+      update <= 1'b0;
+      pass   <= 1'b0;
+    end else begin
+      update <= update_next;
+      pass   <= capture_enable && !update_next;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Integrator ring
   // ---------------------------------------------------------------------------
@@ -117,7 +136,6 @@ module capture (
   // counts 16 to 23.
   reg  [3:0]  head_pad;
   wire [89:0] head_state;
-  wire        update = integrating && (phase < UPDATES);
 
   wire [14:0] even_i1 = head_state[14:0];
   wire [14:0] even_i2 = head_state[29:15];
@@ -136,16 +154,7 @@ module capture (
                                even_i2 + even_i1,
                                even_i1 + even_step};
 
-  reg [89:0] tail_state;
-
-  always @* begin
-    if (!capture_enable)
-      tail_state = 90'd0;
-    else if (update)
-      tail_state = updated_state;
-    else
-      tail_state = head_state;
-  end
+  wire [89:0] tail_state = ({90{update}} & updated_state) | ({90{pass}} & head_state);
 
   reg [16*90-1:0] ring;
 

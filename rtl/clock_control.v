@@ -103,9 +103,30 @@ module clock_control (
     end
   end
 
-  assign bist_running = bist_state != BIST_IDLE;
-  assign quiet        = bist_running;
-  assign bist_clear   = bist_state == BIST_ENTRY_QUIET;
+  // The running flag and the clear pulse reach all twelve wrappers, so they
+  // are registered from the next state instead of decoded from bist_state
+  wire running_next = bist_start ||
+                      bist_state == BIST_ENTRY_QUIET  ||
+                      bist_state == BIST_ENTRY_ENABLE ||
+                      bist_state == BIST_MARCH        ||
+                      bist_state == BIST_EXIT_IDLE;
+
+  reg running;
+  reg clear_pulse;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running     <= 1'b0;
+      clear_pulse <= 1'b0;
+    end else begin
+      running     <= running_next;
+      clear_pulse <= bist_start;
+    end
+  end
+
+  assign bist_running = running;
+  assign quiet        = running;
+  assign bist_clear   = clear_pulse;
   assign march_start  = bist_state == BIST_ENTRY_ENABLE;
 
   // ---------------------------------------------------------------------------

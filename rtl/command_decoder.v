@@ -62,6 +62,7 @@ module command_decoder (
   localparam [3:0] STATE_MEM_DECIDE   = 4'd9;
   localparam [3:0] STATE_MEM_WAIT     = 4'd10;
   localparam [3:0] STATE_RESPOND      = 4'd11;
+  localparam [3:0] STATE_READ_WAIT    = 4'd12;
 
   reg [3:0]  state;
   reg [7:0]  memory_id;
@@ -145,9 +146,12 @@ module command_decoder (
         STATE_READ_ADDR: begin
           if (byte_taken) begin
             register_address <= command_data;
-            state            <= STATE_READ_FETCH;
+            state            <= STATE_READ_WAIT;
           end
         end
+
+        // The register file returns read data one cycle after the address
+        STATE_READ_WAIT: state <= STATE_READ_FETCH;
 
         STATE_READ_FETCH: begin
           response_memory <= 1'b0;

@@ -166,35 +166,46 @@ module config_registers (
   // Read port
   // ---------------------------------------------------------------------------
 
+  // The read data are registered, so a read returns the register selected by
+  // the address one cycle earlier. The decoder waits that cycle.
   wire [15:0] status_word = {10'd0, bist_pass, bist_done, overrun,
                              bist_running, map_running, capturing};
 
+  reg [15:0] read_value;
+
   always @(*) begin
     case (address)
-      ADDR_ID:          read_data = CHIP_ID;
-      ADDR_CONTROL:     read_data = {15'd0, enable};
-      ADDR_STATUS:      read_data = status_word;
-      ADDR_WINDOW_HOPS: read_data = {5'd0, window_hops};
-      ADDR_PDM_OFFSET:  read_data = {3'd0, pdm_offset_odd, 3'd0, pdm_offset_even};
-      ADDR_HOP_CYCLES:  read_data = hop_cycles;
-      ADDR_MAP_COUNT:   read_data = {1'b0, map_count};
-      ADDR_BAND_K0:     read_data = band_k0;
-      ADDR_BAND_K1:     read_data = band_k1;
-      ADDR_BAND_K2:     read_data = band_k2;
-      ADDR_BAND_K3:     read_data = band_k3;
-      ADDR_UX0:         read_data = ux0;
-      ADDR_DUX:         read_data = dux;
-      ADDR_UY0:         read_data = uy0;
-      ADDR_DUY:         read_data = duy;
+      ADDR_ID:          read_value = CHIP_ID;
+      ADDR_CONTROL:     read_value = {15'd0, enable};
+      ADDR_STATUS:      read_value = status_word;
+      ADDR_WINDOW_HOPS: read_value = {5'd0, window_hops};
+      ADDR_PDM_OFFSET:  read_value = {3'd0, pdm_offset_odd, 3'd0, pdm_offset_even};
+      ADDR_HOP_CYCLES:  read_value = hop_cycles;
+      ADDR_MAP_COUNT:   read_value = {1'b0, map_count};
+      ADDR_BAND_K0:     read_value = band_k0;
+      ADDR_BAND_K1:     read_value = band_k1;
+      ADDR_BAND_K2:     read_value = band_k2;
+      ADDR_BAND_K3:     read_value = band_k3;
+      ADDR_UX0:         read_value = ux0;
+      ADDR_DUX:         read_value = dux;
+      ADDR_UY0:         read_value = uy0;
+      ADDR_DUY:         read_value = duy;
       default: begin
         if (address[7:5] == 3'b001)
-          read_data = mic_x[address[4:0]];
+          read_value = mic_x[address[4:0]];
         else if (address[7:5] == 3'b010)
-          read_data = mic_y[address[4:0]];
+          read_value = mic_y[address[4:0]];
         else
-          read_data = 16'h0000;
+          read_value = 16'h0000;
       end
     endcase
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_data <= 16'h0000;
+    else
+      read_data <= read_value;
   end
 
 endmodule

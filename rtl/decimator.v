@@ -58,6 +58,18 @@ module decimator (
   wire last_pad    = pad == 4'd15;
   wire hop_done    = odd_sample && (sample_count[6:1] == 6'd63) && last_pad;
 
+  // Capture enable is registered here once more because it arrives from the
+  // clock control across the south band. The one cycle of delay only
+  // postpones the comb_ram clear, which ends long before the first comb word.
+  reg enabled;
+
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n)
+      enabled <= 1'b0;
+    else
+      enabled <= capture_enable;
+  end
+
   always @(posedge clk or negedge proc_rst_n) begin
     if (!proc_rst_n) begin
       state        <= IDLE;
@@ -65,7 +77,7 @@ module decimator (
       pad          <= 4'd0;
       step         <= 5'd0;
       sample_count <= 7'd0;
-    end else if (!capture_enable) begin
+    end else if (!enabled) begin
       state        <= IDLE;
       clear_addr   <= 8'd0;
       pad          <= 4'd0;
@@ -326,6 +338,13 @@ module decimator (
   // Control register
   // ---------------------------------------------------------------------------
 
+  // Operand shifts of 0, 1, 2, 3, 4 and 7 bits, one-hot
+  wire [5:0] shift_select = (operand_shift == 3'd1) ? 6'b000010 :
+                            (operand_shift == 3'd2) ? 6'b000100 :
+                            (operand_shift == 3'd3) ? 6'b001000 :
+                            (operand_shift == 3'd4) ? 6'b010000 :
+                            (operand_shift == 3'd7) ? 6'b100000 : 6'b000001;
+
   // The decoded step is registered and acts one cycle later, which keeps the
   // step decode out of the accumulator and memory paths
   wire running = state == RUN;
@@ -334,10 +353,12 @@ module decimator (
   reg       control_write;
   reg [7:0] control_addr;
   reg [1:0] control_write_source;
-  reg [1:0] control_acc_op;
+  reg       control_clear;
+  reg       control_history;
+  reg       control_accumulate;
   reg       control_subtract;
   reg       control_operand_x;
-  reg [2:0] control_shift;
+  reg [5:0] control_shift;
   reg       control_load_x;
   reg       control_load_output;
   reg [8:0] control_ring_addr;
@@ -350,10 +371,12 @@ module decimator (
       control_write        <= 1'b0;
       control_addr         <= 8'd0;
       control_write_source <= WRITE_RDATA;
-      control_acc_op       <= ACC_HOLD;
+      control_clear        <= 1'b0;
+      control_history      <= 1'b0;
+      control_accumulate   <= 1'b0;
       control_subtract     <= 1'b0;
       control_operand_x    <= 1'b0;
-      control_shift        <= 3'd0;
+      control_shift        <= 6'd1;
       control_load_x       <= 1'b0;
       control_load_output  <= 1'b0;
       control_ring_addr    <= 9'd0;
@@ -364,10 +387,12 @@ module decimator (
       control_write        <= running && program_write;
       control_addr         <= {pad, program_word};
       control_write_source <= write_source;
-      control_acc_op       <= running ? acc_op : ACC_HOLD;
+      control_clear        <= running && acc_op == ACC_LOAD;
+      control_history      <= running && acc_op == ACC_HISTORY;
+      control_accumulate   <= running && (acc_op == ACC_LOAD || acc_op == ACC_ADD);
       control_subtract     <= acc_subtract;
       control_operand_x    <= operand_x;
-      control_shift        <= operand_shift;
+      control_shift        <= shift_select;
       control_load_x       <= running && load_x;
       control_load_output  <= running && load_output;
       control_ring_addr    <= {sample_count[6:1], pad[3:1]};
@@ -398,20 +423,14 @@ module decimator (
       wire [15:0] operand    = control_operand_x ? {x[14], x} : rdata_half;
       wire [24:0] extended   = {{9{operand[15]}}, operand};
 
-      reg [24:0] shifted;
+      wire [24:0] shifted = ({25{control_shift[0]}} & extended)        |
+                            ({25{control_shift[1]}} & (extended << 1)) |
+                            ({25{control_shift[2]}} & (extended << 2)) |
+                            ({25{control_shift[3]}} & (extended << 3)) |
+                            ({25{control_shift[4]}} & (extended << 4)) |
+                            ({25{control_shift[5]}} & (extended << 7));
 
-      always @* begin
-        case (control_shift)
-          3'd1:    shifted = extended << 1;
-          3'd2:    shifted = extended << 2;
-          3'd3:    shifted = extended << 3;
-          3'd4:    shifted = extended << 4;
-          3'd7:    shifted = extended << 7;
-          default: shifted = extended;
-        endcase
-      end
-
-      wire [24:0] base   = (control_acc_op == ACC_LOAD) ? 25'd0 : acc;
+      wire [24:0] base   = control_clear ? 25'd0 : acc;
       wire [24:0] addend = control_subtract ? ~shifted : shifted;
       wire [24:0] sum    = base + addend + {24'd0, control_subtract};
 
@@ -427,9 +446,9 @@ module decimator (
           x      <= 15'd0;
           sample <= 16'd0;
         end else begin
-          if (control_acc_op == ACC_HISTORY)
+          if (control_history)
             acc <= history;
-          else if (control_acc_op != ACC_HOLD)
+          else if (control_accumulate)
             acc <= sum;
           if (control_load_x)
             x <= acc[14:0];
@@ -496,7 +515,7 @@ module decimator (
       hop_boundary       <= 1'b0;
       hop_index          <= 15'd0;
       previous_hop_valid <= 1'b0;
-    end else if (!capture_enable) begin
+    end else if (!enabled) begin
       ring_write         <= 1'b0;
       ring_write_select  <= 2'd0;
       hop_boundary       <= 1'b0;

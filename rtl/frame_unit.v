@@ -202,7 +202,7 @@ module frame_unit (
   // sample n - 64 of the newer one above. Pair m sits in word m/2 of a sample,
   // in the lower half for even m.
   wire       load_issue       = (phase == LOAD) && !step[8] && !step[7];
-  wire       load_point       = (phase == LOAD) && (step >= 9'd2) && (step <= 9'd129);
+  wire       point_ahead      = (phase == LOAD) && (step >= 9'd1) && (step <= 9'd128);
   wire       load_write       = (phase == LOAD) && (step >= 9'd6);
   wire [1:0] ring_read_select = step[6] ? ring_new : ring_old;
   wire [8:0] ring_read_addr   = {step[5:0], pair[3:1]};
@@ -304,17 +304,53 @@ module frame_unit (
   wire top_slot       = (phase == STAGE) && (slot != 7'd0) && (slot < 7'd65);
   wire stage_read     = (bottom_slot && (slot_cycle == 2'd0)) || (top_slot && (slot_cycle == 2'd1));
   wire stage_write    = (phase == STAGE) && slot_cycle[1] && (slot >= 7'd2);
-  wire bottom_arrives = bottom_slot && (slot_cycle == 2'd2);
-  wire top_arrives    = top_slot && (slot_cycle == 2'd3);
+  wire bottom_ahead   = bottom_slot && (slot_cycle == 2'd1);
+  wire top_ahead      = top_slot && (slot_cycle == 2'd2);
 
-  wire [15:0] twiddle_re;
-  wire [15:0] twiddle_im;
+  // The butterfly strobes select about a hundred operand bits, so they are
+  // decoded one step ahead and registered. A load and a slot never end
+  // between the early decode and its use, so the registered strobes match
+  // the schedule exactly.
+  reg load_point;
+  reg bottom_arrives;
+  reg top_arrives;
+
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
+      load_point     <= 1'b0;
+      bottom_arrives <= 1'b0;
+      top_arrives    <= 1'b0;
+    end else begin
+      load_point     <= point_ahead;
+      bottom_arrives <= bottom_ahead;
+      top_arrives    <= top_ahead;
+    end
+  end
+
+  wire [15:0] rom_re;
+  wire [15:0] rom_im;
 
   twiddle_rom u_twiddle_rom (
     .index      (twiddle_index),
-    .twiddle_re (twiddle_re),
-    .twiddle_im (twiddle_im)
+    .twiddle_re (rom_re),
+    .twiddle_im (rom_im)
   );
+
+  // The twiddle index holds for the four cycles of a slot and the butterfly
+  // takes the factor in the slot's third and fourth cycles, so the ROM output
+  // is registered without changing the schedule
+  reg [15:0] twiddle_re;
+  reg [15:0] twiddle_im;
+
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
+      twiddle_re <= 16'd0;
+      twiddle_im <= 16'd0;
+    end else begin
+      twiddle_re <= rom_re;
+      twiddle_im <= rom_im;
+    end
+  end
 
   wire [31:0] result_top;
   wire [31:0] result_bottom;

@@ -107,21 +107,20 @@ module mbist (
   // Compare strobe
   // ---------------------------------------------------------------------------
 
-  // Read data reach the wrappers' read registers two cycles after the read
-  reg read_issued;
-  reg read_expect;
+  // Read data reach the wrappers' read registers two cycles after the read.
+  // Each wrapper registers the strobe once more, so it leaves here one cycle
+  // after the read and compare_pending tracks the wrapper stage.
+  reg compare_pending;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_issued  <= 1'b0;
-      read_expect  <= 1'b0;
-      bist_compare <= 1'b0;
-      bist_expect  <= 1'b0;
+      bist_compare    <= 1'b0;
+      bist_expect     <= 1'b0;
+      compare_pending <= 1'b0;
     end else begin
-      read_issued  <= bist_ren;
-      read_expect  <= port_expect;
-      bist_compare <= read_issued;
-      bist_expect  <= read_expect;
+      bist_compare    <= bist_ren;
+      bist_expect     <= port_expect;
+      compare_pending <= bist_compare;
     end
   end
 
@@ -129,7 +128,7 @@ module mbist (
   // Completion
   // ---------------------------------------------------------------------------
 
-  wire drained = !active && !bist_men && !read_issued && !bist_compare;
+  wire drained = !active && !bist_men && !bist_compare && !compare_pending;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

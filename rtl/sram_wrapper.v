@@ -161,14 +161,29 @@ module sram_wrapper #(
   // BIST compare
   // ---------------------------------------------------------------------------
 
-  wire mismatch = rdata != {WIDTH{bist_expect}};
+  // The strobe and expected value come from one sequencer across the die, so
+  // they are registered here and arrive from mbist one cycle ahead of rdata
+  reg compare_strobe;
+  reg compare_expect;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_strobe <= 1'b0;
+      compare_expect <= 1'b0;
+    end else begin
+      compare_strobe <= bist_compare;
+      compare_expect <= bist_expect;
+    end
+  end
+
+  wire mismatch = rdata != {WIDTH{compare_expect}};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       bist_fail <= 1'b0;
     else if (bist_clear)
       bist_fail <= 1'b0;
-    else if (bist_compare && bist_loaded && mismatch)
+    else if (compare_strobe && bist_loaded && mismatch)
       bist_fail <= 1'b1;
   end
 
