@@ -11,9 +11,11 @@
     "rtl/clock_gate.v",
     "rtl/command_decoder.v",
     "rtl/config_registers.v",
+    "rtl/cut_distance.v",
     "rtl/decimator.v",
     "rtl/float_accumulate.v",
     "rtl/float_cut.v",
+    "rtl/float_reduce_floor.v",
     "rtl/float_reduce_shift.v",
     "rtl/frame_unit.v",
     "rtl/hann_rom.v",

@@ -13,8 +13,8 @@ module float_accumulate #(
   input  wire                 upper_half,
   input  wire                 first_frame,
   input  wire [63:0]          stored_word,
-  input  wire [31:0]          sum_re,
-  input  wire [31:0]          sum_im,
+  input  wire [28:0]          cut_re,
+  input  wire [28:0]          cut_im,
   input  wire [2:0]           reduce_shift,
   input  wire [5:0]           sum_exponent,
   input  wire [TAG_WIDTH-1:0] tag_in,
@@ -26,7 +26,7 @@ module float_accumulate #(
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 0: unpack the entry, reduce the band sum
+  // Stage 0: unpack the entry, round the reduced band sum
   // ---------------------------------------------------------------------------
 
   wire [31:0] auto_half = upper_half ? stored_word[63:32] : stored_word[31:0];
@@ -39,14 +39,9 @@ module float_accumulate #(
                           auto_entry  ? {3'b0, auto_half[31:26]} :
                                         {1'b0, stored_word[63:56]};
 
-  // Rounded shift by the reduce distance, with the rounding bit kept below
-  // the LSB as in the alignment stage
-  wire signed [33:0] sum_re_wide = {sum_re[31], sum_re, 1'b0};
-  wire signed [33:0] sum_im_wide = {sum_im[31], sum_im, 1'b0};
-  wire        [33:0] sum_re_cut  = sum_re_wide >>> reduce_shift;
-  wire        [33:0] sum_im_cut  = sum_im_wide >>> reduce_shift;
-  wire        [27:0] reduced_re  = sum_re_cut[28:1] + {27'd0, sum_re_cut[0]};
-  wire        [27:0] reduced_im  = auto_entry ? 28'd0 : sum_im_cut[28:1] + {27'd0, sum_im_cut[0]};
+  // The band sum arrives shifted, with its rounding bit below the LSB
+  wire [27:0] reduced_re = cut_re[28:1] + {27'd0, cut_re[0]};
+  wire [27:0] reduced_im = cut_im[28:1] + {27'd0, cut_im[0]};
 
   reg                 entry_valid;
   reg                 entry_auto;
@@ -171,7 +166,7 @@ module float_accumulate #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: overflow and normalization distance
+  // Stage 3: overflow and headroom
   // ---------------------------------------------------------------------------
 
   // Count of sign copies below the sign bit of a 28-bit value, 31 for zero.
@@ -198,17 +193,50 @@ module float_accumulate #(
   wire over_re = total_auto ? ~((&total_re[29:25]) | ~(|total_re[29:25]))
                             : ~((&total_re[29:27]) | ~(|total_re[29:27]));
   wire over_im = ~((&total_im[29:27]) | ~(|total_im[29:27]));
-  wire over    = over_re | over_im;
-  wire zero    = ~(|total_re) & ~(|total_im);
 
-  wire [4:0] room_re   = headroom(total_re);
-  wire [4:0] room_im   = headroom(total_im);
-  wire [4:0] room_both = (room_re < room_im) ? room_re : room_im;
-  wire [4:0] room      = total_auto ? room_both - 5'd2 : room_both;
+  reg                 measure_valid;
+  reg                 measure_auto;
+  reg                 measure_over;
+  reg                 measure_zero;
+  reg [4:0]           measure_room_re;
+  reg [4:0]           measure_room_im;
+  reg [8:0]           measure_e;
+  reg [28:0]          measure_re;
+  reg [28:0]          measure_im;
+  reg [TAG_WIDTH-1:0] measure_tag;
 
-  wire [8:0] lift      = zero                      ? total_e :
-                         ({4'b0, room} < total_e)  ? {4'b0, room} :
-                                                     total_e;
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
+      measure_valid <= 1'b0;
+    end else begin
+      measure_valid <= total_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (total_valid) begin
+      measure_auto    <= total_auto;
+      measure_over    <= over_re | over_im;
+      measure_zero    <= ~(|total_re) & ~(|total_im);
+      measure_room_re <= headroom(total_re);
+      measure_room_im <= headroom(total_im);
+      measure_e       <= total_e;
+      measure_re      <= total_re[28:0];
+      measure_im      <= total_im[28:0];
+      measure_tag     <= total_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: normalization distance and exponent
+  // ---------------------------------------------------------------------------
+
+  wire [4:0] room_both = (measure_room_re < measure_room_im) ? measure_room_re : measure_room_im;
+  wire [4:0] room      = measure_auto ? room_both - 5'd2 : room_both;
+
+  wire [8:0] lift      = measure_zero                ? measure_e :
+                         ({4'b0, room} < measure_e)  ? {4'b0, room} :
+                                                       measure_e;
 
   reg                 shape_valid;
   reg                 shape_auto;
@@ -223,24 +251,24 @@ module float_accumulate #(
     if (!proc_rst_n) begin
       shape_valid <= 1'b0;
     end else begin
-      shape_valid <= total_valid;
+      shape_valid <= measure_valid;
     end
   end
 
   always @(posedge clk) begin
-    if (total_valid) begin
-      shape_auto <= total_auto;
-      shape_over <= over;
-      shape_lift <= zero ? 5'd0 : lift[4:0];
-      shape_e    <= over ? total_e + 9'd1 : total_e - lift;
-      shape_re   <= total_re[28:0];
-      shape_im   <= total_im[28:0];
-      shape_tag  <= total_tag;
+    if (measure_valid) begin
+      shape_auto <= measure_auto;
+      shape_over <= measure_over;
+      shape_lift <= measure_zero ? 5'd0 : lift[4:0];
+      shape_e    <= measure_over ? measure_e + 9'd1 : measure_e - lift;
+      shape_re   <= measure_re;
+      shape_im   <= measure_im;
+      shape_tag  <= measure_tag;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: normalize, saturate and pack
+  // Stage 5: normalize, saturate and pack
   // ---------------------------------------------------------------------------
 
   wire [27:0] normal_re = shape_over ? shape_re[28:1] : shape_re[27:0] << shape_lift;
@@ -264,6 +292,6 @@ module float_accumulate #(
   assign write_word  = shape_auto ? {auto_half_word, auto_half_word}
                                   : {saturate ? 8'd255 : shape_e[7:0], csm_im, csm_re};
   assign tag_out     = shape_tag;
-  assign busy        = entry_valid | align_valid | total_valid | shape_valid;
+  assign busy        = entry_valid | align_valid | total_valid | measure_valid | shape_valid;
 
 endmodule

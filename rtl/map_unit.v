@@ -27,19 +27,21 @@ module map_unit #(
   input  wire [15:0]             coord_x,
   input  wire [15:0]             coord_y,
 
-  // Steering tables in the bin banks
+  // Steering tables in the bin banks, read ahead of the corridor register
   output wire                    bin_read,
   output wire                    bin_read_bank,
   output wire [4:0]              bin_read_address,
-  input  wire [63:0]             bin_word,
+  input  wire [63:0]             bin_read_data,
   output wire                    bin_write,
   output wire                    bin_write_bank,
   output wire [4:0]              bin_write_address,
   output wire [63:0]             bin_write_data,
 
-  // CSM and auto reads
+  // CSM and auto reads; the CSM exponents are also taken ahead of the
+  // corridor register
   output wire                    csm_read,
   output wire [8:0]              csm_read_address,
+  input  wire [255:0]            csm_read_data,
   input  wire [255:0]            csm_words,
   output wire                    auto_read,
   output wire [5:0]              auto_read_address,
@@ -110,8 +112,6 @@ module map_unit #(
   end
 
   wire [31:0] auto_entry    = scan_half[3] ? auto_word[63:32] : auto_word[31:0];
-  wire [25:0] auto_mantissa = auto_entry[25:0];
-  wire [5:0]  auto_exponent = auto_entry[31:26];
   wire [1:0]  entry_band    = scan_band[7:6];
 
   function [4:0] bit_length;
@@ -125,21 +125,53 @@ module map_unit #(
     end
   endfunction
 
-  // Candidate exponent F + bitlen(M) - 15, kept with a sign bit
-  wire [7:0] candidate = {2'b0, auto_exponent} + {3'b0, bit_length(auto_mantissa)} - 8'd15;
-
   reg  [6:0]  band_exponent [0:3];
   reg  [19:0] auto_total    [0:3];
+  wire [5:0]  auto_shift;
+
+  cut_distance #(
+    .WIDTH          (26),
+    .EXPONENT_WIDTH (6)
+  ) u_auto_distance (
+    .exponent      (auto_entry[31:26]),
+    .band_exponent (band_exponent[entry_band]),
+    .shift         (auto_shift)
+  );
+
+  // Half select and cut distance, then the cut
+  reg         split_valid;
+  reg         split_auto;
+  reg  [1:0]  split_band;
+  reg  [25:0] split_mantissa;
+  reg  [5:0]  split_exponent;
+  reg  [5:0]  split_shift;
+
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= scan_tag[3];
+    end
+  end
+
+  always @(posedge clk) begin
+    split_auto     <= scan_auto[3];
+    split_band     <= entry_band;
+    split_mantissa <= auto_entry[25:0];
+    split_exponent <= auto_entry[31:26];
+    split_shift    <= auto_shift;
+  end
+
+  // Candidate exponent F + bitlen(M) - 15, kept with a sign bit
+  wire [7:0]  candidate = {2'b0, split_exponent} + {3'b0, bit_length(split_mantissa)} - 8'd15;
   wire [15:0] auto_cut;
 
   float_cut #(
-    .WIDTH          (26),
-    .EXPONENT_WIDTH (6)
+    .WIDTH (26)
   ) u_auto_cut (
-    .mantissa      (auto_mantissa),
-    .exponent      (auto_exponent),
-    .band_exponent (band_exponent[entry_band]),
-    .value         (auto_cut)
+    .mantissa (split_mantissa),
+    .shift    (split_shift),
+    .value    (auto_cut)
   );
 
   reg        entry_valid;
@@ -152,13 +184,13 @@ module map_unit #(
     if (!proc_rst_n) begin
       entry_valid <= 1'b0;
     end else begin
-      entry_valid <= scan_tag[3];
+      entry_valid <= split_valid;
     end
   end
 
   always @(posedge clk) begin
-    entry_auto      <= scan_auto[3];
-    entry_band_reg  <= entry_band;
+    entry_auto      <= split_auto;
+    entry_band_reg  <= split_band;
     entry_candidate <= candidate;
     entry_cut       <= auto_cut[14:0];
   end
@@ -282,23 +314,25 @@ module map_unit #(
   end
 
   // ---------------------------------------------------------------------------
-  // Tags to the corridor stage
+  // Tags to the read and corridor stages
   // ---------------------------------------------------------------------------
 
-  reg  [3:0] tag_row;
+  // Index 2 marks the cycle in which a word leaves its read register, index 3
+  // the cycle in which it sits in the corridor register.
+  reg  [2:0] tag_row;
   reg  [3:0] tag_pair;
   reg  [3:0] tag_first;
   reg  [3:0] tag_last;
-  reg  [3:0] tag_row_first;
-  reg  [3:0] tag_row_last;
+  reg  [2:0] tag_row_first;
+  reg  [2:0] tag_row_last;
   reg  [3:0] tag_group;
 
   always @(posedge clk or negedge proc_rst_n) begin
     if (!proc_rst_n) begin
-      tag_row  <= 4'd0;
+      tag_row  <= 3'd0;
       tag_pair <= 4'd0;
     end else begin
-      tag_row  <= {tag_row[2:0], streaming & row_pending};
+      tag_row  <= {tag_row[1:0], streaming & row_pending};
       tag_pair <= {tag_pair[2:0], issue_pair};
     end
   end
@@ -306,8 +340,8 @@ module map_unit #(
   always @(posedge clk) begin
     tag_first     <= {tag_first[2:0], pair == 9'd0};
     tag_last      <= {tag_last[2:0], pair == LAST_PAIR};
-    tag_row_first <= {tag_row_first[2:0], channel_j == channel_i + 5'd1};
-    tag_row_last  <= {tag_row_last[2:0], channel_j == 5'd31};
+    tag_row_first <= {tag_row_first[1:0], channel_j == channel_i + 5'd1};
+    tag_row_last  <= {tag_row_last[1:0], channel_j == 5'd31};
     tag_group     <= {tag_group[2:0], pass};
   end
 
@@ -321,16 +355,16 @@ module map_unit #(
   reg  [63:0] next_row_phase;
 
   always @(posedge clk) begin
-    if (tag_row[3])
-      row_phase <= bin_word;
-    else if (tag_pair[3] && tag_row_last[3])
+    if (tag_row[2])
+      row_phase <= bin_read_data;
+    else if (tag_pair[2] && tag_row_last[2])
       row_phase <= next_row_phase;
-    if (tag_pair[3] && tag_row_first[3])
-      next_row_phase <= bin_word;
+    if (tag_pair[2] && tag_row_first[2])
+      next_row_phase <= bin_read_data;
   end
 
   // ---------------------------------------------------------------------------
-  // Sine stage and 16-bit cut per band
+  // Corridor stage, then the sine table and the 16-bit cut per band
   // ---------------------------------------------------------------------------
 
   genvar s;
@@ -339,38 +373,59 @@ module map_unit #(
     for (s = 0; s < MAP_BANDS; s = s + 1) begin : band_operand
       localparam [1:0] SLOT = s;
 
-      wire [1:0]  band  = (MAP_LANES == 2) ? SLOT : {tag_group[3], SLOT[0]};
-      wire [63:0] entry = csm_words[64*band+:64];
+      wire [1:0]  read_band     = (MAP_LANES == 2) ? SLOT : {tag_group[2], SLOT[0]};
+      wire [1:0]  corridor_band = (MAP_LANES == 2) ? SLOT : {tag_group[3], SLOT[0]};
+
+      // Only the top ten bits of the difference index the table
+      wire [15:0] row_value    = row_phase[16*read_band+:16];
+      wire [15:0] column_value = bin_read_data[16*read_band+:16];
+      wire        borrow       = row_value[5:0] < column_value[5:0];
+      wire [9:0]  difference   = row_value[15:6] - column_value[15:6] - {9'd0, borrow};
+      wire [5:0]  distance;
+
+      cut_distance #(
+        .WIDTH          (28),
+        .EXPONENT_WIDTH (8)
+      ) u_cut_distance (
+        .exponent      (csm_read_data[64*read_band+56+:8]),
+        .band_exponent (band_exponent[read_band]),
+        .shift         (distance)
+      );
+
+      reg  [9:0]  turn;
+      reg  [5:0]  cut_shift;
+
+      always @(posedge clk) begin
+        turn      <= difference;
+        cut_shift <= distance;
+      end
+
+      wire [63:0] entry = csm_words[64*corridor_band+:64];
       wire [15:0] cosine;
       wire [15:0] sine;
       wire [15:0] coefficient_re;
       wire [15:0] coefficient_im;
 
       phase_rotation u_phase_rotation (
-        .row_phase    (row_phase[16*band+:16]),
-        .column_phase (bin_word[16*band+:16]),
-        .cosine       (cosine),
-        .sine         (sine)
+        .turn   (turn),
+        .cosine (cosine),
+        .sine   (sine)
       );
 
       float_cut #(
-        .WIDTH          (28),
-        .EXPONENT_WIDTH (8)
+        .WIDTH (28)
       ) u_cut_re (
-        .mantissa      (entry[27:0]),
-        .exponent      (entry[63:56]),
-        .band_exponent (band_exponent[band]),
-        .value         (coefficient_re)
+        .mantissa (entry[27:0]),
+        .shift    (cut_shift),
+        .value    (coefficient_re)
       );
 
       float_cut #(
-        .WIDTH          (28),
-        .EXPONENT_WIDTH (8)
+        .WIDTH (28)
       ) u_cut_im (
-        .mantissa      (entry[55:28]),
-        .exponent      (entry[63:56]),
-        .band_exponent (band_exponent[band]),
-        .value         (coefficient_im)
+        .mantissa (entry[55:28]),
+        .shift    (cut_shift),
+        .value    (coefficient_im)
       );
 
       assign map_coefficients[32*s+:32] = {coefficient_im, coefficient_re};

@@ -427,13 +427,13 @@ module pair_engine #(
 
   wire       first_frame    = (frame_count == 11'd0);
 
-  wire [2:0] pick_shift;
+  wire [2:0] pick_floor;
 
-  float_reduce_shift u_float_reduce_shift (
+  float_reduce_floor u_float_reduce_floor (
     .sum_re     (lane_result_a[32*pick+:32]),
     .sum_im     (pick_auto ? 32'd0 : lane_result_b[32*pick+:32]),
     .auto_entry (pick_auto),
-    .shift      (pick_shift)
+    .floor_cut  (pick_floor)
   );
 
   assign csm_request  = (operation & ~pick_auto & ~first_frame) | csm_write;
@@ -447,8 +447,9 @@ module pair_engine #(
 
   reg  [3:0]           operation_delay;
   reg  [TAG_WIDTH:0]   operation_tag [0:3];
-  reg  [1:0]           operation_lane [0:3];
-  reg  [2:0]           operation_shift [0:3];
+  reg  [1:0]           operation_lane [0:2];
+  reg  [2:0]           operation_floor;
+  reg  [2:0]           operation_shift [1:3];
 
   always @(posedge clk or negedge proc_rst_n) begin
     if (!proc_rst_n) begin
@@ -458,31 +459,60 @@ module pair_engine #(
     end
   end
 
+  // The band sum is reduced over three stages while its CSM word is read.
+  // Lane results hold for a whole sweep, so every stage reads its sum from
+  // the lane again rather than carrying it along.
+  wire        check_auto = operation_tag[0][TAG_WIDTH];
+  wire [31:0] check_re   = lane_result_a[32*operation_lane[0]+:32];
+  wire [31:0] check_im   = check_auto ? 32'd0 : lane_result_b[32*operation_lane[0]+:32];
+  wire [2:0]  check_shift;
+
+  float_reduce_shift u_float_reduce_shift (
+    .sum_re     (check_re),
+    .sum_im     (check_im),
+    .auto_entry (check_auto),
+    .floor_cut  (operation_floor),
+    .shift      (check_shift)
+  );
+
+  // Rounded shift, with the rounding bit kept below the LSB
+  wire               cut_auto  = operation_tag[2][TAG_WIDTH];
+  wire        [31:0] cut_re    = lane_result_a[32*operation_lane[2]+:32];
+  wire        [31:0] cut_im    = lane_result_b[32*operation_lane[2]+:32];
+  wire signed [33:0] cut_re_wide = {cut_re[31], cut_re, 1'b0};
+  wire signed [33:0] cut_im_wide = {cut_im[31], cut_im, 1'b0};
+  wire        [33:0] cut_re_shifted = cut_re_wide >>> operation_shift[2];
+  wire        [33:0] cut_im_shifted = cut_im_wide >>> operation_shift[2];
+
+  reg  [28:0]          operation_cut_re;
+  reg  [28:0]          operation_cut_im;
+
   integer stage;
 
   always @(posedge clk) begin
-    operation_tag[0]  <= {pick_auto, pick_row_half, result_band,
-                          pick_auto ? {5'd0, result_row} : pair_address, first_frame};
+    operation_tag[0]   <= {pick_auto, pick_row_half, result_band,
+                           pick_auto ? {5'd0, result_row} : pair_address, first_frame};
     operation_lane[0]  <= pick;
-    operation_shift[0] <= pick_shift;
-    for (stage = 1; stage < 4; stage = stage + 1) begin
-      operation_tag[stage]   <= operation_tag[stage-1];
-      operation_lane[stage]  <= operation_lane[stage-1];
+    operation_floor    <= pick_floor;
+    operation_shift[1] <= check_shift;
+    for (stage = 1; stage < 4; stage = stage + 1)
+      operation_tag[stage] <= operation_tag[stage-1];
+    for (stage = 1; stage < 3; stage = stage + 1)
+      operation_lane[stage] <= operation_lane[stage-1];
+    for (stage = 2; stage < 4; stage = stage + 1)
       operation_shift[stage] <= operation_shift[stage-1];
-    end
+    operation_cut_re <= cut_re_shifted[28:0];
+    operation_cut_im <= cut_auto ? 29'd0 : cut_im_shifted[28:0];
   end
 
   wire [TAG_WIDTH-1:0] corridor_tag   = operation_tag[3][TAG_WIDTH:1];
   wire                 corridor_first = operation_tag[3][0];
-  wire [1:0]           corridor_lane  = operation_lane[3];
   wire [2:0]           corridor_shift = operation_shift[3];
   wire                 corridor_auto  = corridor_tag[12];
   wire                 corridor_upper = corridor_tag[11];
   wire [1:0]           corridor_band  = corridor_tag[10:9];
 
   wire [63:0] stored_word = corridor_auto ? auto_word : csm_words[64*corridor_band+:64];
-  wire [31:0] sum_re      = lane_result_a[32*corridor_lane+:32];
-  wire [31:0] sum_im      = lane_result_b[32*corridor_lane+:32];
 
   // ---------------------------------------------------------------------------
   // Floating accumulation and write back
@@ -503,8 +533,8 @@ module pair_engine #(
     .upper_half      (corridor_upper),
     .first_frame     (corridor_first),
     .stored_word     (stored_word),
-    .sum_re          (sum_re),
-    .sum_im          (sum_im),
+    .cut_re          (operation_cut_re),
+    .cut_im          (operation_cut_im),
     .reduce_shift    (corridor_shift),
     .sum_exponent    (result_exponent),
     .tag_in          (corridor_tag),

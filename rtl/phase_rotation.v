@@ -3,43 +3,43 @@
 // =============================================================================
 
 module phase_rotation (
-  input  wire [15:0] row_phase,
-  input  wire [15:0] column_phase,
+  input  wire [9:0]  turn,
   output wire [15:0] cosine,
   output wire [15:0] sine
 );
 
-  // Only the top ten bits of the difference index the table
-  wire        borrow   = row_phase[5:0] < column_phase[5:0];
-  wire [9:0]  turn     = row_phase[15:6] - column_phase[15:6] - {9'd0, borrow};
-  wire [1:0]  quadrant = turn[9:8];
-  wire [7:0]  step     = turn[7:0];
+  wire [1:0] quadrant = turn[9:8];
+  wire [7:0] step     = turn[7:0];
 
   // ---------------------------------------------------------------------------
-  // Table reads at t and 255 - t
+  // Quadrant folding and table reads
   // ---------------------------------------------------------------------------
 
-  wire [14:0] rising;
-  wire [14:0] falling;
+  // The fold inverts the table index rather than choosing between two table
+  // outputs, so only an XOR lies ahead of each table.
+  wire [7:0]  sine_index   = step ^ {8{quadrant[0]}};
+  wire [7:0]  cosine_index = step ^ {8{~quadrant[0]}};
+  wire [14:0] sine_magnitude;
+  wire [14:0] cosine_magnitude;
 
-  sine_rom u_rising (
-    .index (step),
-    .value (rising)
+  sine_rom u_sine (
+    .index (sine_index),
+    .value (sine_magnitude)
   );
 
-  sine_rom u_falling (
-    .index (~step),
-    .value (falling)
+  sine_rom u_cosine (
+    .index (cosine_index),
+    .value (cosine_magnitude)
   );
 
   // ---------------------------------------------------------------------------
-  // Quadrant folding
+  // Signs
   // ---------------------------------------------------------------------------
 
-  wire [15:0] sine_magnitude   = {1'b0, quadrant[0] ? falling : rising};
-  wire [15:0] cosine_magnitude = {1'b0, quadrant[0] ? rising : falling};
+  wire sine_negative   = quadrant[1];
+  wire cosine_negative = quadrant[1] ^ quadrant[0];
 
-  assign sine   = quadrant[1] ? -sine_magnitude : sine_magnitude;
-  assign cosine = (quadrant[1] ^ quadrant[0]) ? -cosine_magnitude : cosine_magnitude;
+  assign sine   = sine_negative   ? -{1'b0, sine_magnitude}   : {1'b0, sine_magnitude};
+  assign cosine = cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
 
 endmodule

@@ -116,33 +116,34 @@ module spectral_crossbar #(
   // Corridor registers
   // ===========================================================================
 
-  // Nothing but wire lies between a read register at the macro pins and its
-  // corridor register, which loads every cycle.
-  reg [63:0]  bin_lo_corridor;
-  reg [63:0]  bin_hi_corridor;
-  reg [255:0] csm_corridor;
-  reg [63:0]  auto_corridor;
-
-  always @(posedge clk) begin
-    bin_lo_corridor <= bin_lo_rdata;
-    bin_hi_corridor <= bin_hi_rdata;
-    csm_corridor    <= {csm3_rdata, csm2_rdata, csm1_rdata, csm0_rdata};
-    auto_corridor   <= auto_ram_rdata;
-  end
-
-  // Bank of the last bin read, delayed to the corridor stage
+  // Bank of the last bin read, delayed to the read register stage
   reg       bin_bank_port;
-  reg [2:0] bin_bank_delay;
+  reg [1:0] bin_bank_delay;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bin_bank_delay <= 3'd0;
+      bin_bank_delay <= 2'd0;
     end else begin
-      bin_bank_delay <= {bin_bank_delay[1:0], bin_bank_port};
+      bin_bank_delay <= {bin_bank_delay[0], bin_bank_port};
     end
   end
 
-  wire [63:0] bin_word = bin_bank_delay[2] ? bin_hi_corridor : bin_lo_corridor;
+  // Only the bank select lies between a read register at the macro pins and
+  // its corridor register, which loads every cycle. The map unit takes the
+  // selected word and the CSM words ahead of the corridor register and forms
+  // its own corridor stage from them.
+  wire [63:0]  bin_read_data = bin_bank_delay[1] ? bin_hi_rdata : bin_lo_rdata;
+  wire [255:0] csm_read_data = {csm3_rdata, csm2_rdata, csm1_rdata, csm0_rdata};
+
+  reg  [63:0]  bin_corridor;
+  reg  [255:0] csm_corridor;
+  reg  [63:0]  auto_corridor;
+
+  always @(posedge clk) begin
+    bin_corridor  <= bin_read_data;
+    csm_corridor  <= csm_read_data;
+    auto_corridor <= auto_ram_rdata;
+  end
 
   // ===========================================================================
   // Units
@@ -218,7 +219,7 @@ module spectral_crossbar #(
     .bin_read          (pair_bin_read),
     .bin_read_bank     (pair_bin_bank),
     .bin_read_address  (pair_bin_address),
-    .bin_word          (bin_word),
+    .bin_word          (bin_corridor),
     .lane_issue        (pair_lane_issue),
     .lane_valid        (pair_lane_valid),
     .lane_row_half     (pair_row_half),
@@ -265,13 +266,14 @@ module spectral_crossbar #(
     .bin_read          (map_bin_read),
     .bin_read_bank     (map_bin_read_bank),
     .bin_read_address  (map_bin_read_address),
-    .bin_word          (bin_word),
+    .bin_read_data     (bin_read_data),
     .bin_write         (map_bin_write),
     .bin_write_bank    (map_bin_write_bank),
     .bin_write_address (map_bin_write_address),
     .bin_write_data    (map_bin_write_data),
     .csm_read          (map_csm_read),
     .csm_read_address  (map_csm_address),
+    .csm_read_data     (csm_read_data),
     .csm_words         (csm_corridor),
     .auto_read         (map_auto_read),
     .auto_read_address (map_auto_address),
@@ -323,7 +325,7 @@ module spectral_crossbar #(
         .operand_first    (map_running ? map_operand_first : pair_first),
         .operand_last     (map_running ? map_operand_last : pair_last),
         .row_word         (row_word),
-        .column_word      (bin_word),
+        .column_word      (bin_corridor),
         .row_half         (pair_row_half[l]),
         .column_half      (pair_column_half[l]),
         .map_coefficients (lane_coefficient),
@@ -544,9 +546,12 @@ module spectral_crossbar #(
   // Checks
   // ===========================================================================
 
-  // Bank address register to accumulator in seven edges. A shadow of each
-  // lane read, loaded with the port register, must meet lane 0's accumulate
-  // enable six cycles later, so the accumulator loads on the seventh edge.
+  // Bank address register to accumulator in seven edges, in both modes. A
+  // shadow of each lane read is loaded with the port register. Lane 0 must
+  // see its operands in the corridor stage three cycles later, which covers
+  // the read register, the bank select and the map unit's corridor stage, and
+  // its accumulate enable six cycles later, so the accumulator loads on the
+  // seventh edge.
   reg       lane_read_port;
   reg [5:0] lane_read_shadow;
 
@@ -573,6 +578,7 @@ module spectral_crossbar #(
 
   always @(posedge clk) begin
     if (checking) begin
+      corridor_operands: assert ((pair_lane_valid[0] | (map_operand_valid & map_running)) == lane_read_shadow[2]);
       bank_to_accumulator: assert (lane_accumulate[0] == lane_read_shadow[5]);
       one_bin_requester: assert (!((bin_we & pair_bin_read) | (bin_we & (map_bin_read | map_bin_write)) |
                                    (pair_bin_read & (map_bin_read | map_bin_write))));

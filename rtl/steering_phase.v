@@ -68,8 +68,9 @@ module steering_phase (
   // Microphone schedule
   // ---------------------------------------------------------------------------
 
-  // One microphone starts every nine cycles. Steps 0 and 1 issue x*ux and
-  // y*uy, steps 5 to 8 issue the four band products of the delay.
+  // One microphone starts every ten cycles. Step 0 reads the coordinates,
+  // steps 1 and 2 issue x*ux and y*uy, and steps 6 to 9 issue the four band
+  // products of the delay.
   reg  [3:0] step;
   reg        issuing;
 
@@ -83,7 +84,7 @@ module steering_phase (
       step        <= 4'd0;
       coord_index <= 5'd0;
     end else if (issuing) begin
-      if (step == 4'd8) begin
+      if (step == 4'd9) begin
         step        <= 4'd0;
         coord_index <= coord_index + 5'd1;
         if (coord_index == 5'd31)
@@ -94,11 +95,25 @@ module steering_phase (
     end
   end
 
-  wire [1:0] band_index = step[1:0] + 2'd3;
-  wire       issue      = issuing & (step == 4'd0 || step == 4'd1 || step >= 4'd5);
-  wire [2:0] issue_op   = (step == 4'd0) ? OP_X :
-                          (step == 4'd1) ? OP_Y :
+  wire [1:0] band_index = step[1:0] + 2'd2;
+  wire       issue      = issuing & (step == 4'd1 || step == 4'd2 || step >= 4'd6);
+  wire [2:0] issue_op   = (step == 4'd1) ? OP_X :
+                          (step == 4'd2) ? OP_Y :
                                            {1'b1, band_index};
+
+  // ---------------------------------------------------------------------------
+  // Coordinate register
+  // ---------------------------------------------------------------------------
+
+  // The coordinate table read is a 32-way multiplexer in the configuration
+  // registers, so it gets a cycle of its own ahead of the multiplier.
+  reg  [15:0] coordinate_x;
+  reg  [15:0] coordinate_y;
+
+  always @(posedge clk) begin
+    coordinate_x <= coord_x;
+    coordinate_y <= coord_y;
+  end
 
   // ---------------------------------------------------------------------------
   // Multiplier, two stages
@@ -106,12 +121,12 @@ module steering_phase (
 
   reg  [18:0] delay;
 
-  wire [18:0] issue_left  = (step == 4'd0) ? {{3{coord_x[15]}}, coord_x} :
-                            (step == 4'd1) ? {{3{coord_y[15]}}, coord_y} :
+  wire [18:0] issue_left  = (step == 4'd1) ? {{3{coordinate_x[15]}}, coordinate_x} :
+                            (step == 4'd2) ? {{3{coordinate_y[15]}}, coordinate_y} :
                                              delay;
   wire [15:0] band_factor = band_k[16*band_index+:16];
-  wire [16:0] issue_right = (step == 4'd0) ? ux :
-                            (step == 4'd1) ? uy :
+  wire [16:0] issue_right = (step == 4'd1) ? ux :
+                            (step == 4'd2) ? uy :
                                              {1'b0, band_factor};
 
   reg         operand_valid;
@@ -176,13 +191,26 @@ module steering_phase (
   // Delay and phase word
   // ---------------------------------------------------------------------------
 
+  // Both terms are registered before their sum, one adder per cycle
   reg  [33:0] x_term;
-  wire [33:0] delay_sum = x_term + product;
+  reg  [33:0] y_term;
+  reg         terms_valid;
+  wire [33:0] delay_sum = x_term + y_term;
+
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
+      terms_valid <= 1'b0;
+    end else begin
+      terms_valid <= partial_valid & (partial_op == OP_Y);
+    end
+  end
 
   always @(posedge clk) begin
     if (partial_valid && partial_op == OP_X)
       x_term <= product;
     if (partial_valid && partial_op == OP_Y)
+      y_term <= product;
+    if (terms_valid)
       delay <= delay_sum[33:15];
     // Constant lanes, because the synthesis front end misreads a variable
     // part-select on the left of an assignment
