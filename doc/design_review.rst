@@ -100,8 +100,9 @@ named.
        eight
      - No register at the channel exit. Both modes take seven cycles
        (section 5.4)
-     - Stage table, the latency assertion in the RTL, and the placed timing
-       of the pin-edge-to-corridor paths at the slow corner
+     - Stage table, the RTL assertions ``bank_to_accumulator`` and
+       ``corridor_operands``, and the placed timing of the
+       pin-edge-to-corridor paths at the slow corner
    * - R7
      - Medium
      - The PDM bit entered the CIC as 0 or 1, so silence gave a DC of 7,812
@@ -218,3 +219,74 @@ outcome.
      - Testbench run ``resets``: ``rst_n`` alone with the request held
        high
      - Fixed
+   * - S5
+     - High
+     - Each product pair was shifted right by 4 with a floor, which biased
+       small cross sums negative, and the band sum was then reduced by a
+       fixed shift. In a band that carries noise only the autos rounded to 0
+       while the crosses saturated, so the band exponent came from the autos
+       and the band was cut to garbage
+     - The product shift rounds, and the band sum is reduced by the narrowest
+       rounded shift at which it fits (sections 4.8 and 4.9)
+     - The model's test. Testbench run ``workload``, in which bands 0 and 2
+       carry noise only
+     - Fixed
+   * - S6
+     - High
+     - The synthesis front end misread the variable part-select writes of
+       the FFT exponent register and the steering phase word and wrote only
+       the lowest slot, so the netlist differed from the RTL. Every FFT but
+       the first kept exponent 0
+     - Both registers are written by constant slices
+     - The sign-off mutant check, which runs the testbench on the RTL as
+       Yosys reads it
+     - Fixed
+   * - S7
+     - High
+     - A BIST entry during a map gave ``bin_lo`` an access in the cycle
+       before ``A_BIST_EN`` rose, because the crossbar's port registers were
+       reset by the chip reset only and not by the soft reset of the BIST
+       entry
+     - The bin, CSM and auto port registers are reset by the soft reset as
+       well (sections 7 and 9.2)
+     - Testbench run ``bist_busy`` and the assertion in each memory wrapper
+     - Fixed
+
+
+==================
+3. Mutation tests
+==================
+
+The sign-off mutant check makes one small change to the RTL at a time and runs
+the testbench on each mutant. Its results are given in the following table.
+
+===============  ==========  ==============  ==================================
+Draw             Caught      Required        Note
+===============  ==========  ==============  ==================================
+All modules      26 of 30    at least 26
+Control logic    19 of 20    at least 14     One mutant proved equivalent
+===============  ==========  ==============  ==================================
+
+An earlier draw showed that a BIST run whose CSM clock gate stayed closed still
+reported a pass. The ``levels`` run now reads CSM and auto words after a BIST
+run and expects 0, and its scenario integrates a three-hop window with level
+steps between the hops. The mutants that still survive were each checked by
+reading the RTL, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Reason it survives
+   * - ``command_decoder`` address register without reset
+     - The register is loaded before every use
+   * - Processing reset one cycle late at a BIST start
+     - The memory wrappers' quiet input still blocks every macro in that
+       cycle
+   * - Second stage of a PDM synchronizer without reset
+     - Capture reads it only 32 or more cycles after a reset
+   * - ``test_mode`` bypass of a reset synchronizer stuck on
+     - The release moves by two ``host_clk`` cycles, which no run measures
+   * - Map count incremented one header word early
+     - Seen only if a map is cut short between its first two header words

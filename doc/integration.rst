@@ -123,9 +123,10 @@ Each ``pdm_clk`` pad stands between the two pairs of data pads that it clocks.
 ==========
 
 Scan replaces every flop except the TAP's state, instruction and test-mode
-registers, which hold test mode while the chains shift. There are eight chains. They share
-the PDM data and host output pads, which are switched to scan by test mode, as
-the following table shows.
+registers, which hold test mode while the chains shift. In the flow 8,192 flops
+become scan flops and the 25 TAP registers are kept off the chains. There are
+eight chains. They share the PDM data and host output pads, which are switched
+to scan by test mode, as the following table shows.
 
 =====  ==============  ================
 Chain  Scan-in         Scan-out
@@ -201,7 +202,9 @@ and read through the TAP, as the Magdalena-BF Interface, section 7.2, describes.
 It needs no test mode and runs at the functional ``clk`` frequency, so it can
 also be run in the field. The testbench runs it from idle after reset and in the
 middle of imaging, on the RTL and on the final netlist, and reports the run
-length as ``bist_cycles``.
+length as ``bist_cycles``. A run leaves every SRAM word at 0, so the CSM and
+autos of an earlier window are lost, and the testbench checks this by reading
+CSM and auto words after a run.
 
 
 =================
@@ -256,12 +259,14 @@ can plan around them.
      - The Makefile runs the flow through global placement. The GDS, LEF,
        Liberty and SPEF views follow the routed database
    * - Chain stitching
-     - The flow replaces the flops by scan flops before the power grid. The
-       chains, their lockup latches and the flop lists are not stitched yet
+     - The flow replaces 8,192 flops by scan flops before the power grid and
+       keeps the 25 TAP registers plain. The chains, their lockup latches and
+       the flop lists are not stitched yet
    * - Pattern generation
      - No pattern generator exists in the project. The capture rule of
        section 3.4 must be applied when one is added
    * - Measured figures
-     - Area, timing, insertion delay and IR drop in the Magdalena-BF
-       Specification are estimates. The measured figures are kept with the
-       run records
+     - The die, core, pad rows, pin channels and corridor in the Magdalena-BF
+       Specification, section 10, are those built by the flow through global
+       placement. Timing, insertion delay and IR drop there are estimates.
+       The measured figures are kept with the run records

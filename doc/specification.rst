@@ -40,7 +40,10 @@ Bands                          4 of 12 bins, centres 7.125, 16.125, 25.125
 Channel pairs                  496, plus 32 auto-spectra per band
 Map                            24 x 18 pixels x 4 bands, 16 bits per pixel
 Integration window             1 to 1,024 hops, 64 after reset
-Size (estimate)                about 31,000 cells, 12 SRAMs, 69 pads
+Standard cells                 55,024 after flow synthesis (plan estimate
+                               31,000)
+Macros and pads                12 SRAMs, 69 pads
+Die                            2,797 um square
 =============================  ================================================
 
 1.2 Structure
@@ -53,8 +56,10 @@ multiply-accumulate lanes, which carries the tightest timing of the chip, and
 no part of it is reused elsewhere.
 
 ``magdalena_core`` has one sizing parameter, ``LANES``, the number of complex
-multiply-accumulate lanes. It is 2 in the product and may be set from 1 to 3.
-It moves the area more than any other choice.
+multiply-accumulate lanes. It moves the area more than any other choice. It is
+1 in the product because one lane comes nearest the cell estimate, and 2 and 3
+remain legal settings. The cost and throughput of each setting are given in
+section 5.2.
 
 The arithmetic of section 4 is followed bit for bit by the project's Python
 reference model, and the testbench compares the chip's CSM entries and maps
@@ -374,16 +379,18 @@ e(c) = e\ :sub:`c>>1`. Bin b belongs to band b / 12 (bins 0 to 11, 12 to 23,
 =============
 
 For each band the pair engine sums the 12 bins of a pair (i, j), i < j, and of
-each channel alone. Each pair of products is added exactly and then shifted
-right by 4, so that 12 terms fit a 32-bit accumulator:
+each channel alone. Each pair of products is added exactly and then rounded and
+shifted right by 4, so that 12 terms fit a 32-bit accumulator:
 
 ::
 
-    Sr = sum over b of ((Xr_i * Xr_j + Xi_i * Xi_j) >>> 4)     exponent e(i) + e(j) + 4
-    Si = sum over b of ((Xi_i * Xr_j - Xr_i * Xi_j) >>> 4)
-    A  = sum over b of ((Xr_i^2 + Xi_i^2) >>> 4)               exponent 2 e(i) + 4
+    Sr = sum over b of ((Xr_i * Xr_j + Xi_i * Xi_j + 8) >>> 4)     exponent e(i) + e(j) + 4
+    Si = sum over b of ((Xi_i * Xr_j - Xr_i * Xi_j + 8) >>> 4)
+    A  = sum over b of ((Xr_i^2 + Xi_i^2 + 8) >>> 4)               exponent 2 e(i) + 4
 
-All three fit 32 bits signed, and A is below 2\ :sup:`31`.
+All three fit 32 bits signed, and A is below 2\ :sup:`31`. The shift must
+round, because a floor shift moves every term down by half an LSB on average,
+which biases small cross sums negative.
 
 4.9 Floating accumulation
 =========================
@@ -394,8 +401,10 @@ always at least 0, and an exponent of P = 6 bits, and is handled as a complex
 entry with Mi = 0 and Si = 0. A band sum (Sr, Si) with exponent E is added in
 five steps:
 
-1. Reduce the sum: Br = Sr >>> (32 - W), Bi = Si >>> (32 - W),
-   EB = E + (32 - W).
+1. Reduce the sum by the smallest shift r from 0 to 33 - W at which both
+   rounded components fit -2\ :sup:`W-1` to 2\ :sup:`W-1` - 1. A component v
+   is kept as v for r = 0 and becomes (v + 2\ :sup:`r-1`) >>> r for r >= 1,
+   computed on 33 bits. Br and Bi are the rounded components and EB = E + r.
 2. Align both operands to G = max(F, EB). An operand is shifted by
    d = G minus its exponent as (v + 2\ :sup:`d-1`) >>> d for d >= 1 (round half
    up), and it is taken as 0 for d >= W + 2. The aligned entry and the aligned
@@ -412,6 +421,12 @@ five steps:
 
 The first frame of a window is added to (0, 0) with F = 0 instead of the stored
 entry, so the memories need no clearing between windows.
+
+A fixed reduce shift of 32 - W would drop every small band sum, and a band that
+carries noise only would then be cut at a meaningless exponent (section 4.10).
+In the chip the five steps are pipelined, and an entry is never in more than one
+read-modify-write at a time, so every band sum reads the result of the one
+before it.
 
 4.10 Band exponents and 16-bit cut
 ==================================
@@ -509,7 +524,7 @@ is still being processed, the new frame is skipped and ``STATUS.overrun`` is set
 ==============
 
 The frame and pair work of one hop must finish within the hop of 76,800 cycles.
-The following table gives the estimated cycles for two lanes.
+The following table gives the estimated cycles for one lane.
 
 =======================  ===============================================  ==============
 Phase                    Work                                             Cycles
@@ -518,22 +533,30 @@ Window and load          16 FFTs x 128 points, 64 ring reads each               
 Butterflies              16 x 448 butterflies x 4 single-port accesses            28,672
 Separate and store       16 x 96 reads, 48 bin writes each                         1,600
 Pipeline turnarounds     16 FFTs x 7 stages                                 about 1,000
-Pair engine              (496 + 32) x 48 complex MACs / 2 lanes,            about 14,300
-                         12,672, plus row fetches
-Total                                                                      about 47,600
+Pair engine              (496 + 32) x 48 complex MACs on 1 lane,            about 27,000
+                         25,344, plus row fetches
+Total                                                                      about 60,300
 =======================  ===============================================  ==============
 
-The total is 62% of the hop. The frame work of about 33,300 cycles does not
-depend on ``LANES``, and the lane count sets the rest as the following table
-shows.
+The total is 79% of the hop. The frame work of about 33,300 cycles does not
+depend on ``LANES``, and the lane count sets the rest. The following table
+gives the measured figures for each legal setting. The cell counts come from a
+module synthesis of the same RTL (Yosys generic synthesis and ``abc`` with the
+slow Liberty, macros and pads excluded), recorded in
+``runs/2026-12-20-first-synthesis.rst``, and ``hop_cycles`` comes from the
+testbench's workload run.
 
-=====  ==================  ===================
-LANES  Hop (estimate)      Share of the hop
-=====  ==================  ===================
-1      about 60,300        79%
-2      about 47,600        62%
-3      about 43,400        57%
-=====  ==================  ===================
+=====  ================  ====================  ==================  ============
+LANES  Standard cells    Pair work per frame   ``hop_cycles``      Map cycles
+=====  ================  ====================  ==================  ============
+1      45,546            26,131                59,428 (77%)        430,575
+2      56,251            13,843                47,139 (61%)        215,441
+3      63,167            13,077                not run             215,441
+=====  ================  ====================  ==================  ============
+
+Cycles are ``clk`` cycles. The first synthesis of the whole chip at two lanes
+gave 58,078 cells. Two lanes remain the alternative setting, with half the map
+time.
 
 The hop time of a frame is the number of ``clk`` cycles from the hop boundary at
 which its processing starts to the pair engine's last CSM or auto write for that
@@ -548,14 +571,14 @@ A map visits 432 pixels and, at each pixel, the 496 pairs with all four bands at
 once, so it takes at least 432 x 496 = 214,272 cycles with two or more lanes and
 twice that with one. The band exponent pass over ``auto_ram`` and the steering
 table of the first pixel come on top, and the tables of later pixels are written
-while the current pixel is formed. At two lanes the map lasts about 2.8 hops
-(1.86 ms), and at one lane about 5.6 hops. The map stalls while the output FIFO
-is full.
+while the current pixel is formed. At one lane the map takes 430,575 cycles,
+about 5.6 hops (3.7 ms), and at two lanes 215,441 cycles, about 2.8 hops. The
+map stalls while the output FIFO is full.
 
-With the default window of 64 hops a window and its map take about 67 hops, so
-about 22 maps are made each second and 95% of the hops are integrated. A MAP
-packet is 1,733 words or 3,466 bytes, which the host link carries in about
-139 us at one byte per ``host_clk`` cycle.
+With the default window of 64 hops a window and its map take about 70 hops, so
+about 21 maps are made each second and about 92% of the hops are integrated.
+A MAP packet is 1,733 words or 3,466 bytes, which the host link carries in
+about 139 us at one byte per ``host_clk`` cycle.
 
 5.4 Bank-to-accumulator pipeline
 ================================
@@ -568,21 +591,41 @@ channel exit. Counted in clock edges from the bank address register to the
 accumulator, both modes take seven cycles, one fewer than the limit of eight, as
 the following table shows.
 
-====  ==============================  ====================================================
-Edge  Pair mode                       Map mode
-====  ==============================  ====================================================
-1     SRAM captures the address       SRAM captures the address
-2     Read register at the pin edge   Read register at the pin edge
-3     Corridor register               Corridor register, phase difference formed on entry
-4     Multiplier stage 1              Sine table, cosine and sine per band
-5     Multiplier stage 2              Multiplier stage 1
-6     Alignment                       Multiplier stage 2
-7     32-bit accumulate               Fixed shift and 32-bit accumulate
-====  ==============================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
 
-In map mode the CSM operands wait one cycle in the corridor for the sine stage.
-The 32-bit accumulate loop is one cycle in both modes. An assertion in the RTL
-checks the latency from address to accumulator.
+   * - Edge
+     - Pair mode
+     - Map mode
+   * - 1
+     - SRAM captures the address
+     - SRAM captures the address
+   * - 2
+     - Read register at the pin edge
+     - Read register at the pin edge
+   * - 3
+     - Bank select, then the corridor register
+     - Bank select and phase difference, then the turn register. CSM cut
+       shift into its register. CSM corridor register
+   * - 4
+     - Operand register
+     - Sine table (index fold, ROM, sign) and CSM 16-bit cut into the operand
+       register
+   * - 5
+     - Multiplier stage 1
+     - Multiplier stage 1
+   * - 6
+     - Multiplier stage 2
+     - Multiplier stage 2
+   * - 7
+     - 32-bit accumulate
+     - Fixed shift and 32-bit accumulate
+
+The 32-bit accumulate loop is one cycle in both modes. The RTL assertion
+``corridor_operands`` checks that the operands of lane 0 reach the corridor
+stage three cycles after the bank address register is loaded, and
+``bank_to_accumulator`` checks that the accumulator loads on edge 7.
 
 
 =========
@@ -777,6 +820,10 @@ read against the expected background and sets a sticky fail flag. A run takes
 cycles or 45 us, against a limit of 10,000 cycles. The testbench reports the
 count as ``bist_cycles``.
 
+Because the sequence ends with a read of the all-zeros background, every word
+of every SRAM reads 0 after a run. The CSM and autos of an earlier window are
+therefore lost.
+
 The result (twelve fail flags, done, pass and the run length in cycles) is held
 until the next run starts. Its format is given in the Interface, section 7.
 
@@ -802,20 +849,25 @@ grids. The pad ring takes 320 um on each side (seal ring offset 70 um, bond pad
 70 um, I/O cell 180 um), and a margin of 35 um between the I/O cells and the
 core holds the TopMetal core ring and the escape routes of pads that stand
 beside a macro column. Hence 2 x (320 + 35) = 710 um. The following table gives
-the sizes for the planned cell area. They are estimates until the synthesized
-cell area is entered in the formula.
+the sizes for the planned cell area next to those built by the flow from the
+synthesized netlist (55,024 cells without ABC's buffers).
 
-============================  ========================
-Item                          Planned (estimate)
-============================  ========================
-Standard-cell area            0.55 mm\ :sup:`2`
-Macro area                    1.443 mm\ :sup:`2`
-Core side                     1,965.6 um (65 steps)
-Die side                      2,676 um
-Utilization after rounding    51.6%
-Pad row per side              2,036 um
-Corridor width                397 um
-============================  ========================
+============================  ========================  ========================
+Item                          Planned (estimate)        Built by the flow
+============================  ========================  ========================
+Standard-cell area            0.55 mm\ :sup:`2`         0.824 mm\ :sup:`2`
+Macro area                    1.443 mm\ :sup:`2`        1.443 mm\ :sup:`2`
+Core side                     1,965.6 um (65 steps)     2,086.56 um (69 steps)
+Die side                      2,676 um                  2,797 um
+Utilization after rounding    51.6%                     52.1%
+Utilization after scan swap                             55.6%
+Pad row per side              2,036 um                  2,157 um
+Corridor width                397 um                    517.6 um
+============================  ========================  ========================
+
+The utilization counts cells and macros over the core. It rises after
+synthesis because the flow replaces 8,192 flops by scan flops, which are
+larger.
 
 10.2 Pad ring
 =============
@@ -825,16 +877,17 @@ less 640 um. Every pad is 80 um wide and needs the narrowest I/O filler (1 um)
 on both sides, because some supply pads break the spacing rules where they abut
 another pad, so a row of n pads needs 80n + (n + 1) um. The pinout puts the
 microphones on the west and south, the host on the east, and clock, reset, JTAG
-and test on the north. The pad rows are given in the following table.
+and test on the north. The pad rows of the 2,157 um built by the flow are
+given in the following table.
 
-=====  ====  ==========  ================
-Side   Pads  Needed      Spare (estimate)
-=====  ====  ==========  ================
-North    13    1,054 um          982 um
-East     24    1,945 um           91 um
-South    16    1,297 um          739 um
-West     16    1,297 um          739 um
-=====  ====  ==========  ================
+=====  ====  ==========  ==========
+Side   Pads  Needed      Spare
+=====  ====  ==========  ==========
+North    13    1,054 um    1,103 um
+East     24    1,945 um      212 um
+South    16    1,297 um      860 um
+West     16    1,297 um      860 um
+=====  ====  ==========  ==========
 
 The east row fixes the smallest die. It fits while the die side is at least
 2,585 um, which needs a core side of 1,875 um (62 steps) and holds while the
@@ -895,8 +948,8 @@ work_ram    South   MX           South band, under the east quarter of
                                  the ring column
 ==========  ======  ===========  ========================================
 
-With the channels and gaps the west column is about 1,060 um high and the east
-column about 1,005 um, both below the north channel. Ring traffic from channel A
+With the channels and gaps the west column is about 1,065 um high and the east
+column 1,011.6 um, both below the north channel. Ring traffic from channel A
 leaves the column to the west and runs south in the core margin. Bin traffic
 runs east from channel B to the corridor, and CSM traffic runs west from
 channels C and D. The upper east host pads run south in the east margin. The
@@ -937,31 +990,35 @@ cells fit in the same height. Metal5 over the two macros beside a channel adds
 650 to 800 tracks, less about 15% for the grid straps, as a reserve. Channel B
 has the same height, since ``bin_hi`` has nearly the same pin count. The
 keep-outs at the mouths are soft placement blockages, so that routes can enter
-and leave every channel.
+and leave every channel. As built, channels A to D are 80.8 to 81.6 um high,
+because every macro is placed on the 3.78 um row grid.
 
 10.5 Corridor and margins
 =========================
 
-The corridor between the columns is about 397 um wide and, at the height of the
-west column, about 1,060 um long. It is the only north-south path across the
-field inside the core, so it is budgeted for both cells and wires. It holds only
-the lanes, the row buffer, the corridor registers and the sine stage, at no more
-than 50% cell density after placement, and global placement runs at a target
-density of 45% to keep below that. At 397 x 1,060 um the corridor allows about
-0.21 mm\ :sup:`2` of cells, and the synthesized area of those modules must stay
-below that. The steering-phase writer, pixel formatting, CSM read-modify-write
-adders and map control sit at the top of the south band or in channels C and D.
+The corridor between the columns is 517.6 um wide and, down to the foot of the
+east column, 1,011.6 um high (397 um and about 1,060 um in the plan). It is the
+only north-south path across the field inside the core, so it is budgeted for
+both cells and wires. It holds only the lanes, the row buffer, the corridor
+registers and the sine stage, at no more than 50% cell density after
+placement, and global placement runs at a target density of 45% to keep below
+that. At 517.6 x 1,011.6 um the corridor allows about 0.26 mm\ :sup:`2` of
+cells, and the synthesized area of those modules must stay below that. After
+global placement its density is 0.38 to 0.42, measured over the whole corridor
+and beside each pin channel. The steering-phase writer, pixel formatting, CSM
+read-modify-write adders and map control sit at the top of the south band or in
+channels C and D.
 
-For wires, the corridor offers about 945 vertical tracks on each of Metal2 and
+For wires, the corridor offers about 1,230 vertical tracks on each of Metal2 and
 Metal4 at their 0.42 um pitch. With half of Metal2 taken by the corridor cells,
-about 1,400 tracks remain for the lanes' own wiring and for the nets that cross
+about 1,850 tracks remain for the lanes' own wiring and for the nets that cross
 the field from north to south, estimated at 370.
 
-The 35 um west margin carries the ring traffic of channel A south to the frame
-unit, at least about 170 nets (two read words and the 16-bit write path with
-its addresses and controls), together with the routes of the west pads beside
-the column. Metal2 and Metal4 give about 166 vertical tracks there, so the
-margin is full. The read data of ``ring1`` and ``ring2`` may instead run east to
+The 35 um west margin (35.12 um as built) carries the ring traffic of channel A
+south to the frame unit, at least about 170 nets (two read words and the 16-bit
+write path with its addresses and controls), together with the routes of the
+west pads beside the column. Metal2 and Metal4 give about 166 vertical tracks
+there, so the margin is full. The read data of ``ring1`` and ``ring2`` may instead run east to
 the corridor and south through it, which its track budget allows.
 
 10.6 Logic placement
@@ -1070,7 +1127,7 @@ The main risks and their handling are listed in the following table.
        subtree
    * - East pad row
      - Fits while the synthesized cells exceed about 360,000 um\ :sup:`2`
-       (section 10.2)
+       (section 10.2). The row built by the flow has 212 um to spare
    * - West margin full with ring traffic
      - Ring read data moved to the corridor if the global route shows
        overflow there (section 10.5)

@@ -24,8 +24,8 @@ LANES    Standard cells     Pair work per frame   Map
 
 One lane comes nearest the estimate and still leaves the hop budget with room:
 the bench measures ``hop_cycles`` 59,427 of 76,800 at one lane (47,139 at two).
-The map takes twice as long, about 5.6 hops, so a 64-hop window gives about 16
-maps per second instead of 22. ``LANES`` is therefore 1 in ``magdalena_core``.
+The map takes twice as long, about 5.6 hops, so a 64-hop window and its map
+take about 70 hops and the chip gives about 21 maps per second instead of 22. ``LANES`` is therefore 1 in ``magdalena_core``.
 
 Not checked here: the ORFS synthesis script (``ABC_AREA = 1``) gives a
 different count (55,024 cells without ABC's buffers at one lane); the flow
