@@ -649,7 +649,8 @@ Step  Action
 2     Shift 1 into BIST_CTRL. The run starts a few ``clk`` cycles after
       Update-DR
 3     Load BIST_STATUS (0xA) and read the 32-bit register until ``done`` is 1.
-      A run takes about 5,130 ``clk`` cycles (about 45 us)
+      A run takes exactly 5,129 ``clk`` cycles from its start to ``done``
+      (about 44.5 us), the count that BIST_STATUS reports
 4     Read ``pass``, the fail bits and the cycle count
 5     Load BIST_CTRL and shift in 0, so that a later request can start a
       new run

@@ -816,9 +816,9 @@ One 9-bit address counter sweeps all macros together. A macro with fewer words
 is accessed only while the counter is below its size, and the address bits above
 its own width mask the access. The comparator beside each macro checks every
 read against the expected background and sets a sticky fail flag. A run takes
-10 x 512 = 5,120 operation cycles plus the entry and exit, about 5,130 ``clk``
-cycles or 45 us, against a limit of 10,000 cycles. The testbench reports the
-count as ``bist_cycles``.
+10 x 512 = 5,120 operation cycles plus nine cycles of entry, compare drain and
+exit, exactly 5,129 ``clk`` cycles or 44.5 us, against a limit of 10,000 cycles.
+The testbench reports the count as ``bist_cycles``.
 
 Because the sequence ends with a read of the all-zeros background, every word
 of every SRAM reads 0 after a run. The CSM and autos of an earlier window are

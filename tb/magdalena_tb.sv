@@ -506,6 +506,9 @@ function automatic void check_bist_result(input logic [31:0] result, input longi
     if (cycles < MARCH_CYCLES || cycles > BIST_CYCLES_LIMIT)
         error($sformatf("%s: BIST run took %0d cycles, expected %0d to %0d", label, cycles, MARCH_CYCLES,
                         BIST_CYCLES_LIMIT));
+    if (cycles != BIST_RUN_CYCLES)
+        error($sformatf("%s: BIST run took %0d cycles, the sequence takes exactly %0d", label, cycles,
+                        BIST_RUN_CYCLES));
     if (cycles > bound_cycles)
         error($sformatf("%s: BIST reports %0d cycles, more than the %0d clk cycles from request to done", label,
                         cycles, bound_cycles));

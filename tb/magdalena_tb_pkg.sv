@@ -110,6 +110,7 @@ localparam int          HOP_CYCLES        = 76800;
 localparam int          HOP_CYCLES_LIMIT  = 76800;
 localparam int          BIST_CYCLES_LIMIT = 10000;
 localparam int          MARCH_CYCLES      = 10 * 512;
+localparam int          BIST_RUN_CYCLES   = 5129;
 
 // -----------------------------------------------------------------------------
 // Error log
