@@ -14,7 +14,8 @@ ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place check-floorplan ci-flow clean-flow ci ci-sim ci-model ci-early vectors roms
+.PHONY: synth floorplan place placement timing-place congestion picture check-floorplan ci-flow clean-flow \
+        ci ci-sim ci-model ci-early vectors roms
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -29,6 +30,37 @@ floorplan:
 # Runs through global placement and keeps the database of every step
 place:
 	$(ORFS) 3_3_place_gp
+
+# Whole placement: resizing, setup repair and legalization
+placement:
+	$(ORFS) place
+
+# ------------------------------------------------------------------------------
+# Placed reports
+# ------------------------------------------------------------------------------
+
+PLACED  = $(WORK_HOME)/results/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/3_place.odb
+REPORTS = build/reports/$(FLOW_VARIANT)
+
+timing-place: placement
+	mkdir -p $(REPORTS)
+	for mode in func bist shift capture; do \
+	  for corner in slow fast; do \
+	    DATABASE=$(PLACED) MODE=$$mode CORNER=$$corner OUTPUT=$(REPORTS)/place_$$mode.$$corner.txt \
+	      openroad -exit -no_init -threads 1 scripts/report_modes.tcl > $(REPORTS)/place_$$mode.$$corner.log || exit 1; \
+	  done; \
+	done
+	cat $(REPORTS)/place_*.txt
+
+congestion: placement
+	mkdir -p $(REPORTS)
+	DATABASE=$(PLACED) REPORT=$(CURDIR)/$(REPORTS)/congestion.rpt \
+	  openroad -exit -no_init -threads $(THREADS) scripts/congestion.tcl > $(REPORTS)/congestion.log
+
+picture: placement
+	mkdir -p $(REPORTS)
+	DATABASE=$(PLACED) RESOLUTION=1.2 PICTURE=$(CURDIR)/$(REPORTS)/placed.png \
+	  xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl > $(REPORTS)/picture.log
 
 # ------------------------------------------------------------------------------
 # Checks

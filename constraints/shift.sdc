@@ -27,6 +27,10 @@ set_case_analysis 1 [get_ports scan_en]
 # scan pins are routed to the chains and every clock gate is forced on
 set_case_analysis 1 [get_pins {u_core.u_tap.test_mode$*/Q}]
 
+# trst_n stays high for the whole test, because a low would send the TAP to
+# Test-Logic-Reset and clear SCAN_MODE in the middle of a shift
+set_case_analysis 1 [get_ports trst_n]
+
 source constraints/environment.sdc
 
 # ------------------------------------------------------------------------------

@@ -43,12 +43,13 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # Clock gates and synchronizers are instantiated in the RTL and none is
 # inferred. ABC's area script maps for delay and gives faster logic on this kit
 # than the speed script. func.sdc sources its clocks, so the platform cannot
-# read the period from it and ABC gets it here.
+# read the period from it and ABC gets it here, 20% short of 8.68 ns to leave
+# room for the wires of a 2 mm core.
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8680
+export ABC_CLOCK_PERIOD_IN_PS = 6940
 export REMOVE_ABC_BUFFERS     = 1
 
 # ------------------------------------------------------------------------------
@@ -110,6 +111,9 @@ export PLACE_DENSITY = 0.45
 # first timing pass (RequiredCmp::requiredsSave) on this design, so global
 # placement is driven by wire length and routability alone
 export GPL_TIMING_DRIVEN = 0
+
+# Setup repair runs before legalization instead, with ideal clocks
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -10,4 +10,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5
 
-global_route -allow_congestion -congestion_report_file $::env(REPORT)
+# Before the clock tree the clock nets still have thousands of sinks each; they
+# are left out here and routed on the tree's own resources later
+global_route -allow_congestion -skip_large_fanout_nets 500 -verbose \
+  -congestion_report_file $::env(REPORT)
