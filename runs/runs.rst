@@ -1,0 +1,22 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed below with its record. Slack is
+the func mode at the slow corner unless a record says otherwise; stages not
+reached are left empty.
+
+The following table lists the runs in order.
+
+====  ==========  ===============  ==========  =========  ========  ========  =====  ==========  ===================================
+Run   Commit      Stage reached    WNS (ns)    TNS (ns)   Hold      Overflow  DRC    Cell area   Record
+====  ==========  ===============  ==========  =========  ========  ========  =====  ==========  ===================================
+1     83b8ccd     synthesis                                                          0.95 mm2    2026-12-20-first-synthesis.rst
+2     9b33adf     bench, mutants                                                                 2026-12-20-mutants.rst
+3     06eb53a     placement        -8.32       -1,472                                0.98 mm2    2026-12-20-placement.rst
+4     4deb358     placement        -0.322      -3.84                                 1.06 mm2    2026-12-20-placement.rst
+====  ==========  ===============  ==========  =========  ========  ========  =====  ==========  ===================================
+
+Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
+cell area is the placed standard-cell area given here. Hold is not judged
+before the clock tree. Global-route overflow and DRC are not yet measured.
