@@ -10,7 +10,7 @@ THREADS      ?= 4
 export FLOW_HOME PDK_ROOT
 
 WORK_HOME = $(CURDIR)/build/flow
-ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 
