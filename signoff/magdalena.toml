@@ -170,3 +170,20 @@ reason = "the host side holds ready and valid low until the clk domain has left 
 scheme = "other"
 from   = ["trst_n"]
 reason = "IEEE 1149.1 test reset, asynchronous to tck by definition; the TAP leaves Test-Logic-Reset only on TMS low at a tck edge"
+
+# ------------------------------------------------------------------------------
+# Scan added by the flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "the flow swaps every flop but the TAP's for a scan flop after synthesis; scan_en selects the scan input"
+
+# ------------------------------------------------------------------------------
+# Faults special to this design
+# ------------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench:run/test=bist_idle"
