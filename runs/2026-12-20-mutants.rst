@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run record: mutants and the Yosys reading of RTL
-===============================================
+================================================
 
 The first ``signoff run --only mutants`` stopped before drawing a mutant,
 because the workload run failed on the RTL as Yosys reads it while it passed on
@@ -30,15 +30,30 @@ levels scenario now has a three-hop window with level steps of -20 to +36 dB
 between hops, and its run reads CSM and auto words after a BIST run and expects
 0. The following table gives the results.
 
-=====================  ==============  ==========================
-Run                    All modules     Control logic
-=====================  ==============  ==========================
-first draw             24 of 30        passed (at least 14 of 20)
-level steps, BIST      25 of 30        passed
-headroom case          26 of 30        19 of 20, 1 proved equal
-=====================  ==============  ==========================
+================================  ==============  ==========================
+Run                               All modules     Control logic
+================================  ==============  ==========================
+first draw                        24 of 30        passed (at least 14 of 20)
+level steps, BIST                 25 of 30        passed
+headroom case                     26 of 30        19 of 20, 1 proved equal
+pipelined RTL (commit 4deb358)    23 of 30        passed
+exact BIST length                 24 of 30        passed
+================================  ==============  ==========================
+
+The pipelined RTL split the band-sum reduce into a floor stage that looks only
+at the top seven bits and a rounding stage. Both act only on band sums of 2^25
+(autos) or 2^27 (CSM) and above. The model was run with the levels scenario at
+every level from 0 to -3.5 dBFS, with combs of 2 to 12 tones filling band 1,
+and with the workload plus a 12-tone comb: no band sum came within 7 bits of
+headroom, so no PDM input reaches that logic and its two mutants survive. A
+mutant that ended the March one compare early survived until the bench held
+every BIST run to its exact length of 5,129 cycles. The mutant bar stays open
+in ``tb/pending`` at 24 of 30.
 
 Survivors that remain, each checked by reading the RTL:
+
+- ``float_reduce_floor`` and ``float_reduce_shift``: reached only by band sums
+  that no PDM input produces (above).
 
 - ``command_decoder.register_address`` without reset. It is loaded before every use.
 - ``clock_control`` proc reset one cycle late at a BIST start. The memory wrappers'
@@ -50,3 +65,6 @@ Survivors that remain, each checked by reading the RTL:
 - ``map_unit.word_is_number`` on header word 0 instead of 1 (control draw). The map
   count then steps one word earlier, which shows only if a map is cut short
   between its first two header words.
+
+Not done: a test that cuts a map short between its first two header words, and
+any test of the host reset's release timing.
