@@ -41,7 +41,8 @@ column; the run records are in `runs/`.
 | Core insertion delay from the `clk` pad | 3.5 ns | not run | |
 | Hold buffers | 8% of cell area | not run | |
 | Scan chains balanced within four flops, lockup latches | required | not stitched | |
-| Mutants caught (bench) | 26 of 30, 14 of 20 | see `tb/pending` | `runs/2026-12-20-mutants.rst` |
+| Mutants caught (bench) | 26 of 30, 14 of 20 | 24 of 30 (open), control passed | `runs/2026-12-20-mutants.rst`, commit acb150e |
+| BIST reports a stuck bit (design fault) | caught | caught by `bist_idle` | `signoff run --only faults`, commit acb150e |
 | DRC, LVS, antennas, density | clean | not run | |
 
 ## What is closed and what is open
@@ -55,8 +56,8 @@ list, which signoff's crossings check passes on the placed netlist.
 
 Open: scan stitching and lockup latches, the clock trees, routing, fill, seal
 ring and GDS, the full `signoff run`, gate-level and final-netlist simulation,
-coverage, power and IR drop, and the hand-off views. Items that fail today are
-listed in `tb/pending` and `signoff/pending`.
+coverage, power and IR drop, and the hand-off views. The one check of the CI
+run that fails today, the mutant bar, is listed in `tb/pending` with its reason.
 
 ## Building and testing
 
@@ -64,7 +65,8 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench and mutant checks,
 the model's own test, and the flow from an empty build through global
 placement with the floorplan check and `signoff run --early` on the placed
-database. It takes about 20 minutes on 15 cores.
+database. It took 14 minutes 42 seconds on this 15-core machine from an empty
+build, with the mutant bar open as `tb/pending` lists.
 
 | Command | Result |
 |---|---|
