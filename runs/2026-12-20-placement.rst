@@ -73,5 +73,28 @@ Run time (8 threads)               synthesis 1:56, floorplan 1:21, global
                                    legalization 4:53
 =================================  =============================================
 
-Not run: clock tree, routing, extraction and sign-off timing. The hold figures
-above carry no meaning before the tree.
+Global routing of the second run (``scripts/congestion.tcl``: layer
+adjustments 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, Metal2 to Metal5,
+the 23 clock nets of more than 500 sinks left to the tree) took 45 minutes on
+4 threads and ended with overflow::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          392050        139191           35.50%             1 /  3 / 2054
+  Metal3          677889        229267           33.82%             4 /  1 / 3680
+  Metal4          963955        153474           15.92%             1 /  4 / 1985
+  Metal5         1154578        125265           10.85%             4 /  1 / 442
+  Total          3188472        647197           20.30%            10 /  9 / 8161
+
+Of the 8,161 units, 7,713 lie in cells of zero capacity: 4,986 over the SRAMs
+and at their pins, whose Metal1 to Metal4 are blocked, and 2,727 in the pad
+ring. These are pin accesses of the macros and pads that the global router
+counts against a blocked cell. The other 448 lie in routable cells, almost all
+at two places: the corridor side of the east column's channel mouths (x 1,600
+to 1,810 um, y 1,600 to 1,810 um, 148 units) and the corridor side of the west
+column's lower channel mouth (x 980 to 1,190 um, 50 units), with the rest in
+the core margin. This is the hazard of the review's finding R4. The channel
+mouths and the margin must be opened before detailed routing, which is not
+started.
+
+Not run: clock tree, detailed routing, extraction and sign-off timing. The
+hold figures above carry no meaning before the tree.

@@ -14,11 +14,13 @@ Run   Commit      Stage reached    WNS (ns)    TNS (ns)   Hold      Overflow  DR
 1     83b8ccd     synthesis                                                          0.95 mm2    2026-12-20-first-synthesis.rst
 2     9b33adf     bench, mutants                                                                 2026-12-20-mutants.rst
 3     06eb53a     placement        -8.32       -1,472                                0.98 mm2    2026-12-20-placement.rst
-4     4deb358     placement        -0.322      -3.84                                 1.06 mm2    2026-12-20-placement.rst
+4     4deb358     placement        -0.322      -3.84                8,161            1.06 mm2    2026-12-20-placement.rst
 5     4deb358     clock tree       -3.04       -38.4                                             2026-12-20-cts-trial.rst
 ====  ==========  ===============  ==========  =========  ========  ========  =====  ==========  ===================================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
 cell area is the placed standard-cell area given here. Run 5 is a trial of the
 stock tree without repair, read over both corners. Hold is not judged before
-the clock tree. DRC is not yet measured.
+the clock tree. Overflow is from global routing of the placed database
+without the clock nets; 448 of its units lie in routable cells (see the
+record). DRC is not yet measured.

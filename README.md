@@ -34,6 +34,7 @@ column; the run records are in `runs/`.
 | Cells (synthesized logic, buffers aside) | 62,000 x 1.5 | 55,375 | flow synthesis, commit 4deb358 |
 | Starting utilization | 53% | 52.5% | flow floorplan, commit 4deb358 |
 | Corridor cell density | 50% | 39 to 41% | `scripts/check_floorplan.tcl`, commit 4deb358 |
+| Global-route overflow of the placed chip | none before detailed routing | 8,161 (448 in routable cells, at the corridor side of the channel mouths) | `runs/2026-12-20-placement.rst` |
 | Setup, func, slow corner, placed (ideal clocks) | -0.43 ns before the tree | -0.322 ns | `runs/2026-12-20-placement.rst` |
 | Setup and hold, every mode, slow and fast, routed | 0 ns | not run | |
 | Static IR drop at 1.25 x peak power | 2% per rail | not run | |
@@ -54,7 +55,9 @@ the model); the four mode constraints; the flow through placement with the
 designed floorplan, pad ring, macro placement and power grid; the crossings
 list, which signoff's crossings check passes on the placed netlist.
 
-Open: scan stitching and lockup latches, the clock trees, routing, fill, seal
+Open: the overflow at the corridor side of the channel mouths, scan stitching
+and lockup latches, the clock trees (the stock tree gave 4.14 ns of latency,
+`runs/2026-12-20-cts-trial.rst`), routing, fill, seal
 ring and GDS, the full `signoff run`, gate-level and final-netlist simulation,
 coverage, power and IR drop, and the hand-off views. The one check of the CI
 run that fails today, the mutant bar, is listed in `tb/pending` with its reason.
