@@ -68,8 +68,9 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench and mutant checks,
 the model's own test, and the flow from an empty build through global
 placement with the floorplan check and `signoff run --early` on the placed
-database. It took 14 minutes 42 seconds on this 15-core machine from an empty
-build, with the mutant bar open as `tb/pending` lists.
+database. It took 11 to 15 minutes on this 15-core machine from an empty
+build (11 minutes 21 seconds at commit 538a754), with the mutant bar open as
+`tb/pending` lists.
 
 | Command | Result |
 |---|---|
