@@ -14,7 +14,8 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place placement timing-place congestion picture check-floorplan ci-flow clean-flow \
+.PHONY: synth floorplan place placement clock-tree global-route layout final-gds chains scan-shift power-up \
+        physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
         ci ci-sim ci-model ci-early vectors roms
 
 # ------------------------------------------------------------------------------
@@ -34,6 +35,16 @@ place:
 # Whole placement: resizing, setup repair and legalization
 placement:
 	$(ORFS) place
+
+clock-tree:
+	$(ORFS) cts
+
+global-route:
+	$(ORFS) grt
+
+# Clock tree, routing, fill and the merged GDS
+layout:
+	$(ORFS) finish
 
 # ------------------------------------------------------------------------------
 # Placed reports
@@ -76,6 +87,86 @@ ci-flow:
 	$(MAKE) check-floorplan
 
 # ------------------------------------------------------------------------------
+# Final GDS, sign-off and the project's own checks
+# ------------------------------------------------------------------------------
+
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/magdalena/$(FLOW_VARIANT)
+FINAL   = build/final/$(FLOW_VARIANT)
+CHECKS  = build/checks/$(FLOW_VARIANT)
+VIEWS   = build/views/$(FLOW_VARIANT)
+OPENROAD_SCRIPT = openroad -exit -no_init -threads $(THREADS)
+
+# Seal ring and fill join the streamed layout in its own top cell
+final-gds: layout
+	mkdir -p $(FINAL)
+	klayout -b -r scripts/finish_gds.py -rd input=$(RESULTS)/6_final.gds -rd output=$(FINAL)/magdalena.gds \
+	  > $(FINAL)/finish_gds.log 2>&1 || (tail -20 $(FINAL)/finish_gds.log; exit 1)
+	tail -3 $(FINAL)/finish_gds.log
+
+chains: layout
+	mkdir -p $(CHECKS)
+	DATABASE=$(RESULTS)/6_final.odb CHAINS=$(CHECKS)/chains.txt \
+	  $(OPENROAD_SCRIPT) scripts/check_chains.tcl > $(CHECKS)/chains.log 2>&1 || (tail -30 $(CHECKS)/chains.log; exit 1)
+	grep -A12 "^Chain " $(CHECKS)/chains.log | head -14; grep RESULT $(CHECKS)/chains.log
+
+scan-shift: chains
+	python3 scripts/scan_shift_sim.py --database $(RESULTS)/6_final.odb --netlist $(RESULTS)/6_final.v \
+	  --chains $(CHECKS)/chains.txt --work $(CHECKS)/scan_shift
+
+power-up:
+	scripts/power_up_sim.sh build/checks/power_up
+
+# The idle and peak powers come first, since the drop is solved at the peak
+physical-checks: layout
+	mkdir -p $(CHECKS)
+	status=0; \
+	DATABASE=$(RESULTS)/6_final.odb SYNTH_DATABASE=$(RESULTS)/1_synth.odb REPORT=$(CHECKS)/utilization.rpt \
+	  $(OPENROAD_SCRIPT) scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1 || status=1; \
+	DATABASE=$(RESULTS)/6_final.odb REPORT=$(CHECKS)/hold_buffers.rpt \
+	  $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers.log 2>&1 || status=1; \
+	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/insertion_delay.rpt \
+	  $(OPENROAD_SCRIPT) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || status=1; \
+	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/idle_power.rpt \
+	  INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
+	  $(OPENROAD_SCRIPT) scripts/idle_power.tcl > $(CHECKS)/idle_power.log 2>&1 || status=1; \
+	DATABASE=$(RESULTS)/6_final.odb REPORT=$(CHECKS)/ir_drop.rpt INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
+	  $(OPENROAD_SCRIPT) scripts/ir_drop.tcl > $(CHECKS)/ir_drop.log 2>&1 || status=1; \
+	grep -h RESULT $(CHECKS)/*.rpt; \
+	exit $$status
+
+# Every own check runs, and the target fails at the end if any of them did
+checks:
+	status=0; \
+	for target in chains scan-shift power-up physical-checks; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Sign-off of the whole chip from the final layout, with its figures
+# recorded, and then the project's own checks
+signoff: final-gds
+	status=0; \
+	$(SIGNOFF) -j 8 --record --out build/signoff/magdalena || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# One OpenROAD session a corner, since with several corners loaded the fast
+# model takes the slow clock-to-output delays
+views: final-gds
+	mkdir -p $(VIEWS)
+	for corner in typ slow fast; do \
+	  CORNER=$$corner DATABASE=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	    $(OPENROAD_SCRIPT) scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FINAL)/magdalena.gds $(VIEWS)/
+	cp constraints/*.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -86,7 +177,7 @@ CI_PLACE = $(WORK_HOME)/results/ihp-sg13g2/magdalena/ci/3_3_place_gp.odb
 ci: ci-sim ci-model ci-early
 
 ci-sim:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/ci-sim
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sim
 
 ci-model:
 	python3 model/test_model.py

@@ -17,7 +17,10 @@ export PLATFORM         = ihp-sg13g2
 export DESIGN_NAME      = magdalena
 export DESIGN_NICKNAME  = magdalena
 export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
-export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE         = $(PROJECT_DIR)/constraints/flow.sdc
+
+# The flow forgets SDC_FILE before the clock tree hook reads it again
+export MAGDALENA_SDC    = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Libraries and corners
@@ -115,9 +118,50 @@ export GPL_TIMING_DRIVEN = 0
 # Setup repair runs before legalization instead, with ideal clocks
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
+# Clock gates are held in the root cluster, and the chains are stitched once
+# the flops have their places
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/clock_root.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold
+# 8 sinks. Trunk buffers 300 um apart keep the 3 mm path from the north pad
+# through the root cluster to channel B under the insertion limit; at 100 um
+# the stock tree took 4.1 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -distance_between_buffers 300 -apply_ndr none
+
+# Repair runs in the hook, after the constraints are read against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.08
+export TNS_END_PERCENT        = 100
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(PROJECT_DIR)/flow/fastroute.tcl
+
+# Global routing leaves a few hundred units of overflow at the corridor side
+# of channel C, where the read data of csm2 and csm3 leave the channel, and
+# counts pin access at macro and pad edges as overflow in blocked cells. The
+# stage goes on to the detailed router, which settles both, and the overflow
+# is recorded.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# No decap in the fill, which breaks the kit's Metal1 rules beside some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Timing is judged by sign-off; the flow's own metrics cost minutes a stage
+export SKIP_REPORT_METRICS = 1

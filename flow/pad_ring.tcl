@@ -47,6 +47,8 @@ connect_by_abutment
 
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] u_pad_*
 
-place_io_terminals */pad
+# Each port gets one pin, on its bond pad, because the router refuses a port
+# with a second pin on the I/O cell below
+place_io_terminals IO_BOND_*/pad
 
 remove_io_rows

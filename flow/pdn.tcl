@@ -22,10 +22,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# Supplies enter only at the six VDD and six VSS pads, which feed the ring
+# Supplies enter only at the six VDD and six VSS pads, which feed the ring.
+# Each pad carries about 40 mA at the BIST peak, and a 5 um ring lost 1.8% of
+# the supply between the pads and the straps, so the rings are 10 um wide and
+# fill 26.5 um of the 35 um margin.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0    -followpins -extend_to_core_ring

@@ -71,8 +71,18 @@ module magdalena (
     .scan_out        (scan_out)
   );
 
-  // Scan outputs share the host data pads
-  wire [7:0] host_dout_pad = test_mode ? scan_out : host_dout_core;
+  // Scan outputs share the host data pads. The selects are library cells so
+  // that the chains, stitched after placement, find them by name.
+  wire [7:0] host_dout_pad;
+
+  sg13g2_mux2_1 u_scan_out_0 (.A0(host_dout_core[0]), .A1(scan_out[0]), .S(test_mode), .X(host_dout_pad[0]));
+  sg13g2_mux2_1 u_scan_out_1 (.A0(host_dout_core[1]), .A1(scan_out[1]), .S(test_mode), .X(host_dout_pad[1]));
+  sg13g2_mux2_1 u_scan_out_2 (.A0(host_dout_core[2]), .A1(scan_out[2]), .S(test_mode), .X(host_dout_pad[2]));
+  sg13g2_mux2_1 u_scan_out_3 (.A0(host_dout_core[3]), .A1(scan_out[3]), .S(test_mode), .X(host_dout_pad[3]));
+  sg13g2_mux2_1 u_scan_out_4 (.A0(host_dout_core[4]), .A1(scan_out[4]), .S(test_mode), .X(host_dout_pad[4]));
+  sg13g2_mux2_1 u_scan_out_5 (.A0(host_dout_core[5]), .A1(scan_out[5]), .S(test_mode), .X(host_dout_pad[5]));
+  sg13g2_mux2_1 u_scan_out_6 (.A0(host_dout_core[6]), .A1(scan_out[6]), .S(test_mode), .X(host_dout_pad[6]));
+  sg13g2_mux2_1 u_scan_out_7 (.A0(host_dout_core[7]), .A1(scan_out[7]), .S(test_mode), .X(host_dout_pad[7]));
 
 
   // ---------------------------------------------------------------------------

@@ -176,9 +176,49 @@ reason = "IEEE 1149.1 test reset, asynchronous to tck by definition; the TAP lea
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0, "u_scan_out_*/S" = 0 }
+ports  = ["pdm_dat[0]", "pdm_dat[1]", "pdm_dat[2]", "pdm_dat[3]", "pdm_dat[4]", "pdm_dat[5]", "pdm_dat[6]", "pdm_dat[7]"]
 stage  = "layout"
-reason = "the flow swaps every flop but the TAP's for a scan flop after synthesis; scan_en selects the scan input"
+reason = "the flow swaps every flop but the TAP's for a scan flop after floorplan and stitches eight chains from pdm_dat[7:0] to the scan-out selects of host_dout[7:0] after placement; scan_en selects the scan inputs, and test_mode forces the clock gates on and selects the chain ends, both 0 in functional use"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions: code that no input reaches
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "command_decoder"
+text   = ["default: state <= STATE_OPCODE"]
+reason = "the state register takes only the thirteen codes 0 to 12, so the default arm of the full case is never entered"
+
+[[coverage.exclude]]
+module = "config_registers"
+text   = ["else if (overrun_pulse)"]
+reason = "a frame and its pair pass follow a fixed schedule of 59,428 clk cycles with one lane (the workload's hop_cycles), inside the 76,800 of a hop, and nothing stalls them, so no hop boundary finds the previous frame unfinished"
+
+[[coverage.exclude]]
+module = "float_accumulate"
+text   = ["~saturate ?", "normal_re[27] ?", "normal_im[27] ?", "normal_re[25] ?"]
+reason = "a band sum exponent is at most 37 (CSM) or 39 (auto), and 1,024 frames raise an entry by at most 11, so the exponent stays below 63 and 255 and the saturation arms are never taken"
+
+[[coverage.exclude]]
+module = "pair_engine"
+text   = ["combination = (index < 4'd4)"]
+reason = "with two lanes the combination index of an off-diagonal column word is at most 3, and the zero arm serves only a three-lane build"
+
+[[coverage.exclude]]
+module = "spectral_crossbar"
+text   = ["if (mem_read_req && (host_bad || host_busy))", "mem_read_status <= host_bad ? 2'd2 : 2'd1"]
+reason = "the command decoder answers a bad id or a busy memory itself and raises mem_read_req only for ids 0 to 4 while imaging, map and BIST are idle, and none of them can start in the cycle before the request arrives"
+
+[[coverage.exclude]]
+module = "sram_wrapper"
+text   = ["else if (compare_strobe && bist_loaded && mismatch)"]
+reason = "a March C- read of the fault-free macro model always returns the written background; the planted stuck-bit fault of the fault check drives this branch"
 
 # ------------------------------------------------------------------------------
 # Faults special to this design

@@ -137,6 +137,51 @@ task automatic shift_dr(input int length, input logic [63:0] value, output logic
     step(1'b0, 1'b0, unused);
 endtask
 
+// The scan rests in Pause after bit pause_after and again after the last bit,
+// so that Exit2 is left once towards Shift and once towards Update
+task automatic shift_paused(input bit instruction, input int length, input int pause_after,
+                            input logic [63:0] value, output logic [63:0] captured);
+    logic unused;
+    bit   leave;
+    captured = 64'h0;
+    if (state != RUN_TEST_IDLE && state != TEST_LOGIC_RESET)
+        error($sformatf("jtag: paused scan started in %s", state.name()));
+    if (state == TEST_LOGIC_RESET)
+        step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    if (instruction)
+        step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+        leave = (i == pause_after) || (i == length - 1);
+        step(leave, value[i], captured[i]);
+        if (leave) begin
+            step(1'b0, 1'b0, unused);
+            step(1'b0, 1'b0, unused);
+            step(1'b1, 1'b0, unused);
+            step(i == length - 1, 1'b0, unused);
+        end
+    end
+    step(1'b0, 1'b0, unused);
+    if (instruction && captured[3:0] != IR_CAPTURE)
+        error($sformatf("jtag: Capture-IR gave %b in a paused scan, expected %b", captured[3:0], IR_CAPTURE));
+endtask
+
+// Capture goes straight to Exit1 and Update, so no bit is shifted
+task automatic scan_without_shift(input bit instruction);
+    logic unused;
+    if (state == TEST_LOGIC_RESET)
+        step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    if (instruction)
+        step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+endtask
+
 task automatic load_instruction(input logic [3:0] value);
     logic [3:0] captured;
     shift_ir(value, captured);

@@ -638,6 +638,83 @@ endtask
 // -----------------------------------------------------------------------------
 // Run: host
 // -----------------------------------------------------------------------------
+// A full-scale square wave of 300 PDM periods (16 kHz) on every microphone
+// overshoots the half-band filter, so the decimator clips. All channels carry
+// the same bits, so every CSM entry of a band holds the same word, as does
+// every auto entry. Both PDM offsets are 23, the last count, which still
+// gives every channel its own period because both halves carry the same bit.
+// The expected words come from first_window() of model/magdalena_model.py for
+// this input with a window of one hop.
+localparam int          OVERLOAD_HALF_PERIOD = 150;
+localparam logic [63:0] OVERLOAD_AUTO [0:MAP_BANDS-1] = '{64'h005C0000_005C0000, 64'h41FFC49C_41FFC49C,
+                                                         64'h00200000_00200000, 64'h00000000_00000000};
+localparam logic [63:0] OVERLOAD_CSM  [0:MAP_BANDS-1] = '{64'h00000000_005C0000, 64'h0E000000_07FF1270,
+                                                         64'h00000000_00200000, 64'h00000000_00000000};
+
+function automatic int pair_index(input int first, input int second);
+    return first * (63 - first) / 2 + (second - first - 1);
+endfunction
+
+task automatic check_overload();
+    logic [15:0] status;
+    logic [63:0] data;
+    longint      end_cycle;
+    int          headers;
+    int          first;
+    int          second;
+    int          mismatches;
+
+    microphones.load_square(OVERLOAD_HALF_PERIOD, clk_period_ns);
+    host.write_reg(REG_PDM_OFFSET, 16'h1717);
+    host.write_reg(REG_WINDOW_HOPS, 16'd1);
+    headers = host.map_headers;
+    start_imaging();
+
+    // The frame ends its last CSM write in the cycle that starts the map
+    wait_clk(2 * HOP_CYCLES);
+    status    = 16'h0000;
+    end_cycle = clk_cycles + HOP_CYCLES_LIMIT;
+    while (!status[STATUS_MAP_RUNNING] && clk_cycles < end_cycle)
+        read_status(status);
+    if (!status[STATUS_MAP_RUNNING] || status[STATUS_OVERRUN])
+        error($sformatf("overload: STATUS 0x%04h after the first frame, expected a map running without overrun",
+                        status));
+    host.abort_allowed = 1'b1;
+    stop_imaging();
+    wait_clk(2000);
+    if (host.map_headers != headers)
+        host.wait_map_end(headers + 1, host_cycles(20000));
+    if (host.map_headers != headers && !host.map_aborted)
+        error("overload: the map stopped by clearing CONTROL.enable did not end with the abort marker");
+    host.abort_allowed = 1'b0;
+    pdm_expect = PDM_STOPPED;
+    host.write_reg(REG_PDM_OFFSET, 16'h1206);
+
+    mismatches = 0;
+    for (int band = 0; band < MAP_BANDS; band++) begin
+        for (int word = 0; word < 16; word++) begin
+            host.read_mem(4'(MEM_ID_AUTO), 16'(band * 16 + word), status, data);
+            if (status != MEM_DONE || data != OVERLOAD_AUTO[band]) begin
+                mismatches++;
+                error($sformatf("overload: auto word %0d of band %0d is 0x%016h (status 0x%04h), expected 0x%016h",
+                                word, band, data, status, OVERLOAD_AUTO[band]));
+            end
+        end
+        for (int sample = 0; sample < 8; sample++) begin
+            first  = $urandom_range(30);
+            second = $urandom_range(31, first + 1);
+            host.read_mem(4'(band), 16'(pair_index(first, second)), status, data);
+            if (status != MEM_DONE || data != OVERLOAD_CSM[band]) begin
+                mismatches++;
+                error($sformatf("overload: csm%0d pair (%0d, %0d) is 0x%016h (status 0x%04h), expected 0x%016h",
+                                band, first, second, data, status, OVERLOAD_CSM[band]));
+            end
+        end
+    end
+    if (mismatches == 0)
+        note("overload: clipped square wave on every microphone gives the model's CSM and auto words");
+endtask
+
 task automatic run_host();
     logic [15:0] data;
     logic [15:0] pattern;
@@ -739,6 +816,15 @@ task automatic run_host();
         error($sformatf("READ_MEM csm2 0xFE11 gave status 0x%04h data 0x%016h, expected the word at 0x011 (0x%016h)",
                         status, second, first));
 
+    // The read reaches the decoder inside the 32-cycle soft reset
+    host.valid_gaps = 1'b0;
+    host.soft_reset();
+    host.read_mem(4'd2, 16'h0011, status, second);
+    host.valid_gaps = 1'b1;
+    if (status != MEM_DONE || first != second)
+        error($sformatf("READ_MEM behind SOFT_RESET gave status 0x%04h data 0x%016h, expected done and 0x%016h",
+                        status, second, first));
+
     // Memory reads while imaging
     start_imaging();
     read_status(status);
@@ -757,7 +843,9 @@ task automatic run_host();
     host.read_mem(4'd0, 16'h0000, status, first);
     if (status != MEM_DONE)
         error($sformatf("READ_MEM after imaging stopped gave status 0x%04h, expected done", status));
-    note("READ_MEM status checked for bad id, address wrap, idle and imaging");
+    note("READ_MEM status checked for bad id, address wrap, soft reset, idle and imaging");
+
+    check_overload();
 
     // Command FIFO until host_din_ready drops
     host.ready_mode = host.READY_LOW;
@@ -850,6 +938,25 @@ task automatic run_tap();
     if (value != IDCODE)
         error($sformatf("IDCODE after Test-Logic-Reset by TMS is 0x%08h", value));
     note("IDCODE, BYPASS, Capture-IR, BIST registers and TMS reset checked");
+
+    // Scans through Pause-IR and Pause-DR
+    jtag.shift_paused(1'b1, 4, 1, 64'(IR_BYPASS), captured);
+    jtag.shift_paused(1'b0, 20, 9, pattern, captured);
+    if (captured[19:0] != {pattern[18:0], 1'b0})
+        error($sformatf("BYPASS through Pause-DR gave 0x%05h for 0x%05h", captured[19:0], pattern[19:0]));
+    jtag.shift_paused(1'b1, 4, 2, 64'(IR_IDCODE), captured);
+    jtag.shift_paused(1'b0, 32, 12, 64'h0, captured);
+    if (captured[31:0] != IDCODE)
+        error($sformatf("IDCODE through Pause-DR is 0x%08h", captured[31:0]));
+
+    // Update-IR without a shift loads the captured 0101, an unused code
+    jtag.scan_without_shift(1'b0);
+    jtag.scan_without_shift(1'b1);
+    jtag.shift_dr(20, pattern, captured);
+    if (captured[19:0] != {pattern[18:0], 1'b0})
+        error($sformatf("IR scan without shift: DR gave 0x%05h for 0x%05h, expected BYPASS", captured[19:0],
+                        pattern[19:0]));
+    note("Pause-IR, Pause-DR and scans without a shift checked");
 
     // A byte held on the host output shows the functional path
     host.ready_mode = host.READY_LOW;
@@ -1182,7 +1289,7 @@ initial begin
     case (test_name)
         "workload":  watchdog_ns = 14_000_000;
         "levels":    watchdog_ns = 12_000_000;
-        "host":      watchdog_ns = 3_000_000;
+        "host":      watchdog_ns = 5_000_000;
         "tap":       watchdog_ns = 2_000_000;
         "bist_idle": watchdog_ns = 2_000_000;
         "bist_busy": watchdog_ns = 12_000_000;

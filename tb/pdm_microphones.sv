@@ -42,6 +42,17 @@ task automatic load(input string path, input real clk_period_ns);
         note($sformatf("microphones: %0d PDM periods from %s", line_count, path));
 endtask
 
+// Every microphone sends the same square wave, low for the first half period
+task automatic load_square(input int half_period, input real clk_period_ns);
+    clock_period = clk_period_ns;
+    foreach (lines[i])
+        lines[i] = 33'h1_0000_0000;
+    for (int i = 0; i < 2 * half_period; i++)
+        lines[i] = (i < half_period) ? 33'h0_0000_0000 : 33'h0_FFFF_FFFF;
+    line_count = 2 * half_period;
+    note($sformatf("microphones: square wave of %0d PDM periods on every channel", line_count));
+endtask
+
 // -----------------------------------------------------------------------------
 // One model per PDM clock, eight microphones each
 // -----------------------------------------------------------------------------

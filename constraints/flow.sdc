@@ -1,0 +1,29 @@
+# ==============================================================================
+# flow.sdc: placement, clock tree and routing in every mode at once
+# ==============================================================================
+
+# scan_en and test_mode are left free, so the scan paths are timed at the
+# functional periods and get hold repair beside the functional paths. The
+# sign-off modes fix both by case analysis.
+source constraints/clocks.sdc
+source constraints/environment.sdc
+source constraints/ports.sdc
+
+# ------------------------------------------------------------------------------
+# Test paths
+# ------------------------------------------------------------------------------
+
+# test_mode is written only through the TAP and is static in every mode, where
+# the sign-off constraints fix it by case analysis. Its fan-out to the clock
+# gates, reset bypasses, memory wrappers and scan-out selects would otherwise
+# read as crossings from tck.
+set_false_path -from [get_cells {u_core.u_tap.test_mode$*}]
+
+# Chain ends reach the host data pads only while test_mode is 1, and shift.sdc
+# times them against the tester clock. At the host clock they would read as a
+# core-to-host crossing.
+set_false_path -through [get_pins {u_scan_out_*/A1}]
+
+# A_BIST_EN has no timing check in the macro Liberty, so it is bounded to one
+# core period as in bist.sdc
+set_max_delay 8.6806 -through [get_pins {*u_macro/A_BIST_EN}]

@@ -1,0 +1,11 @@
+# ==============================================================================
+# fastroute.tcl: global routing capacity by layer
+# ==============================================================================
+
+# Metal2 carries most pin access and Metal3 the horizontal local wiring, so
+# they keep more headroom for the detailed router than the upper layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

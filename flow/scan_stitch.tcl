@@ -1,0 +1,267 @@
+# ==============================================================================
+# scan_stitch.tcl: eight scan chains in placement order
+# ==============================================================================
+
+# Runs after global placement. Chain k enters on pdm_dat[k] at the west edge,
+# takes the k-th band of core flops from the south, west to east, and leaves
+# through the scan-out select u_scan_out_k on host_dout[k] at the east edge.
+# Flops of host_clk and tck join the chain nearest to them behind a lockup
+# latch.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set chain_count  8
+set column_width 40.0
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master   [$db findMaster sg13g2_tiehi]
+
+# ------------------------------------------------------------------------------
+# Clock domain of each scan flop
+# ------------------------------------------------------------------------------
+
+set clock_pads {u_pad_clk clk u_pad_host_clk host_clk u_pad_tck tck}
+
+# Walks from a clock pin back through clock gates and inverters to the pad.
+# A flop behind an odd number of inverters is clocked on the falling edge.
+proc clock_domain {iterm clock_pads} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst   [$driver getInst]
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_pads $name]} {
+      set domain [dict get $clock_pads $name]
+      return [expr {$inverted ? "${domain}_fall" : $domain}]
+    }
+    if {[string match sg13g2_slgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_inv* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock of [[$iterm getInst] getName] passes $name ($master)"
+    }
+  }
+  error "clock of [[$iterm getInst] getName] has no pad"
+}
+
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_domain [$inst findITerm CLK] $clock_pads]
+  dict lappend flops $domain $inst
+}
+dict for {domain members} $flops {
+  puts "Scan flops on $domain: [llength $members]"
+}
+foreach domain [dict keys $flops] {
+  if {$domain ni {clk host_clk tck tck_fall}} {
+    error "no chain plan for scan flops on $domain"
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ------------------------------------------------------------------------------
+# Chain lengths
+# ------------------------------------------------------------------------------
+
+# The core flops fill eight bands split by height. A band whose centre lies
+# nearest the other domains' flops takes them at its end, and holds that many
+# fewer core flops, so all chains stay within one flop of each other.
+set total 0
+dict for {domain members} $flops {
+  incr total [llength $members]
+}
+set lengths {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  lappend lengths [expr {$total / $chain_count + ($k < $total % $chain_count ? 1 : 0)}]
+}
+
+set core_flops [lsort -command {apply {{a b} {
+  set ya [lindex [centre $a] 1]
+  set yb [lindex [centre $b] 1]
+  expr {$ya < $yb ? -1 : ($ya > $yb ? 1 : 0)}
+}}} [dict get $flops clk]]
+
+# Bands as they would fall without the other domains, to pick their chains
+set band_centres {}
+set start 0
+foreach length $lengths {
+  set middle [lindex $core_flops [expr {$start + $length / 2}]]
+  lappend band_centres [lindex [centre $middle] 1]
+  incr start $length
+}
+
+# The falling-edge TAP flop (tdo) joins the tck flops one place before their
+# end. Each of its neighbours is then half a period away, and it never drives
+# the scan-out pad, whose budget counts from the rising edge.
+set tap_falling {}
+if {[dict exists $flops tck_fall]} {
+  set tap_falling [dict get $flops tck_fall]
+  dict unset flops tck_fall
+}
+
+set tails [lrepeat $chain_count {}]
+foreach domain {host_clk tck} {
+  if {![dict exists $flops $domain]} {
+    continue
+  }
+  set members [dict get $flops $domain]
+  set sum 0
+  foreach inst $members {
+    set sum [expr {$sum + [lindex [centre $inst] 1]}]
+  }
+  set mean [expr {$sum / [llength $members]}]
+  set best 0
+  for {set k 1} {$k < $chain_count} {incr k} {
+    if {abs([lindex $band_centres $k] - $mean) < abs([lindex $band_centres $best] - $mean)} {
+      set best $k
+    }
+  }
+  lset tails $best [concat [lindex $tails $best] [list [list $domain $members]]]
+}
+
+# ------------------------------------------------------------------------------
+# Order inside each band
+# ------------------------------------------------------------------------------
+
+# Columns 40 um wide from west to east, walked south to north and back
+proc snake {members column_width} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set keyed {}
+  foreach inst $members {
+    lassign [centre $inst] x y
+    set column [expr {int($x / ($column_width * $dbu))}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 $keyed] {
+    lappend ordered $item
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  return [lmap item $ordered {lindex $item 2}]
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc shift_into {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc place_beside {inst reference} {
+  set box [$reference getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+set latches 0
+set start   0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set tail_length 0
+  foreach tail [lindex $tails $k] {
+    incr tail_length [llength [lindex $tail 1]]
+    if {[lindex $tail 0] eq "tck"} {
+      incr tail_length [llength $tap_falling]
+    }
+  }
+  set band_length [expr {[lindex $lengths $k] - $tail_length}]
+  set band [lrange $core_flops $start [expr {$start + $band_length - 1}]]
+  incr start $band_length
+
+  set segments [list [list clk [snake $band $column_width]]]
+  foreach tail [lindex $tails $k] {
+    lassign $tail domain members
+    set order [snake $members $column_width]
+    if {$domain eq "tck" && [llength $tap_falling]} {
+      set order [linsert $order end-1 {*}$tap_falling]
+    }
+    lappend segments [list $domain $order]
+  }
+
+  # A chain must not end on a synchronizer's first stage, whose output would
+  # then reach a pad through the scan-out select
+  set last_segment [lindex $segments end]
+  set order [lindex $last_segment 1]
+  if {[string match *stage1* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    lset segments end 1 $order
+  }
+
+  set pad_net [[[$block findInst u_pad_pdm_dat_$k] findITerm p2c] getNet]
+  set previous $pad_net
+  set previous_flop ""
+  set previous_domain ""
+  set count 0
+  foreach segment $segments {
+    lassign $segment domain members
+    foreach inst $members {
+      if {$previous_domain ne "" && $domain ne $previous_domain} {
+        # Lockup latch, open while the launching clock is low, so the next
+        # tree may clock up to half a period late
+        set name "scan_lockup_${k}_$latches"
+        set latch [odb::dbInst_create $block $latch_master $name]
+        set tie   [odb::dbInst_create $block $tie_master "${name}_tie"]
+        set high  [odb::dbNet_create $block "${name}_reset_b"]
+        [$tie findITerm L_HI] connect $high
+        [$latch findITerm RESET_B] connect $high
+        [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous
+        set previous [net_of [$latch findITerm Q] "${name}_q"]
+        place_beside $latch $previous_flop
+        place_beside $tie $previous_flop
+        incr latches
+      }
+      shift_into [$inst findITerm SCD] $previous
+      set previous [net_of [$inst findITerm Q] "[$inst getName]_scan_q"]
+      set previous_flop $inst
+      set previous_domain $domain
+      incr count
+    }
+  }
+
+  # The chain's end replaces the constant on the scan-out select
+  set select [$block findInst u_scan_out_$k]
+  set constant [[$select findITerm A1] getNet]
+  shift_into [$select findITerm A1] $previous
+  if {$constant ne "NULL" && [llength [$constant getITerms]] == 1} {
+    set tie [[lindex [$constant getITerms] 0] getInst]
+    odb::dbNet_destroy $constant
+    odb::dbInst_destroy $tie
+  }
+
+  puts [format "Chain %d: %5d flops, pdm_dat\[%d\] to host_dout\[%d\], ends on %s" \
+    $k $count $k $k [$previous_flop getName]]
+}
+puts "Lockup latches: $latches"
