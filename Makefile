@@ -184,6 +184,11 @@ ci-model:
 
 ci-early:
 	$(MAKE) ci-flow FLOW_VARIANT=ci
+	mkdir -p build/checks/ci
+	DATABASE=$(CI_PLACE) CHAINS=build/checks/ci/chains.txt \
+	  openroad -exit -no_init -threads 4 scripts/check_chains.tcl > build/checks/ci/chains.log 2>&1 \
+	  || (tail -30 build/checks/ci/chains.log; exit 1)
+	grep RESULT build/checks/ci/chains.log
 	$(SIGNOFF) --early $(CI_PLACE) -j 4 --out build/signoff/ci-early
 
 # ------------------------------------------------------------------------------

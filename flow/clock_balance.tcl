@@ -8,7 +8,7 @@
 # since the gate cell is too weak to drive the wire to the branch's centre.
 # Then every branch whose mean register latency lies short of the latest one
 # gets a chain of buffers at its top, sized from the measured delay of one
-# stage.
+# stage, as far as the insertion limit allows.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -177,15 +177,18 @@ proc branch_latencies {branches} {
     if {![llength $values]} {
       error "no timed register in clock branch $name"
     }
-    dict set result $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set result $name [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]]
   }
   return $result
 }
 
 proc report_branches {title latencies} {
   puts $title
+  puts [format "  %-12s %8s %8s" branch mean latest]
   dict for {name latency} $latencies {
-    puts [format "  %-12s %6.3f ns" $name [expr {$latency * 1e9}]]
+    lassign $latency mean latest
+    puts [format "  %-12s %6.3f ns %6.3f ns" $name [expr {$mean * 1e9}] [expr {$latest * 1e9}]]
   }
 }
 
@@ -206,10 +209,16 @@ estimate_parasitics -placement
 set before [branch_latencies $branches]
 report_branches "Branch latency, slow corner, before balancing" $before
 
-set target [tcl::mathfunc::max {*}[dict values $before]]
-set probe  ""
+# Branches are brought to the latest mean, but no register of a branch is
+# delayed beyond the insertion limit of 3.5 ns from the pad
+set insertion_limit 3.5e-9
+set target 0.0
 dict for {name latency} $before {
-  if {$name ne "free" && $latency < $target - 0.3e-9} {
+  set target [expr {max($target, [lindex $latency 0])}]
+}
+set probe ""
+dict for {name latency} $before {
+  if {$name ne "free" && [lindex $latency 0] < $target - 0.3e-9 && [lindex $latency 1] < $insertion_limit - 0.3e-9} {
     set probe $name
     break
   }
@@ -222,14 +231,16 @@ delay_branch $probe [dict get $branches $probe] 1
 detailed_placement
 estimate_parasitics -placement
 set probed [dict get [branch_latencies [dict create $probe [dict get $branches $probe]]] $probe]
-set stage_delay [expr {$probed - [dict get $before $probe]}]
+set stage_delay [expr {[lindex $probed 0] - [lindex [dict get $before $probe] 0]}]
 puts [format "Delay stage: %.3f ns" [expr {$stage_delay * 1e9}]]
 if {$stage_delay < 20e-12} {
   error "a delay stage measured [expr {$stage_delay * 1e12}] ps"
 }
 
 dict for {name entries} $branches {
-  set stages [expr {int(round(($target - [dict get $before $name]) / $stage_delay))}]
+  lassign [dict get $before $name] mean latest
+  set wanted [expr {min($target - $mean, $insertion_limit - $latest)}]
+  set stages [expr {max(0, int(round($wanted / $stage_delay)))}]
   if {$name eq $probe} {
     incr stages -1
   }

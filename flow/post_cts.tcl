@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+global_connect
 
 # Port budgets count from the mean arrival at the registers, which is known
 # only now, so the constraints are read again before any repair. They are

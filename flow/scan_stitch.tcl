@@ -265,3 +265,6 @@ for {set k 0} {$k < $chain_count} {incr k} {
     $k $count $k $k [$previous_flop getName]]
 }
 puts "Lockup latches: $latches"
+
+# The new latches and ties join the supply nets
+global_connect

@@ -174,28 +174,38 @@ foreach {row side count} {IO_NORTH_PINS north 13 IO_EAST_PINS east 24 IO_SOUTH_P
   }
 }
 
-# Every port sits on its own pad
+# Every port has one pin on each bond pad of its net, which for a signal is
+# the bond pad of its own I/O cell and for a supply that of each supply pad
 set stray {}
 foreach port [$block getBTerms] {
-  set net [$port getNet]
-  set pad ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
-      set pad [$iterm getInst]
+  set bonds {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match bondpad* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bonds [box [$iterm getInst]]
     }
   }
-  if {$pad eq "" || [$port getFirstPinPlacementStatus] eq "NONE"} {
+  set pins [$port getBPins]
+  if {![llength $bonds] || [llength $pins] != [llength $bonds]} {
     lappend stray [$port getName]
     continue
   }
-  if {[overlap [box $port] [box $pad]] <= 0.0} {
-    lappend stray [$port getName]
+  foreach pin $pins {
+    set on_bond 0
+    foreach bond $bonds {
+      if {[overlap [rect [$pin getBBox]] $bond] > 0.0} {
+        set on_bond 1
+      }
+    }
+    if {!$on_bond} {
+      lappend stray [$port getName]
+      break
+    }
   }
 }
 if {[llength $stray]} {
-  fail "ports not on their pads: $stray"
+  fail "ports not on their bond pads: $stray"
 } else {
-  pass "[llength [$block getBTerms]] ports on their pads"
+  pass "[llength [$block getBTerms]] ports on their bond pads"
 }
 
 # ------------------------------------------------------------------------------
