@@ -5,7 +5,7 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 FLOW_VARIANT ?= base
-THREADS      ?= 4
+THREADS      ?= 8
 
 export FLOW_HOME PDK_ROOT
 
@@ -146,7 +146,7 @@ checks:
 # recorded, and then the project's own checks
 signoff: final-gds
 	status=0; \
-	$(SIGNOFF) -j 8 --record --out build/signoff/magdalena || status=1; \
+	$(SIGNOFF) -D variant=$(FLOW_VARIANT) -j 12 --record --out build/signoff/magdalena || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

@@ -123,31 +123,38 @@ Each ``pdm_clk`` pad stands between the two pairs of data pads that it clocks.
 ==========
 
 Scan replaces every flop except the TAP's state, instruction and test-mode
-registers, which hold test mode while the chains shift. In the flow 8,192 flops
+registers, which hold test mode while the chains shift. In the flow 8,486 flops
 become scan flops and the 25 TAP registers are kept off the chains. There are
 eight chains. They share the PDM data and host output pads, which are switched
 to scan by test mode, as the following table shows.
 
-=====  ==============  ================
-Chain  Scan-in         Scan-out
-=====  ==============  ================
-0      ``pdm_dat[0]``  ``host_dout[0]``
-1      ``pdm_dat[1]``  ``host_dout[1]``
-2      ``pdm_dat[2]``  ``host_dout[2]``
-3      ``pdm_dat[3]``  ``host_dout[3]``
-4      ``pdm_dat[4]``  ``host_dout[4]``
-5      ``pdm_dat[5]``  ``host_dout[5]``
-6      ``pdm_dat[6]``  ``host_dout[6]``
-7      ``pdm_dat[7]``  ``host_dout[7]``
-=====  ==============  ================
+=====  ==============  ================  ======  ==============
+Chain  Scan-in         Scan-out          Flops   Shift cycles
+=====  ==============  ================  ======  ==============
+0      ``pdm_dat[0]``  ``host_dout[0]``   1,061   1,061
+1      ``pdm_dat[1]``  ``host_dout[1]``   1,061   1,061
+2      ``pdm_dat[2]``  ``host_dout[2]``   1,061   1,061
+3      ``pdm_dat[3]``  ``host_dout[3]``   1,061   1,061
+4      ``pdm_dat[4]``  ``host_dout[4]``   1,061   1,060
+5      ``pdm_dat[5]``  ``host_dout[5]``   1,061   1,061
+6      ``pdm_dat[6]``  ``host_dout[6]``   1,060   1,060
+7      ``pdm_dat[7]``  ``host_dout[7]``   1,060   1,060
+=====  ==============  ================  ======  ==============
 
-The chains run from the west pads to the east pads in placement order, and
-their lengths differ by at most four flops. Flops are grouped by clock so that
-few chain links cross between the ``clk``, ``host_clk`` and ``tck`` trees, and a
-lockup latch (``sg13g2_dllrq_1`` with its reset tied high) sits at every
-crossing. No chain ends on the first stage of a synchronizer. The flop list of
-each chain, in shift order, is written when the chains are stitched, and the
-chain lengths are taken from it.
+The chains are stitched after global placement. The flops of ``clk`` are cut
+into eight bands by height, and chain k takes the k-th band from the south and
+runs through it from west to east in columns 40 um wide, walked south to north
+and back. The 181 flops of ``host_clk`` join the end of chain 2 and the 37 of
+``tck`` the end of chain 4, the chains whose bands lie nearest them, and each
+band is shortened by as many flops, so the lengths differ by at most one flop.
+A lockup latch (``sg13g2_dllrq_1`` with its reset tied high, open while the
+launching clock is low) sits at each of the two crossings between trees. The
+falling-edge ``tdo`` register stands one place before the end of chain 4, so
+both its neighbours are half a period away and it never drives a scan-out pad,
+and it adds no shift cycle. No chain ends on the first stage of a synchronizer.
+The flop list of each chain, in shift order, is written by the chain check
+(``scripts/check_chains.tcl``), and the chain lengths are taken from it. The
+figures above are those of the placed chip of the CI flow.
 
 While test mode is set, every clock gate is forced on, the reset synchronizers
 are bypassed so that ``rst_n`` reaches every flop directly, and each memory

@@ -65,6 +65,16 @@ The arithmetic of section 4 is followed bit for bit by the project's Python
 reference model, and the testbench compares the chip's CSM entries and maps
 with the model's.
 
+1.3 RTL freeze
+==============
+
+The RTL is frozen as of commit 21a18a7, whose only change to it was the
+library cells of the scan-out selects. The outline that the starting
+utilization of 53% gave is kept with it: a core of 2,086.56 um and a die of
+2,797 um square, with the macro field of section 10. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is made as an
+ECO patch on the frozen design.
+
 
 ======================
 2. Units and pipeline
@@ -1034,18 +1044,42 @@ write data register and BIST comparator are placed in its pin channel.
 11. Clock tree
 ===============
 
+11.1 Structure
+==============
+
 ``clk`` enters at the north, runs down the corridor and meets a root cluster of
 clock gates at the top of the south band, with one gate for each processing unit
-and each memory group. Each gate drives its own subtree, so the twelve macros do
-not load a single gate near the root. A macro's clock pins (``A_CLK`` and
-``A_BIST_CLK``, tied together) hang on its group's branch, and the read
-registers in its pin channel share that branch, so the macro's clock never
-arrives later than theirs. The clock gates are ``sg13g2_slgcp_1`` with the test
-enable tied to test mode.
+and each memory group and one for the configuration registers. The twelve
+gates stand in two rows of six under the corridor's centre, two rows below the
+foot of the columns, and are placed before global placement. Each gate drives
+its own subtree, so the twelve macros do not load a single gate near the root.
+A macro's clock pins (``A_CLK`` and ``A_BIST_CLK``, tied together) hang on its
+group's branch, and the read registers in its pin channel share that branch.
+The clock gates are ``sg13g2_slgcp_1`` with the test enable tied to test mode.
+The registers of ``clk`` that no gate serves (the clock and reset control, the
+command decoder and the clk end of the host FIFOs) form a thirteenth branch.
+
+The tree builder makes every branch from the cluster with leaf clusters of at
+most 8 sinks within 60 um, because the kit's fanout limit of 8 holds on clock
+nets too, and with trunk buffers 300 um apart. It balances each branch on its
+own. The branches are then balanced against each other in three steps:
+
+1. The top buffer of every gated branch is moved beside its gate, because a
+   ``sg13g2_slgcp_1`` takes 0.7 ns to drive the wire to the branch's centre.
+2. Every gate drives one ``sg13g2_buf_4``, so that its load no longer depends
+   on what follows.
+3. The mean register latency of each branch is measured at the slow corner,
+   and each branch short of the latest mean gets a chain of ``sg13g2_buf_4``
+   stages at its top (0.133 ns each), as long as none of its registers passes
+   the insertion limit.
+
+11.2 Insertion delay
+====================
 
 The insertion delay from the ``clk`` pad must be at most 3.5 ns. The farthest
-sink is a read register at the west end of channel B. The following table
-estimates its clock path.
+sinks are the read registers at the far ends of channels B and D and the
+deepest registers of the pair branch. The following table gives the planned
+path to the west end of channel B.
 
 =======================================================  =============
 Segment                                                  Length (um)
@@ -1057,9 +1091,12 @@ West from the corridor to the far end of channel B       about 980
 Total                                                    about 3,200
 =======================================================  =============
 
-With trunk repeaters about 500 um apart the wire costs about 0.9 ns per mm at
-the slow corner, so the insertion is estimated at 2.9 ns, 0.6 ns inside the
-limit. The ``host_clk`` and ``tck`` trees are small.
+The plan estimated 0.9 ns per mm and 2.9 ns in all. As built, a trunk stage of
+``sg13g2_buf_16`` costs 0.11 to 0.15 ns, and the gated branches need 8 to 10
+levels below their gate, so the branch means reach 3.2 to 3.3 ns and the
+latest registers of the pair branch lie about 0.6 ns later. The figures of the
+routed chip are given in the run records. The ``host_clk`` and ``tck`` trees
+are small.
 
 
 ===============
@@ -1073,10 +1110,10 @@ table.
 ===============  ===========  =================================================
 Layer            Direction    Use
 ===============  ===========  =================================================
-TopMetal1/2      ring         Core ring joined to the pads, 5 um wide
+TopMetal1/2      ring         Core ring joined to the pads, 10 um wide
 TopMetal1        north-south  Straps 2.2 um wide at a 75.6 um pitch
 TopMetal2        east-west    Straps 2.2 um wide at a 75.6 um pitch
-Metal5           east-west    Pairs 2 um wide every 30 um over each macro,
+Metal5           east-west    Pairs 1.6 um wide every 20 um over each macro,
                               crossing its Metal4 ``VDD!``, ``VDDARRAY!``
                               and ``VSS!`` pins and joining TopMetal1
 Metal1           east-west    Follow-pin rails of the rows
@@ -1090,8 +1127,12 @@ The peak power is the larger of sustained imaging and all twelve SRAMs in BIST
 at once. The design is flat, so the whole drop belongs to this level. The
 sign-off run checks 1.6% at the imaging workload's power, which is the same
 limit when the workload sets the peak. A separate check of the project runs the
-drop at 1.25 times the larger of the two measured powers. The drop with this
-grid is estimated at about 0.7%.
+drop at 1.25 times the larger of the two measured powers. The plan estimated
+about 0.7% with the supply taken at the ring. Fed from the pads, as the
+project's check does, the 5 um ring of the first layout lost 1.8% of the
+supply between the pads and the straps (2.7% in all, an estimate on activity
+without a simulation), so the ring was widened to 10 um. The routed figures
+are in the run records.
 
 
 ==========

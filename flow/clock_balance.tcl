@@ -155,7 +155,7 @@ proc delay_branch {name entries stages} {
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name branch_delay_$name -net_name branch_delay_$name
+        -buffer_name branch_delay_$name -net_name branch_delay_${name}_net
     }
   }
 }

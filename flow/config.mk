@@ -149,12 +149,24 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(PROJECT_DIR)/flow/fastroute.tcl
 
-# Global routing leaves a few hundred units of overflow at the corridor side
-# of channel C, where the read data of csm2 and csm3 leave the channel, and
-# counts pin access at macro and pad edges as overflow in blocked cells. The
-# stage goes on to the detailed router, which settles both, and the overflow
-# is recorded.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing leaves overflow at the corridor side of the pin channels,
+# where about 300 nets of two macros leave each channel through 80 um, more
+# than Metal3 and Metal5 offer after their adjustments, and it counts pin
+# access at macro and pad edges as overflow in blocked cells. Further
+# congestion iterations took 2 minutes each and removed neither, so the stage
+# stops after 5 and goes on to the detailed router, which has the full tracks.
+# The overflow is recorded.
+export GLOBAL_ROUTE_ARGS    = -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_hook.tcl
+
+# Antenna diodes are placed after detailed routing. At this stage the router's
+# own reroute of the diodes' nets ran for over 15 minutes on the overflow.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Repair on global-route parasitics is left out: after the tree the chip
+# met setup and hold at placement parasitics, and the routed timing is
+# judged on extracted parasitics
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # No decap in the fill, which breaks the kit's Metal1 rules beside some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -6,10 +6,16 @@ include = "signoff/magdalena.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow variant and stage whose layout is judged; the GDS is the flow's
+# stream with seal ring and fill added (make final-gds)
+[vars]
+variant = "base"
+stage   = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/magdalena/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/magdalena/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/magdalena/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/magdalena/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/magdalena/$variant/$stage.odb"
+gds   = "build/final/$variant/magdalena.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -118,6 +124,15 @@ scheme = "other"
 from   = ["rst_n", "trst_n"]
 modes  = ["capture"]
 reason = "in test mode the reset synchronizers are bypassed so that the tester controls every reset from the pads"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_host_link.u_output_fifo.storage[2][6]", "u_core.u_host_link.u_output_fifo.write_binary[4]",
+          "u_core.u_spectral.u_pair_engine.u_float_accumulate.measure_im[28]", "u_core.u_tap.data_shift[22]",
+          "u_core.u_csm3.rdata[61]", "u_core.u_csm3.rdata[54]", "u_core.u_spectral.csm_corridor[111]"]
+to     = ["host_dout"]
+modes  = ["capture"]
+reason = "the last flops of the scan chains, as stitched in placement order, reach the host data pads through the scan-out selects while test_mode is 1; the tester reads them only in shift, one tester clock for all three trees"
 
 [[crossing]]
 scheme = "synchroniser"

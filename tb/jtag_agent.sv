@@ -56,12 +56,15 @@ endfunction
 // -----------------------------------------------------------------------------
 // tdo is set on the falling edge from the state entered at the rising edge
 // before it, so outside Shift-IR and Shift-DR it must read 0 here.
+// The tdo register sits on a scan chain, so in test mode it may hold any value
+bit tdo_check = 1'b1;
+
 always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
         state      = TEST_LOGIC_RESET;
         reset_seen = 1'b1;
     end else begin
-        if (!reset_seen && state != SHIFT_IR && state != SHIFT_DR && tdo !== 1'b0)
+        if (tdo_check && !reset_seen && state != SHIFT_IR && state != SHIFT_DR && tdo !== 1'b0)
             error($sformatf("jtag: tdo is %b outside Shift-IR and Shift-DR (state %s)", tdo, state.name()));
         reset_seen = 1'b0;
         if (next_state(state, tms) == UPDATE_DR)

@@ -58,8 +58,9 @@ logic       pdm_last = 1'b0;
 int         pdm_run  = 0;
 bit         pdm_seen = 1'b0;
 
+// In test mode the PDM clock pads follow scan flops, so they are not checked
 always @(posedge clk) begin
-    if (enabled) begin
+    if (enabled && !scan_window) begin
         if (pdm_clk != 4'h0 && pdm_clk != 4'hF)
             error($sformatf("pins: pdm_clk pads differ (%b)", pdm_clk));
         if (!rst_n && pdm_clk != 4'h0)

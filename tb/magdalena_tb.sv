@@ -966,7 +966,8 @@ task automatic run_tap();
         error($sformatf("host_dout %02h valid %b with a REG response held, expected FF", host_dout, host_dout_valid));
 
     // trst_n leaves SCAN_MODE
-    scan_window = 1'b1;
+    scan_window    = 1'b1;
+    jtag.tdo_check = 1'b0;
     jtag.load_instruction(IR_SCAN_MODE);
     jtag.shift_dr(8, 64'h96, captured);
     if (captured[7:0] != 8'h2C)
@@ -996,7 +997,13 @@ task automatic run_tap();
     #(181.9);
     rst_n = 1'b1;
     wait_link_ready();
-    scan_window = 1'b0;
+
+    // The chains leave the tdo register undefined until the TAP is reset
+    trst_n = 1'b0;
+    #(230.9);
+    trst_n = 1'b1;
+    scan_window    = 1'b0;
+    jtag.tdo_check = 1'b1;
     host.ready_mode = host.READY_LOW;
     host.request_reg(REG_ID);
     wait_clk(300);

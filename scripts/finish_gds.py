@@ -1,0 +1,490 @@
+# ==============================================================================
+# finish_gds.py: seal ring and density fill of the chip GDS
+# ==============================================================================
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+import pya
+
+START = time.time()
+KLAYOUT_KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout")
+DENSITY_DECK = os.path.join(KLAYOUT_KIT, "tech", "drc", "rule_decks", "density.drc")
+THREADS = max(3, int(globals().get("threads", "4")))
+TIME_LIMIT = 1200
+
+
+def note(message):
+    print(f"[{time.time() - START:5.0f} s] {message}", flush=True)
+
+
+runs = []
+
+
+def fail(message):
+    for run in runs:
+        if run[-1].poll() is None:
+            run[-1].kill()
+    print(f"FAIL  {message}", flush=True)
+    print("RESULT finish_gds FAIL", flush=True)
+    sys.exit(1)
+
+
+def argument(name):
+    value = globals().get(name)
+    if value is None or callable(value):
+        fail(f"missing -rd {name}=PATH")
+    return str(value)
+
+
+def um(value):
+    return int(round(value * 1000))
+
+
+# ------------------------------------------------------------------------------
+# Layers and fill rules
+# ------------------------------------------------------------------------------
+
+# Spaces in um, from the kit's rule tables (sections 5.6, 5.9, 5.18, 5.23, 5.26)
+SEAL_SPACE = 2.0    # any fill to the seal ring
+CELL_SPACE = 1.1    # AFil.c, AFil.d, GFil.d, GFil.e: device fill to any cell
+PWELL_SPACE = 1.5   # AFil.i
+TRANS_SPACE = 1.1   # AFil.e, GFil.f
+POLY_OVER = 0.2     # GFil.j: poly fill beyond its Activ fill
+POLY_SPACE = 0.8    # GFil.c
+METAL_SPACE = 0.6   # MFil.c
+METAL_TRANS = 1.0   # MFil.d
+TOP_SPACE = 3.05    # TM1Fil.b, TM1Fil.c, with the kit's own margin over 3.0
+TOP_TRANS = 4.9     # TM1Fil.d
+
+DRAWING, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
+ACTIV, GATPOLY, TRANS, PWELL_BLOCK = 1, 5, 26, 46
+NO_METAL_FILL = (160, 0)
+EDGE_SEAL = 39
+BOUNDARY = (189, 4)
+
+# Fill tiles as (width, height, aligned to the rows) and the space between
+# tiles. Row-aligned tiles sit between the supply rails of the filler cells.
+# Metal3 and Metal4 get a sparser pattern, because the pads and macros already
+# carry about 30% of the die on them and the global limit is 60%.
+DEVICE_TILES = [(4.9, 4.9, False), (2.4, 2.4, False), (1.4, 1.4, False)]
+METAL_TILES = [(5.0, 5.0, False), (5.0, 2.0, True), (2.0, 2.0, True), (1.0, 2.0, True),
+               (2.0, 2.0, False), (1.0, 1.0, False)]
+TOP_TILES = [(10.0, 10.0, False), (5.0, 10.0, False), (10.0, 5.0, False), (5.0, 5.0, False)]
+METALS = {"Metal1": (8, 1.2), "Metal2": (10, 1.2), "Metal3": (30, 2.5), "Metal4": (50, 2.5), "Metal5": (67, 1.2)}
+TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
+
+DENSITY_LAYERS = {
+    "Activ":     [(1, 0), (1, 20), (1, 22)],
+    "GatPoly":   [(5, 0), (5, 22)],
+    "Metal1":    [(8, 0), (8, 22), (8, 24)],
+    "Metal2":    [(10, 0), (10, 22), (10, 24)],
+    "Metal3":    [(30, 0), (30, 22), (30, 24)],
+    "Metal4":    [(50, 0), (50, 22), (50, 24)],
+    "Metal5":    [(67, 0), (67, 22), (67, 24)],
+    "TopMetal1": [(126, 0), (126, 22), (126, 24)],
+    "TopMetal2": [(134, 0), (134, 22), (134, 24)],
+    "LBE":       [(157, 0)],
+}
+CHIP_AREA_LAYERS = [(EDGE_SEAL, 4), (189, 0)]
+
+# ------------------------------------------------------------------------------
+# Input
+# ------------------------------------------------------------------------------
+
+source = argument("input")
+target = argument("output")
+if not os.path.isfile(source):
+    fail(f"{source} does not exist")
+
+layout = pya.Layout()
+layout.read(source)
+tops = layout.top_cells()
+if len(tops) != 1:
+    fail(f"{source} has {len(tops)} top cells, expected one")
+top = tops[0]
+note(f"read {source}, top cell {top.name}")
+
+
+def layer_index(spec):
+    return layout.find_layer(spec[0], spec[1])
+
+
+# The die is the DEF die area, streamed as the top cell's boundary
+boundary = layer_index(BOUNDARY)
+die = top.bbox()
+if boundary is not None and not top.shapes(boundary).is_empty():
+    die = pya.Region(top.shapes(boundary)).bbox()
+    if not top.bbox().inside(die):
+        fail(f"shapes reach outside the die area {die.to_dtype(layout.dbu)}")
+
+# ------------------------------------------------------------------------------
+# Cells, macros and pads
+# ------------------------------------------------------------------------------
+
+# Vias streamed from the DEF carry the VIA_ prefix and are routing, not cells.
+# Every other instance is a cell. Standard cells share the row height, and any
+# other outline belongs to a macro or a pad cell, which no fill may enter.
+outlines = {}
+for index in top.each_child_cell():
+    master = layout.cell(index)
+    if master.name.startswith("VIA_"):
+        continue
+    outline = master.bbox(boundary) if boundary is not None else pya.Box()
+    outlines[index] = outline if not outline.empty() else master.bbox()
+heights = [outline.height() for outline in outlines.values()]
+row_height = max(set(heights), key=heights.count)
+
+block_masters = [index for index, outline in outlines.items() if outline.height() != row_height]
+
+
+def merged_in_tiles(inputs, expression, threads):
+    """Runs a region expression tile by tile and returns the merged result."""
+    processor = pya.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = threads
+    processor.tile_size(100, 100)
+    processor.tile_border(5, 5)
+    for name, value in inputs.items():
+        processor.input(name, value)
+    result = pya.Region()
+    processor.output("result", result)
+    processor.queue(f"_output(result, ({expression}) & _tile)")
+    processor.execute("tiles")
+    result.merge()
+    return result
+
+
+def placed(masters):
+    """Flat, merged extents of every placed instance of the masters."""
+    scratch = layout.layer()
+    for index in masters:
+        layout.cell(index).shapes(scratch).insert(layout.cell(index).bbox())
+    iterator = pya.RecursiveShapeIterator(layout, top, scratch)
+    iterator.max_depth = 1
+    region = merged_in_tiles({"cells": iterator}, "cells.merged", THREADS)
+    layout.delete_layer(scratch)
+    return region
+
+
+cell_area = placed(outlines)
+blocks = placed(block_masters)
+
+# Any standard cell fixes the row grid
+row_base = None
+for instance in top.each_inst():
+    outline = outlines.get(instance.cell_index)
+    if outline is not None and instance.cell_index not in block_masters:
+        row_base = outline.transformed(instance.cplx_trans).bottom
+        break
+if row_base is None:
+    fail("no standard cell found in the top cell")
+note(f"die {die.width() * layout.dbu:.1f} x {die.height() * layout.dbu:.1f} um, {len(outlines)} cell masters, "
+     f"{len(block_masters)} of them macros and pads, rows {row_height * layout.dbu:.2f} um")
+
+# ------------------------------------------------------------------------------
+# Seal ring
+# ------------------------------------------------------------------------------
+
+# The kit's seal ring PCell, loaded as its own autorun macro would load it
+python_root = os.path.join(KLAYOUT_KIT, "python")
+sys.path.append(python_root)
+sys.path.append(os.path.join(python_root, "pycell4klayout-api", "source", "python"))
+import sg13g2_pycell_lib  # noqa: E402,F401
+
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    fail("the kit's SG13_dev PCell library did not load")
+declaration = library.layout().pcell_declaration("sealring")
+parameters = {parameter.name: parameter for parameter in declaration.get_parameters()}
+edge_box = float(re.sub("[a-zA-Z]+", "", str(parameters["edgeBox"].default)))
+
+# The PCell adds its edge box on both sides of the given size
+seal_width = die.width() * layout.dbu - 2 * edge_box
+seal_height = die.height() * layout.dbu - 2 * edge_box
+seal_variant = layout.add_pcell_variant(library, declaration.id(),
+                                        {"l": f"{seal_width:.3f}u", "w": f"{seal_height:.3f}u"})
+seal_cell = layout.cell(seal_variant)
+
+# Flattened into the top cell. Its text labels are left out, because they
+# hold the kit's checkout and would read as pin labels in extraction.
+seal_shapes = pya.Region()
+placement = pya.ICplxTrans(pya.Trans(pya.Vector(die.left, die.bottom)))
+for index in layout.layer_indexes():
+    region = pya.Region(seal_cell.begin_shapes_rec(index))
+    if region.is_empty():
+        continue
+    region.transform(placement)
+    top.shapes(index).insert(region)
+    info = layout.get_info(index)
+    if (info.layer, info.datatype) != (EDGE_SEAL, 4):
+        seal_shapes += region
+layout.delete_cell_rec(seal_variant)
+seal_shapes.merge()
+if pya.Region(top.shapes(layer_index((EDGE_SEAL, 4)))).bbox() != die:
+    fail("the seal ring boundary differs from the die")
+
+# The pad ring must leave the seal ring band empty
+centre = die.center()
+seal_inside = (pya.Region(die) - seal_shapes).interacting(pya.Region(pya.Box(centre, centre).enlarged(1, 1)))
+if seal_inside.is_empty() or not seal_inside.bbox().inside(die.enlarged(-1, -1)):
+    fail("the seal ring is not closed")
+seal_keepout = seal_shapes.sized(um(SEAL_SPACE))
+intruders = cell_area & seal_keepout
+if not intruders.is_empty():
+    fail(f"cells within {SEAL_SPACE} um of the seal ring at {intruders.bbox().to_dtype(layout.dbu)}")
+
+
+def edge_distance(box):
+    return min(box.left - die.left, box.bottom - die.bottom, die.right - box.right, die.top - box.top)
+
+
+ring_depth = edge_distance(seal_inside.bbox()) * layout.dbu
+pad_depth = min(edge_distance(polygon.bbox()) for polygon in cell_area.each()) * layout.dbu
+note(f"seal ring {seal_width + 2 * edge_box:.1f} um square, {ring_depth:.1f} um deep; "
+     f"nearest cell {pad_depth:.1f} um from the die edge")
+
+fill_area = seal_inside - seal_keepout
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+fill_counts = {}
+
+
+def free_area(specs, space, blocked, threads):
+    """Fill area at least space away from the shapes of the given layers."""
+    inputs = {"base": fill_area, "blocked": blocked}
+    terms = []
+    for number, spec in enumerate(specs):
+        index = layer_index(spec)
+        if index is None:
+            continue
+        iterator = pya.RecursiveShapeIterator(layout, top, index)
+        iterator.unselect_cells(block_masters)
+        inputs[f"layer{number}"] = iterator
+        terms.append(f"layer{number}")
+    grown = f"({' + '.join(terms)}).sized({um(space)})" if terms else "blocked"
+    return merged_in_tiles(inputs, f"base - {grown} - blocked", threads)
+
+
+def place_tiles(name, allowed, tiles, space, shapes):
+    """Tiles the region in passes from the largest tile down."""
+    remaining = allowed
+    total = 0
+    counted = layout.layer(*shapes[0][0])
+    for width, height, aligned in tiles:
+        tile = layout.create_cell(f"{name}_FILL")
+        footprint = pya.Box(0, 0, um(width), um(height))
+        for spec, inset in shapes:
+            tile.shapes(layout.layer(*spec)).insert(footprint.enlarged(-um(inset), -um(inset)))
+
+        # Tiles land on a 10 nm grid from the die corner, or centred in the rows
+        origin = pya.Point(die.left, die.bottom)
+        row_step = um(height + space)
+        if aligned:
+            origin = pya.Point(die.left, row_base + (row_height - um(height)) // 20 * 10)
+            row_step = row_height
+        scratch = layout.create_cell(f"{name}_FILL_AREA")
+        left_over = pya.Region()
+        scratch.fill_region(remaining, tile.cell_index(), footprint,
+                            pya.Vector(um(width + space), 0), pya.Vector(0, row_step),
+                            origin, left_over, pya.Vector(um(space), um(space)), None)
+        tile_index = tile.cell_index()
+        scratch.flatten(True)
+        for index in layout.layer_indexes():
+            top.shapes(index).insert(scratch.shapes(index))
+        total += scratch.shapes(counted).size()
+        layout.delete_cell(scratch.cell_index())
+        if layout.is_valid_cell_index(tile_index):
+            layout.delete_cell(tile_index)
+        remaining = left_over
+    fill_counts[name] = total
+    return total
+
+
+def metal_fill(name, number, tile_space, threads):
+    obstacles = [(number, DRAWING), (number, PIN), (number, FILLER), (number, SLIT)]
+    blocked = blocks.sized(um(METAL_SPACE)) + trans_shapes.sized(um(METAL_TRANS)) + no_fill_shapes(number)
+    allowed = free_area(obstacles, METAL_SPACE, blocked, threads)
+    count = place_tiles(name, allowed, METAL_TILES, tile_space, [((number, FILLER), 0)])
+    note(f"{name} fill: {count} tiles")
+
+
+def flat_shapes(specs):
+    region = pya.Region()
+    for spec in specs:
+        index = layer_index(spec)
+        if index is not None:
+            region.insert(top.begin_shapes_rec(index))
+    region.merge()
+    return region
+
+
+def no_fill_shapes(number):
+    return flat_shapes([(number, NOFILL), NO_METAL_FILL])
+
+
+trans_shapes = flat_shapes([(TRANS, 0)])
+
+# Metal1 first, so that its density check, the longest, starts early
+metal_fill("Metal1", *METALS["Metal1"], THREADS)
+
+# ------------------------------------------------------------------------------
+# Density check
+# ------------------------------------------------------------------------------
+
+# The kit's density deck runs on flat, merged copies of the density layers.
+# On the hierarchical GDS its window checks flatten the SRAM arrays once per
+# window and take over half an hour. Metal1 alone takes as long as all other
+# layers together, so the deck runs three times in parallel, each on its own
+# layers, and each run starts as soon as its layers are filled.
+work = os.path.splitext(os.path.abspath(target))[0] + "_density"
+shutil.rmtree(work, ignore_errors=True)
+os.makedirs(work)
+
+
+def start_density(names, threads):
+    view = pya.Layout()
+    view.dbu = layout.dbu
+    view_top = view.create_cell(top.name)
+    store = pya.DeepShapeStore()
+    store.threads = 1
+    for spec in CHIP_AREA_LAYERS + [spec for name in names for spec in DENSITY_LAYERS[name]]:
+        index = layer_index(spec)
+        if index is None:
+            continue
+        region = pya.Region(top.begin_shapes_rec(index), store)
+        region.merge()
+        region.flatten()
+        view_top.shapes(view.layer(*spec)).insert(region)
+    number = len(runs)
+    view_path = os.path.join(work, f"view{number}.gds")
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    options.gds2_max_vertex_count = 4000
+    view.write(view_path, options)
+    report = os.path.join(work, f"density{number}.lyrdb")
+    log = os.path.join(work, f"density{number}.log")
+    command = ["klayout", "-b", "-r", DENSITY_DECK, "-rd", f"input={view_path}", "-rd", f"topcell={top.name}",
+               "-rd", f"report={report}", "-rd", f"log={log}", "-rd", f"threads={threads}"]
+    output = open(os.path.join(work, f"density{number}.out"), "w")
+    process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT)
+    runs.append((names, view_path, report, log, output, process))
+    note(f"density deck started on {', '.join(names)} with {threads} threads")
+
+
+start_density(["Metal1"], THREADS - 2)
+
+# ------------------------------------------------------------------------------
+# Fill of the other layers
+# ------------------------------------------------------------------------------
+
+# Activ and poly fill
+# Each tile is a poly fill square over a slightly smaller Activ fill square,
+# outside every cell outline, so that no device layer lies over a cell
+device_keepout = (cell_area.sized(um(CELL_SPACE))
+                  + flat_shapes([(PWELL_BLOCK, 21)]).sized(um(PWELL_SPACE))
+                  + trans_shapes.sized(um(TRANS_SPACE))
+                  + flat_shapes([(ACTIV, NOFILL), (GATPOLY, NOFILL)]))
+count = place_tiles("Activ", fill_area - device_keepout, DEVICE_TILES, POLY_SPACE,
+                    [((ACTIV, FILLER), POLY_OVER), ((GATPOLY, FILLER), 0)])
+fill_counts["GatPoly"] = count
+note(f"Activ and GatPoly fill: {count} tiles")
+if not (pya.Region(top.shapes(layer_index((GATPOLY, FILLER)))) & cell_area).is_empty():
+    fail("poly fill over a cell outline")
+start_density(["Activ", "GatPoly"], 1)
+
+for name in ["Metal2", "Metal3", "Metal4", "Metal5"]:
+    metal_fill(name, *METALS[name], 1)
+
+for name, number in TOP_METALS.items():
+    obstacles = [(number, DRAWING), (number, PIN), (number, FILLER), (number, SLIT)]
+    blocked = blocks.sized(um(TOP_SPACE)) + trans_shapes.sized(um(TOP_TRANS)) + no_fill_shapes(number)
+    allowed = free_area(obstacles, TOP_SPACE, blocked, 1)
+    count = place_tiles(name, allowed, TOP_TILES, TOP_SPACE, [((number, FILLER), 0)])
+    note(f"{name} fill: {count} tiles")
+
+empty = [name for name in DENSITY_LAYERS if name != "LBE" and fill_counts.get(name, 0) == 0]
+if empty:
+    fail(f"no fill placed on {', '.join(empty)}")
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+options.gds2_write_timestamps = False
+os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+layout.write(target, options)
+note(f"wrote {target}")
+
+start_density([name for name in DENSITY_LAYERS if name not in ("Activ", "GatPoly", "Metal1")], 1)
+
+# ------------------------------------------------------------------------------
+# Density results
+# ------------------------------------------------------------------------------
+
+
+def rule_layer(category):
+    match = re.match(r"(?:Slt\.i_)?(TM|M)(\d)", category)
+    if match:
+        return ("TopMetal" if match.group(1) == "TM" else "Metal") + match.group(2)
+    for prefix, name in (("AFil", "Activ"), ("GFil", "GatPoly"), ("LBE", "LBE")):
+        if category.startswith(prefix):
+            return name
+    return None
+
+
+densities = {}
+markers = {}
+problems = []
+for names, view_path, report, log, output, process in runs:
+    try:
+        code = process.wait(timeout=max(1, TIME_LIMIT - (time.time() - START)))
+    except subprocess.TimeoutExpired:
+        process.kill()
+        problems.append(f"density deck on {', '.join(names)} ran past {TIME_LIMIT} s of the whole run")
+        continue
+    output.close()
+    os.remove(view_path)
+    if code != 0 or not os.path.isfile(report) or not os.path.isfile(log):
+        problems.append(f"density deck on {', '.join(names)} exited with {code}, see {output.name}")
+        continue
+    for line in open(log, encoding="utf-8", errors="replace"):
+        match = re.search(r"(\w+)\s+Density % =\s*([\d.]+)%", line)
+        if match and match.group(1) in names:
+            densities[match.group(1)] = float(match.group(2))
+
+    # Rules of layers that a run does not carry are judged by another run
+    database = pya.ReportDatabase("density")
+    database.load(report)
+    for item in database.each_item():
+        category = database.category_by_id(item.category_id()).name()
+        owner = rule_layer(category)
+        if owner is None or owner in names:
+            markers[category] = markers.get(category, 0) + 1
+
+print("")
+print(f"{'layer':<11} {'density':>8} {'fill tiles':>11}")
+for name in DENSITY_LAYERS:
+    if name in densities:
+        print(f"{name:<11} {densities[name]:7.2f}% {fill_counts.get(name, 0):>11}")
+for category, count in sorted(markers.items()):
+    print(f"marker      {category:<10} {count}")
+missing = [name for name in DENSITY_LAYERS if name != "LBE" and name not in densities]
+if missing:
+    problems.append(f"no density reported for {', '.join(missing)}")
+if markers:
+    problems.append(f"{sum(markers.values())} density markers, see {work}")
+note("density check done")
+
+if problems:
+    fail("; ".join(problems))
+print("RESULT finish_gds PASS", flush=True)
