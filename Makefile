@@ -14,7 +14,7 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place placement clock-tree global-route layout final-gds chains scan-shift power-up \
+.PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds chains scan-shift power-up \
         physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
         ci ci-sim ci-model ci-early vectors roms
 
@@ -96,40 +96,45 @@ CHECKS  = build/checks/$(FLOW_VARIANT)
 VIEWS   = build/views/$(FLOW_VARIANT)
 OPENROAD_SCRIPT = openroad -exit -no_init -threads $(THREADS)
 
+# Scripted changes to the routed database
+eco: layout
+	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(RESULTS)/6_final_eco.odb \
+	  $(OPENROAD_SCRIPT) flow/eco.tcl > $(RESULTS)/eco.log 2>&1 || (tail -20 $(RESULTS)/eco.log; exit 1)
+
 # Seal ring and fill join the streamed layout in its own top cell
-final-gds: layout
+final-gds: eco
 	mkdir -p $(FINAL)
 	klayout -b -r scripts/finish_gds.py -rd input=$(RESULTS)/6_final.gds -rd output=$(FINAL)/magdalena.gds \
 	  > $(FINAL)/finish_gds.log 2>&1 || (tail -20 $(FINAL)/finish_gds.log; exit 1)
 	tail -3 $(FINAL)/finish_gds.log
 
-chains: layout
+chains: eco
 	mkdir -p $(CHECKS)
-	DATABASE=$(RESULTS)/6_final.odb CHAINS=$(CHECKS)/chains.txt \
+	DATABASE=$(RESULTS)/6_final_eco.odb CHAINS=$(CHECKS)/chains.txt \
 	  $(OPENROAD_SCRIPT) scripts/check_chains.tcl > $(CHECKS)/chains.log 2>&1 || (tail -30 $(CHECKS)/chains.log; exit 1)
 	grep -A12 "^Chain " $(CHECKS)/chains.log | head -14; grep RESULT $(CHECKS)/chains.log
 
 scan-shift: chains
-	python3 scripts/scan_shift_sim.py --database $(RESULTS)/6_final.odb --netlist $(RESULTS)/6_final.v \
+	python3 scripts/scan_shift_sim.py --database $(RESULTS)/6_final_eco.odb --netlist $(RESULTS)/6_final_eco.v \
 	  --chains $(CHECKS)/chains.txt --work $(CHECKS)/scan_shift
 
 power-up:
 	scripts/power_up_sim.sh build/checks/power_up
 
 # The idle and peak powers come first, since the drop is solved at the peak
-physical-checks: layout
+physical-checks: eco
 	mkdir -p $(CHECKS)
 	status=0; \
-	DATABASE=$(RESULTS)/6_final.odb SYNTH_DATABASE=$(RESULTS)/1_synth.odb REPORT=$(CHECKS)/utilization.rpt \
+	DATABASE=$(RESULTS)/6_final_eco.odb SYNTH_DATABASE=$(RESULTS)/1_synth.odb REPORT=$(CHECKS)/utilization.rpt \
 	  $(OPENROAD_SCRIPT) scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1 || status=1; \
-	DATABASE=$(RESULTS)/6_final.odb REPORT=$(CHECKS)/hold_buffers.rpt \
+	DATABASE=$(RESULTS)/6_final_eco.odb REPORT=$(CHECKS)/hold_buffers.rpt \
 	  $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers.log 2>&1 || status=1; \
-	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/insertion_delay.rpt \
+	DATABASE=$(RESULTS)/6_final_eco.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/insertion_delay.rpt \
 	  $(OPENROAD_SCRIPT) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || status=1; \
-	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/idle_power.rpt \
+	DATABASE=$(RESULTS)/6_final_eco.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/idle_power.rpt \
 	  INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
 	  $(OPENROAD_SCRIPT) scripts/idle_power.tcl > $(CHECKS)/idle_power.log 2>&1 || status=1; \
-	DATABASE=$(RESULTS)/6_final.odb REPORT=$(CHECKS)/ir_drop.rpt INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
+	DATABASE=$(RESULTS)/6_final_eco.odb REPORT=$(CHECKS)/ir_drop.rpt INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
 	  $(OPENROAD_SCRIPT) scripts/ir_drop.tcl > $(CHECKS)/ir_drop.log 2>&1 || status=1; \
 	grep -h RESULT $(CHECKS)/*.rpt; \
 	exit $$status
@@ -159,7 +164,7 @@ signoff: final-gds
 views: final-gds
 	mkdir -p $(VIEWS)
 	for corner in typ slow fast; do \
-	  CORNER=$$corner DATABASE=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	  CORNER=$$corner DATABASE=$(RESULTS)/6_final_eco.odb VIEWS=$(VIEWS) \
 	    $(OPENROAD_SCRIPT) scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(FINAL)/magdalena.gds $(VIEWS)/

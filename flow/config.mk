@@ -163,6 +163,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_hook.tcl
 # own reroute of the diodes' nets ran for over 15 minutes on the overflow.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
+# First pass: the detailed router stops after its first three iterations and
+# the violations left are recorded. At up to 40,000 violations an iteration
+# took 6 to 10 minutes, and the fourth to sixth removed only a fifth of them.
+# Antenna diodes wait for a clean route, since each repair round reruns the
+# router.
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Repair on global-route parasitics is left out: after the tree the chip
 # met setup and hold at placement parasitics, and the routed timing is
 # judged on extracted parasitics

@@ -69,3 +69,30 @@ foreach inst [$block getInsts] {
   incr ring_cells
 }
 puts "Routing blockages over $ring_cells I/O ring cells"
+
+# ------------------------------------------------------------------------------
+# Metal4 over the SRAMs
+# ------------------------------------------------------------------------------
+
+# The SRAM abstracts block Metal4 only in part, beside their upright supply
+# pins, and the first detailed route ran signals through the gaps, with over
+# 3,000 shorts to VDD and VSS over the macros. Metal4 is blocked over each
+# macro but for 1 um along its pin edge, where the Metal2 pins are reached.
+set edge [expr {round(1.0 * $dbu)}]
+set macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set y0 [expr {[$box yMin] + $edge}]
+    set y1 [$box yMax]
+  } else {
+    set y0 [$box yMin]
+    set y1 [expr {[$box yMax] - $edge}]
+  }
+  odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] $y0 [$box xMax] $y1
+  incr macros
+}
+puts "Metal4 blocked over $macros macros"

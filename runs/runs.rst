@@ -8,19 +8,26 @@ reached are left empty.
 
 The following table lists the runs in order.
 
-====  ==========  ===============  ==========  =========  ========  ========  =====  ==========  ===================================
-Run   Commit      Stage reached    WNS (ns)    TNS (ns)   Hold      Overflow  DRC    Cell area   Record
-====  ==========  ===============  ==========  =========  ========  ========  =====  ==========  ===================================
-1     83b8ccd     synthesis                                                          0.95 mm2    2026-12-20-first-synthesis.rst
-2     9b33adf     bench, mutants                                                                 2026-12-20-mutants.rst
-3     06eb53a     placement        -8.32       -1,472                                0.98 mm2    2026-12-20-placement.rst
-4     4deb358     placement        -0.322      -3.84                8,161            1.06 mm2    2026-12-20-placement.rst
-5     4deb358     clock tree       -3.04       -38.4                                             2026-12-20-cts-trial.rst
-====  ==========  ===============  ==========  =========  ========  ========  =====  ==========  ===================================
+===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
+Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Cell area  Record
+===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
+1    83b8ccd  synthesis                                                                 0.95 mm2   2026-12-20-first-synthesis.rst
+2    9b33adf  bench, mutants                                                                       2026-12-20-mutants.rst
+3    06eb53a  placement                -8.32     -1,472                                 0.98 mm2   2026-12-20-placement.rst
+4    4deb358  placement                -0.322    -3.84                8,161             1.06 mm2   2026-12-20-placement.rst
+5    4deb358  clock tree               -3.04     -38.4                                             2026-12-20-cts-trial.rst
+6    21a18a7  clock tree               0.01      0.00      0.06                                    2026-12-20-clock-tree.rst
+7    21a18a7  global route                                            9,902                        2026-12-20-channel-mouths.rst
+8    030cef6  GDS, 4 route iterations  TBD       TBD       TBD        12,194    17,627  TBD        2026-12-20-layout.rst
+===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
 cell area is the placed standard-cell area given here. Run 5 is a trial of the
 stock tree without repair, read over both corners. Hold is not judged before
 the clock tree. Overflow is from global routing of the placed database
 without the clock nets; 448 of its units lie in routable cells (see the
-record). DRC is not yet measured.
+record). DRC is not yet measured for runs 1 to 7. Run 6 reads
+placement parasitics on the flow's own constraints after the tree and its
+repair; run 7 compares 80 and 120 um pin channels (overflow of the two). For
+run 8, DRC is the detailed router's count of violations left after its fourth
+iteration, and the slack of every mode and corner is in its record.

@@ -10,7 +10,7 @@ patience = 4
 # stream with seal ring and fill added (make final-gds)
 [vars]
 variant = "base"
-stage   = "6_final"
+stage   = "6_final_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/magdalena/$variant/1_2_yosys.v"
