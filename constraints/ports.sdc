@@ -9,7 +9,9 @@
 set host_inputs  [get_ports {host_din[*] host_din_valid host_dout_ready}]
 set host_outputs [get_ports {host_dout[*] host_dout_valid host_din_ready}]
 
-set host_clock [at_mean_arrival host_clk]
+# The budgets are the board's, at the pads, so every delay counts from the
+# clock's edge at its pin and not from the mean arrival at the registers
+set host_clock [list -clock host_clk]
 
 set_input_delay  {*}$host_clock -max 24.0 $host_inputs
 set_input_delay  {*}$host_clock -min 0.0  $host_inputs
@@ -20,7 +22,7 @@ set_output_delay {*}$host_clock -min 0.0  $host_outputs
 # JTAG
 # ------------------------------------------------------------------------------
 
-set jtag_clock [at_mean_arrival tck]
+set jtag_clock [list -clock tck]
 
 set_input_delay {*}$jtag_clock -max 60.0 [get_ports {tms tdi}]
 set_input_delay {*}$jtag_clock -min 0.0  [get_ports {tms tdi}]

@@ -40,7 +40,9 @@ source constraints/environment.sdc
 # Scan-in k enters on pdm_dat[k] and scan-out k leaves on host_dout[k]. The
 # tester drives every other pin against the same clock, so no port is
 # asynchronous in this mode.
-set scan_clock   [at_mean_arrival clk]
+# The budgets are the board's, at the pads, so every delay counts from the
+# clock's edge at its pin and not from the mean arrival at the registers
+set scan_clock [list -clock clk]
 set core_inputs  [get_ports {pdm_dat[*] rst_n}]
 set core_outputs [get_ports {host_dout[*] pdm_clk[*]}]
 
@@ -49,7 +51,7 @@ set_input_delay  {*}$scan_clock -min 0.0  $core_inputs
 set_output_delay {*}$scan_clock -max 30.0 $core_outputs
 set_output_delay {*}$scan_clock -min 0.0  $core_outputs
 
-set host_clock   [at_mean_arrival host_clk]
+set host_clock [list -clock host_clk]
 set host_inputs  [get_ports {host_din[*] host_din_valid host_dout_ready}]
 set host_outputs [get_ports {host_dout_valid host_din_ready}]
 
@@ -58,7 +60,7 @@ set_input_delay  {*}$host_clock -min 0.0  $host_inputs
 set_output_delay {*}$host_clock -max 30.0 $host_outputs
 set_output_delay {*}$host_clock -min 0.0  $host_outputs
 
-set jtag_clock [at_mean_arrival tck]
+set jtag_clock [list -clock tck]
 
 set_input_delay {*}$jtag_clock -max 30.0 [get_ports {tms tdi trst_n}]
 set_input_delay {*}$jtag_clock -min 0.0  [get_ports {tms tdi trst_n}]

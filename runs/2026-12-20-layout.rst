@@ -42,9 +42,9 @@ Scan shift simulation, 8 chains    as listed   exact     pass
 Insertion delay, slow, with OCV    3.536 ns    3.5 ns    fail
 Hold-buffer area                   1.25%       8%        pass
 Idle standard-cell power           14.5%       15%       pass
-Static IR drop, VDD               2.20%       2%        fail
-Static IR drop, VSS               2.03%       2%        fail
-Utilization, start and end         52.4/60.4%  53% start pass
+Static IR drop, VDD                2.20%       2%        fail
+Static IR drop, VSS                2.03%       2%        fail
+Utilization, start and end         52.4/60.4%  53%       pass
 =================================  ==========  ========  =======
 
 The power figures rest on an activity estimate without a simulation, so the
@@ -86,3 +86,113 @@ gaps that the SRAM abstracts leave in Metal4 beside their supply pins. The
 routing stage therefore blocks Metal2 to Metal5 over the I/O ring, but for a
 4 um strip at each cell's core side, and Metal4 over every SRAM, but for
 1 um at its pin edge.
+
+The route judged here ran four iterations of the detailed router on the
+global route with both blockages, with antenna repair left out, and stopped::
+
+  [INFO DRT-0199]   Number of violations = 39935.
+  [INFO DRT-0199]   Number of violations = 20620.
+  [INFO DRT-0199]   Number of violations = 20937.
+  [INFO DRT-0199]   Number of violations = 17627.
+
+Its report still places about 6,000 markers in the I/O ring and 4,500 over
+the SRAMs. The blockages did not keep the routes out, because the global
+router had put them there, through cells of no capacity, when the 35 um core
+margins beside the two macro columns ran full (the specification's section
+10.5 counted 166 vertical tracks for at least 170 nets in the west margin),
+and four iterations do not undo the guides. Metal3 over the SRAMs is open in
+the same way as Metal4 was. The next pass needs wider west and east margins
+or the ring read data through the corridor, Metal2 to Metal4 blocked over
+the SRAMs, and a full route.
+
+Sign-off of the layout
+======================
+
+``signoff run`` judged the layout of variant ``route8`` after the ECO stage
+(``flow/eco.tcl``, which renamed 61 delay-chain nets that shared their
+buffers' names), in three runs on the same database: every check but the
+decks (``--record``, figures in ``runs/signoff.csv``), the timing checks
+again after the port budgets were moved to the pin edge, and DRC with LVS on
+the finished GDS. The following table gives the verdict of each check.
+
+============  =======================================================
+Check         Result
+============  =======================================================
+lock, design  pass
+bench         pass, 12 of 12 (``hop_cycles`` 59,428, ``bist_cycles`` 5,129)
+coverage      pass
+mutants       open, 24 of 30 (control logic 19 of 20)
+gatesim       pass, 14 of 14, on the synthesized and the final netlist
+size          pass
+equiv         pass, 6 of 6, with scan held off
+rtl           pass, 6 of 6
+structure     pass
+crossings     pass, 17 of 17
+placement     pass (cell area 1.19 mm2)
+macros, grid  pass
+routing       fail, 14 of 17 rule items
+antenna       fail, 257 nets
+power         pass, 96.0 mW on the workload
+ir            pass at the workload's power
+corners       pass
+parasitics    pass
+slack         fail, see below
+clocks        fail, clock-pin slew at the typical corner
+electrical    fail, slew, capacitance and one fanout
+sdc           fail in the first run: port delays counted from the mean
+              register arrival, while budgets at pads count from the pin
+              edge; passes after the change to ``constraints/ports.sdc``
+              and ``constraints/shift.sdc``
+constrained   pass
+exceptions    pass
+goals         pass
+faults        error in the first run: ``tb/pending`` and
+              ``signoff/pending`` both existed; the lists are now one
+============  =======================================================
+
+The slack on the unfinished route, with the port budgets at the pin edge, is
+given in the following table (worst path, endpoints that miss).
+
+=======  =======  ==========================  ===========================
+Mode     Check    Worst (ns)                  Path
+=======  =======  ==========================  ===========================
+func     setup    -6.11, 491 endpoints        ``u_work_ram.rdata`` to its
+                                              ``bist_fail``
+func     hold     -1.31 slow, -0.69 fast      ``host_dout_ready`` to
+                                              ``host_dout_valid``
+bist     setup    -6.11, 497 endpoints        as func
+shift    hold     -2.43 slow, 176 endpoints   ``pdm_dat[8]`` to its
+                                              synchronizer's data pin
+shift    removal  -1.86 slow                  ``rst_n`` to
+                                              ``u_core_reset.stage2``
+capture  setup    -6.11, 407 endpoints        as func
+=======  =======  ==========================  ===========================
+
+The setup misses sit on nets that the router detoured or left shorted, and
+the slews come from the BIST address nets, which reach all twelve macros and
+were not repaired on routed parasitics. The hold misses at the ports appeared
+with the pin-edge budgets: a host input may change at the clock's pin edge,
+while the registers see the clock about 2 ns later, so the flow's hold repair,
+which ran against the mean-arrival budgets, must now delay those inputs. The
+shift-mode misses on synchronizer data pins are timed because the scan flop's
+Liberty keeps the data pin's checks with the scan enable high.
+
+The project's checks on this database gave:
+
+=================================  ==========  ========  =======
+Check                              Measured    Limit     Result
+=================================  ==========  ========  =======
+Chains, lockups, order             8 chains    rules     pass
+Scan shift simulation, 8 chains    as listed   exact     pass
+Insertion delay, slow, with OCV    3.299 ns    3.5 ns    pass
+Hold-buffer area                   1.25%       8%        pass
+Idle standard-cell power           14.2%       15%       pass
+Static IR drop, VDD                2.24%       2%        fail
+Static IR drop, VSS                2.13%       2%        fail
+Utilization, start and end         52.4/60.4%  53%       pass
+Power-up, four-state               no X        none      pass
+=================================  ==========  ========  =======
+
+The insertion delay is read on the extracted routed parasitics; on placement
+estimates it read 3.536 ns. Not run: antenna repair, a full detailed route,
+an ECO on routed parasitics, and the hand-off views of this layout.

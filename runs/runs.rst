@@ -18,7 +18,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 5    4deb358  clock tree               -3.04     -38.4                                             2026-12-20-cts-trial.rst
 6    21a18a7  clock tree               0.01      0.00      0.06                                    2026-12-20-clock-tree.rst
 7    21a18a7  global route                                            9,902                        2026-12-20-channel-mouths.rst
-8    030cef6  GDS, 4 route iterations  TBD       TBD       TBD        12,194    17,627  TBD        2026-12-20-layout.rst
+8    848461c  GDS, 4 route iterations  -6.11     -755.9    -1.31      12,194    17,627  1.19 mm2   2026-12-20-layout.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -30,4 +30,6 @@ record). DRC is not yet measured for runs 1 to 7. Run 6 reads
 placement parasitics on the flow's own constraints after the tree and its
 repair; run 7 compares 80 and 120 um pin channels (overflow of the two). For
 run 8, DRC is the detailed router's count of violations left after its fourth
-iteration, and the slack of every mode and corner is in its record.
+iteration, the slack is sign-off's on the extracted route with the port
+budgets at the pin edge (hold at the slow corner), and every mode and corner
+is in its record.

@@ -1,0 +1,19 @@
+name,figure,value
+magdalena,bench_bist_cycles,5129
+magdalena,bench_hop_cycles,59428
+magdalena,bench_idle_end_ns,88004
+magdalena,bench_idle_start_ns,28004
+magdalena,bench_imaging_end_ns,6.34652e+06
+magdalena,cell_area_um2,1.18667e+06
+magdalena,core_area_um2,4.35373e+06
+magdalena,die_area_um2,7.82321e+06
+magdalena,excepted_endpoints,10326
+magdalena,exceptions,25
+magdalena,hold_slack_ns,-1.11075
+magdalena,max_delays_ns,48.6806
+magdalena,period_ns,8.6806
+magdalena,power_mw,95.9627
+magdalena,setup_slack_ns,-6.10531
+magdalena,synth_cells,112080
+magdalena,timed_endpoints,89902
+magdalena,wire_length_um,5.16975e+06

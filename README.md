@@ -6,97 +6,112 @@ sixteen pads, decimates each to 96 kS/s, transforms 128-sample Hann-windowed
 frames every 64 samples, folds every hop into a four-band cross-spectral
 matrix, and at the end of each integration window forms a 24 x 18 power map
 per band, which it sends over an 8-bit host link. The core runs at 115.2 MHz.
-The chip holds 12 SRAMs, a 69-pad ring, production scan entered through a JTAG
-TAP and a March C- BIST of all twelve memories.
+The chip holds 12 SRAMs, a 69-pad ring, eight scan chains entered through a
+JTAG TAP and a March C- BIST of all twelve memories.
 
-The chip is not signed off. It has been taken through placement; the clock
-tree, routing, GDS and the sign-off run are the next work.
+The chip is not signed off. It has been taken once through the whole flow to
+a GDS with seal ring and fill (run 8 of `runs/runs.rst`, commit 848461c, flow
+variant `route8`), and the sign-off command has judged that layout in every
+mode and corner. The detailed route stopped with 17,627 violations, so
+routing, DRC, LVS, antennas and the routed timing are open. The RTL is frozen
+(specification, section 1.3).
 
-![Placed chip, commit 4deb358](runs/2026-12-20-placement/placed.png)
+![Routed chip, run 8](runs/2026-12-20-layout/routed.png)
 
-The picture shows the placed chip: two SRAM columns with their pin channels,
-the corridor of multiply-accumulate lanes between them, and the south band of
+The picture shows the routed chip: two SRAM columns with their pin channels,
+the corridor of multiply-accumulate lanes between them, the south band of
 capture, decimator, frame unit, BIST and host link above `comb_ram` and
-`work_ram`.
+`work_ram`, and the pad ring.
 
 ## Targets and results
 
 The following table gives each target of the specification against what has
-been measured so far. Figures come from the commit and run named in the last
-column; the run records are in `runs/`.
+been measured. The source names the check and the run; the run records are
+in `runs/`, and `signoff/pending` lists every open item with
+its figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | bench, commit 4deb358 |
-| BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 (RTL) | bench, commit 4deb358 |
-| BIST shown on the final netlist | required | not run | |
-| Macro area | at least 1,443,000 um2 | 1,443,466 um2 | flow, commit 4deb358 |
-| Cells (synthesized logic, buffers aside) | 62,000 x 1.5 | 55,375 | flow synthesis, commit 4deb358 |
-| Starting utilization | 53% | 52.5% | flow floorplan, commit 4deb358 |
-| Corridor cell density | 50% | 39 to 41% | `scripts/check_floorplan.tcl`, commit 4deb358 |
-| Global-route overflow of the placed chip | none before detailed routing | 8,161 (448 in routable cells, at the corridor side of the channel mouths) | `runs/2026-12-20-placement.rst` |
-| Setup, func, slow corner, placed (ideal clocks) | -0.43 ns before the tree | -0.322 ns | `runs/2026-12-20-placement.rst` |
-| Setup and hold, every mode, slow and fast, routed | 0 ns | not run | |
-| Static IR drop at 1.25 x peak power | 2% per rail | not run | |
-| Idle standard-cell power | 15% of full load | not run | |
-| Core insertion delay from the `clk` pad | 3.5 ns | not run | |
-| Hold buffers | 8% of cell area | not run | |
-| Scan chains balanced within four flops, lockup latches | required | not stitched | |
-| Mutants caught (bench) | 26 of 30, 14 of 20 | 24 of 30 (open), control passed | `runs/2026-12-20-mutants.rst`, commit acb150e |
-| BIST reports a stuck bit (design fault) | caught | caught by `bist_idle` | `signoff run --only faults`, commit acb150e |
-| DRC, LVS, antennas, density | clean | not run | |
+| Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | signoff bench, run 8 |
+| BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | signoff bench, run 8 |
+| BIST shown on the final netlist | required | passes (gatesim, final netlist, 4 starts) | signoff gatesim, run 8 |
+| Bench on the synthesized and final netlists | every run passes | 14 of 14 | signoff gatesim, run 8 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 | signoff equiv, run 8 |
+| Clock-domain crossings | every one listed and built | 17 of 17 | signoff crossings, run 8 |
+| Coverage of lines and branches | 90% | passes (13 of 13 items) | signoff coverage, run 8 |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control passed | signoff mutants, run 8 |
+| Setup, every mode, slow corner, routed | 0 ns | -6.11 ns (func), open | signoff slack, run 8 |
+| Hold, every mode, slow and fast, routed | 0 ns | -1.31 ns (func, host inputs), -2.43 ns (shift), open | signoff slack, run 8 |
+| Routing, DRC, LVS, antennas | clean | 17,627 router violations, 257 antenna nets; see the record | run 8 |
+| Static IR drop at the workload's power | 1.6% | passes | signoff ir, run 8 |
+| Static IR drop at 1.25 x peak power (BIST peak) | 2% per rail | VDD 2.24%, VSS 2.13% (estimate, open) | `scripts/ir_drop.tcl`, run 8 |
+| Idle standard-cell power | 15% of full load | 14.2% (estimate) | `scripts/idle_power.tcl`, run 8 |
+| Core insertion delay from the `clk` pad | 3.5 ns | 3.30 ns (slow, with OCV, extracted) | `scripts/insertion_delay.tcl`, run 8 |
+| Hold buffers | 8% of cell area | 1.25% | `scripts/hold_buffers.tcl`, run 8 |
+| Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl`, run 8 |
+| Scan shift through every chain, no macro enabled in test mode | required | passes | `scripts/scan_shift_sim.py`, run 8 |
+| No control output unknown after reset (four-state) | required | passes; fails as it must with `trst_n` high | `scripts/power_up_sim.sh` |
+| Starting utilization | 53% | 52.4% (60.4% at the end) | `scripts/utilization.tcl`, run 8 |
+| Macro area | at least 1,443,000 um2 | 1,443,466 um2 | signoff placement, run 8 |
+| Corridor cell density | 50% | 38 to 40% | `scripts/check_floorplan.tcl`, CI |
+
+Figures marked as estimates rest on an activity model without a simulation
+of the workload.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the bit-accurate
-reference model and its own test; the full RTL at `LANES = 1`; the
-self-checking testbench (seven runs, maps and CSM compared word for word with
-the model); the four mode constraints; the flow through placement with the
-designed floorplan, pad ring, macro placement and power grid; the crossings
-list, which signoff's crossings check passes on the placed netlist.
+Closed: the specification, interface, review and integration documents; the
+bit-accurate model and its test; the frozen RTL; the self-checking testbench
+with 99% line and 98% branch coverage; the four mode constraints; the flow
+from synthesis to GDS with the designed floorplan, pad ring, power grid,
+scan stitching, clock root cluster and branch balancing; the project's own
+scan, power-up, power, IR, insertion, hold-buffer and utilization checks;
+the sign-off command's function, logic, placement, grid, power and IR checks
+on the routed layout.
 
-Open: the overflow at the corridor side of the channel mouths, scan stitching
-and lockup latches, the clock trees (the stock tree gave 4.14 ns of latency,
-`runs/2026-12-20-cts-trial.rst`), routing, fill, seal
-ring and GDS, the full `signoff run`, gate-level and final-netlist simulation,
-coverage, power and IR drop, and the hand-off views. The one check of the CI
-run that fails today, the mutant bar, is listed in `tb/pending` with its reason.
+Open, with the cause in the records: the detailed route (the router was
+stopped after four iterations, with violations in the I/O ring beside the
+core margins and over the SRAMs), antenna repair, DRC and LVS on the final
+GDS, the routed timing (setup on the BIST compare of `work_ram`, slew on the
+BIST address nets, and hold in shift on the TAP-to-core request), the IR drop
+at 1.25 times the BIST peak, and two mutants that no test reaches. The
+hand-off views are built by `make views` but have not been built from this
+layout.
 
 ## Building and testing
 
 The test command is `.ci/run`, which installs what it needs and runs
-`make -j3 ci`: the sign-off command's lock, design, bench and mutant checks,
-the model's own test, and the flow from an empty build through global
-placement with the floorplan check and `signoff run --early` on the placed
-database. It took 11 to 15 minutes on this 15-core machine from an empty
-build (11 minutes 21 seconds at commit 538a754), with the mutant bar open as
-`tb/pending` lists.
+`make -j3 ci`: the sign-off command's lock, design, bench, coverage and
+mutant checks, the model's own test, and the flow from an empty build through
+global placement with scan stitching, the floorplan check, the chain check
+and `signoff run --early` on the placed database.
 
 | Command | Result |
 |---|---|
 | `make ci` | the CI run described above |
-| `make placement` | synthesis, floorplan and placement in `build/flow` |
-| `make timing-place` | placed slack of every mode at the slow and fast corner |
-| `make congestion` | global-route congestion of the placed chip |
+| `make layout` | synthesis to the routed, filled GDS in `build/flow` |
+| `make signoff` | the layout, its ECO stage, seal ring and fill, the full `signoff run` with `--record`, and the project's own checks |
+| `make checks` | the project's own checks on the routed database |
+| `make views` | GDS, LEF, Liberty at each corner (one session a corner), netlist, SPEF and SDC in `build/views` |
+| `make placement`, `make timing-place`, `make congestion` | placement, placed slack and global-route congestion |
 | `make vectors`, `make roms` | regenerate the test vectors and the ROM tables from `model/` |
-| `signoff run signoff/magdalena.toml` | the sign-off run |
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
-`read_slang`), Verilator, KLayout, `xvfb-run` for the layout picture, Python 3
-with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+`read_slang`), Verilator, Icarus Verilog, KLayout, `xvfb-run` for the layout
+picture, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; top `magdalena`, core `magdalena_core` |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, power-up and scan shift benches |
 | `model/` | bit-accurate reference model, vector and ROM generators, model test |
 | `tests/cases/` | generated bench vectors (workload and levels scenarios) |
-| `constraints/` | SDC of the func, bist, shift and capture modes |
-| `flow/` | ORFS configuration and the floorplan, pad ring, grid, scan and repair hooks |
-| `scripts/` | floorplan check, placed timing, congestion and layout picture |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `constraints/` | SDC of the func, bist, shift and capture modes, and the flow's own |
+| `flow/` | ORFS configuration and the floorplan, pad ring, grid, scan, clock, routing and ECO hooks |
+| `scripts/` | the project's own checks, reports, views and the GDS finishing |
+| `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the layout pictures |
