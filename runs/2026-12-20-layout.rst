@@ -194,5 +194,15 @@ Power-up, four-state               no X        none      pass
 =================================  ==========  ========  =======
 
 The insertion delay is read on the extracted routed parasitics; on placement
-estimates it read 3.536 ns. Not run: antenna repair, a full detailed route,
+estimates it read 3.536 ns.
+
+The seal ring and fill were added to the streamed GDS by
+``scripts/finish_gds.py`` (in 13 minutes, in an earlier state of the script
+than the one committed). The kit's density deck then read these global
+densities: Activ 39.2%, GatPoly 20.2%, Metal1 39.6%, Metal2 28.1%, Metal3
+41.6%, Metal4 44.7%, Metal5 46.5%, TopMetal1 42.3%, TopMetal2 37.5%, and
+found 34 local markers (``M2Fil.h`` 12, ``M3Fil.h`` 12, ``M4Fil.h`` 5,
+``M5Fil.h`` 4, ``M2.j`` 1), so the script reported a failure. The sign-off
+decks (DRC with density, LVS) were started on that GDS and had not finished
+when this record was written. Not run: antenna repair, a full detailed route,
 an ECO on routed parasitics, and the hand-off views of this layout.

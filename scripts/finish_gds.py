@@ -56,10 +56,6 @@ PWELL_SPACE = 1.5   # AFil.i
 TRANS_SPACE = 1.1   # AFil.e, GFil.f
 POLY_OVER = 0.2     # GFil.j: poly fill beyond its Activ fill
 POLY_SPACE = 0.8    # GFil.c
-METAL_SPACE = 0.6   # MFil.c
-METAL_TRANS = 1.0   # MFil.d
-TOP_SPACE = 3.05    # TM1Fil.b, TM1Fil.c, with the kit's own margin over 3.0
-TOP_TRANS = 4.9     # TM1Fil.d
 
 DRAWING, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
 ACTIV, GATPOLY, TRANS, PWELL_BLOCK = 1, 5, 26, 46
@@ -67,16 +63,27 @@ NO_METAL_FILL = (160, 0)
 EDGE_SEAL = 39
 BOUNDARY = (189, 4)
 
-# Fill tiles as (width, height, aligned to the rows) and the space between
-# tiles. Row-aligned tiles sit between the supply rails of the filler cells.
-# Metal3 and Metal4 get a sparser pattern, because the pads and macros already
-# carry about 30% of the die on them and the global limit is 60%.
-DEVICE_TILES = [(4.9, 4.9, False), (2.4, 2.4, False), (1.4, 1.4, False)]
-METAL_TILES = [(5.0, 5.0, False), (5.0, 2.0, True), (2.0, 2.0, True), (1.0, 2.0, True),
-               (2.0, 2.0, False), (1.0, 1.0, False)]
-TOP_TILES = [(10.0, 10.0, False), (5.0, 10.0, False), (10.0, 5.0, False), (5.0, 5.0, False)]
-METALS = {"Metal1": (8, 1.2), "Metal2": (10, 1.2), "Metal3": (30, 2.5), "Metal4": (50, 2.5), "Metal5": (67, 1.2)}
-TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
+# Device fill tiles, poly outline in um, largest first
+DEVICE_TILES = [(4.9, 4.9), (2.4, 2.4), (1.4, 1.4)]
+
+# Metal fill is cut out of the free space by a mesh of squares. The square
+# bounds each shape (MFil.a2, TM1Fil.a1), the mesh gap keeps the shapes apart
+# (MFil.b, TM1Fil.b) and sets the density in open areas, and an opening drops
+# whatever is narrower than the minimum width (MFil.a1, TM1Fil.a). Space is
+# kept to metal of the same layer (MFil.c, TM1Fil.c) and to TRANS (MFil.d,
+# TM1Fil.d). Metal2 carries little besides the vertical routing, so it gets
+# the closest fill. The upper metals get wider gaps, because pads and macros
+# already cover about 30% of the die on them and the global limit is 60%.
+#             layer  square  gap   space  width  trans
+METAL_FILL = {
+    "Metal1":    (8,    5.0,  1.2,  0.6,   1.0,   1.0),
+    "Metal2":    (10,   5.0,  1.0,  0.45,  1.0,   1.0),
+    "Metal3":    (30,   5.0,  1.5,  0.6,   1.0,   1.0),
+    "Metal4":    (50,   5.0,  1.5,  0.6,   1.0,   1.0),
+    "Metal5":    (67,   5.0,  2.0,  0.6,   1.0,   1.0),
+    "TopMetal1": (126, 10.0,  3.05, 3.05,  5.0,   4.9),
+    "TopMetal2": (134, 10.0,  3.05, 3.05,  5.0,   4.9),
+}
 
 DENSITY_LAYERS = {
     "Activ":     [(1, 0), (1, 20), (1, 22)],
@@ -128,7 +135,7 @@ if boundary is not None and not top.shapes(boundary).is_empty():
 
 # Vias streamed from the DEF carry the VIA_ prefix and are routing, not cells.
 # Every other instance is a cell. Standard cells share the row height, and any
-# other outline belongs to a macro or a pad cell, which no fill may enter.
+# other outline belongs to a macro or a pad cell.
 outlines = {}
 for index in top.each_child_cell():
     master = layout.cell(index)
@@ -147,6 +154,7 @@ def merged_in_tiles(inputs, expression, threads):
     processor = pya.TilingProcessor()
     processor.dbu = layout.dbu
     processor.threads = threads
+    processor.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
     processor.tile_size(100, 100)
     processor.tile_border(5, 5)
     for name, value in inputs.items():
@@ -172,17 +180,27 @@ def placed(masters):
 
 
 cell_area = placed(outlines)
-blocks = placed(block_masters)
 
-# Any standard cell fixes the row grid
-row_base = None
-for instance in top.each_inst():
-    outline = outlines.get(instance.cell_index)
-    if outline is not None and instance.cell_index not in block_masters:
-        row_base = outline.transformed(instance.cplx_trans).bottom
-        break
-if row_base is None:
-    fail("no standard cell found in the top cell")
+# A macro or pad cell keeps fill off every metal up to the highest one it
+# uses. Above that, as over the SRAMs from Metal5 up, the die is filled as
+# anywhere else.
+metal_order = [METAL_FILL[name][0] for name in METAL_FILL]
+
+
+def highest_metal(index):
+    used = [order for order, number in enumerate(metal_order)
+            if layer_index((number, DRAWING)) is not None
+            and not layout.cell(index).bbox(layer_index((number, DRAWING))).empty()]
+    return max(used, default=len(metal_order))
+
+
+blocking = {}
+block_regions = {}
+for order, number in enumerate(metal_order):
+    masters = tuple(index for index in block_masters if highest_metal(index) >= order)
+    if masters not in block_regions:
+        block_regions[masters] = placed(masters)
+    blocking[number] = (list(masters), block_regions[masters])
 note(f"die {die.width() * layout.dbu:.1f} x {die.height() * layout.dbu:.1f} um, {len(outlines)} cell masters, "
      f"{len(block_masters)} of them macros and pads, rows {row_height * layout.dbu:.2f} um")
 
@@ -257,44 +275,21 @@ fill_area = seal_inside - seal_keepout
 fill_counts = {}
 
 
-def free_area(specs, space, blocked, threads):
-    """Fill area at least space away from the shapes of the given layers."""
-    inputs = {"base": fill_area, "blocked": blocked}
-    terms = []
-    for number, spec in enumerate(specs):
-        index = layer_index(spec)
-        if index is None:
-            continue
-        iterator = pya.RecursiveShapeIterator(layout, top, index)
-        iterator.unselect_cells(block_masters)
-        inputs[f"layer{number}"] = iterator
-        terms.append(f"layer{number}")
-    grown = f"({' + '.join(terms)}).sized({um(space)})" if terms else "blocked"
-    return merged_in_tiles(inputs, f"base - {grown} - blocked", threads)
-
-
 def place_tiles(name, allowed, tiles, space, shapes):
-    """Tiles the region in passes from the largest tile down."""
+    """Tiles the region in passes from the largest tile down, on the die grid."""
     remaining = allowed
     total = 0
     counted = layout.layer(*shapes[0][0])
-    for width, height, aligned in tiles:
+    for width, height in tiles:
         tile = layout.create_cell(f"{name}_FILL")
         footprint = pya.Box(0, 0, um(width), um(height))
         for spec, inset in shapes:
             tile.shapes(layout.layer(*spec)).insert(footprint.enlarged(-um(inset), -um(inset)))
-
-        # Tiles land on a 10 nm grid from the die corner, or centred in the rows
-        origin = pya.Point(die.left, die.bottom)
-        row_step = um(height + space)
-        if aligned:
-            origin = pya.Point(die.left, row_base + (row_height - um(height)) // 20 * 10)
-            row_step = row_height
         scratch = layout.create_cell(f"{name}_FILL_AREA")
         left_over = pya.Region()
         scratch.fill_region(remaining, tile.cell_index(), footprint,
-                            pya.Vector(um(width + space), 0), pya.Vector(0, row_step),
-                            origin, left_over, pya.Vector(um(space), um(space)), None)
+                            pya.Vector(um(width + space), 0), pya.Vector(0, um(height + space)),
+                            pya.Point(die.left, die.bottom), left_over, pya.Vector(um(space), um(space)), None)
         tile_index = tile.cell_index()
         scratch.flatten(True)
         for index in layout.layer_indexes():
@@ -308,12 +303,41 @@ def place_tiles(name, allowed, tiles, space, shapes):
     return total
 
 
-def metal_fill(name, number, tile_space, threads):
-    obstacles = [(number, DRAWING), (number, PIN), (number, FILLER), (number, SLIT)]
-    blocked = blocks.sized(um(METAL_SPACE)) + trans_shapes.sized(um(METAL_TRANS)) + no_fill_shapes(number)
-    allowed = free_area(obstacles, METAL_SPACE, blocked, threads)
-    count = place_tiles(name, allowed, METAL_TILES, tile_space, [((number, FILLER), 0)])
-    note(f"{name} fill: {count} tiles")
+def mesh(square, gap):
+    region = pya.Region()
+    step = um(square + gap)
+    for x in range(die.left, die.right, step):
+        for y in range(die.bottom, die.top, step):
+            region.insert(pya.Box(x, y, x + um(square), y + um(square)))
+    return region
+
+
+def metal_fill(name, threads):
+    number, square, gap, space, width, trans = METAL_FILL[name]
+    masters, blocked = blocking[number]
+    inputs = {"base": fill_area, "mesh": mesh(square, gap),
+              "blocked": blocked.sized(um(space)) + trans_shapes.sized(um(trans)) + no_fill_shapes(number)}
+    terms = []
+    for datatype in (DRAWING, PIN, FILLER, SLIT):
+        index = layer_index((number, datatype))
+        if index is None:
+            continue
+        iterator = pya.RecursiveShapeIterator(layout, top, index)
+        iterator.unselect_cells(masters)
+        inputs[f"layer{datatype}"] = iterator
+        terms.append(f"layer{datatype}")
+    metal = f" - ({' + '.join(terms)}).sized({um(space)})" if terms else ""
+    half = um(width) // 2
+    shapes = merged_in_tiles(inputs, f"((base{metal} - blocked) & mesh).sized({-half}).sized({half})", threads)
+
+    # Pieces that the opening leaves too close or too thin are dropped
+    faults = shapes.space_check(um(gap)).polygons(1) + shapes.width_check(um(width)).polygons(1)
+    shapes = shapes.not_interacting(faults)
+    if not shapes.grid_check(5, 5).is_empty():
+        fail(f"{name} fill off the 5 nm grid")
+    top.shapes(layout.layer(number, FILLER)).insert(shapes)
+    fill_counts[name] = shapes.count()
+    note(f"{name} fill: {shapes.count()} shapes")
 
 
 def flat_shapes(specs):
@@ -333,7 +357,7 @@ def no_fill_shapes(number):
 trans_shapes = flat_shapes([(TRANS, 0)])
 
 # Metal1 first, so that its density check, the longest, starts early
-metal_fill("Metal1", *METALS["Metal1"], THREADS)
+metal_fill("Metal1", THREADS)
 
 # ------------------------------------------------------------------------------
 # Density check
@@ -400,15 +424,9 @@ if not (pya.Region(top.shapes(layer_index((GATPOLY, FILLER)))) & cell_area).is_e
     fail("poly fill over a cell outline")
 start_density(["Activ", "GatPoly"], 1)
 
-for name in ["Metal2", "Metal3", "Metal4", "Metal5"]:
-    metal_fill(name, *METALS[name], 1)
-
-for name, number in TOP_METALS.items():
-    obstacles = [(number, DRAWING), (number, PIN), (number, FILLER), (number, SLIT)]
-    blocked = blocks.sized(um(TOP_SPACE)) + trans_shapes.sized(um(TOP_TRANS)) + no_fill_shapes(number)
-    allowed = free_area(obstacles, TOP_SPACE, blocked, 1)
-    count = place_tiles(name, allowed, TOP_TILES, TOP_SPACE, [((number, FILLER), 0)])
-    note(f"{name} fill: {count} tiles")
+for name in METAL_FILL:
+    if name != "Metal1":
+        metal_fill(name, 1)
 
 empty = [name for name in DENSITY_LAYERS if name != "LBE" and fill_counts.get(name, 0) == 0]
 if empty:

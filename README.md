@@ -42,8 +42,8 @@ its figure.
 | Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control passed | signoff mutants, run 8 |
 | Setup, every mode, slow corner, routed | 0 ns | -6.11 ns (func), open | signoff slack, run 8 |
 | Hold, every mode, slow and fast, routed | 0 ns | -1.31 ns (func, host inputs), -2.43 ns (shift), open | signoff slack, run 8 |
-| Routing, DRC, LVS, antennas | clean | 17,627 router violations, 257 antenna nets; see the record | run 8 |
-| Static IR drop at the workload's power | 1.6% | passes | signoff ir, run 8 |
+| Routing, DRC, LVS, antennas | clean | 17,627 violations left by the router (14,671 markers in sign-off's own check), 257 antenna nets; DRC and LVS see the record | run 8 |
+| Static IR drop at the workload's power (96.0 mW) | 1.6% | 0.76% | signoff ir, run 8 |
 | Static IR drop at 1.25 x peak power (BIST peak) | 2% per rail | VDD 2.24%, VSS 2.13% (estimate, open) | `scripts/ir_drop.tcl`, run 8 |
 | Idle standard-cell power | 15% of full load | 14.2% (estimate) | `scripts/idle_power.tcl`, run 8 |
 | Core insertion delay from the `clk` pad | 3.5 ns | 3.30 ns (slow, with OCV, extracted) | `scripts/insertion_delay.tcl`, run 8 |
@@ -75,8 +75,10 @@ core margins and over the SRAMs), antenna repair, DRC and LVS on the final
 GDS, the routed timing (setup on the BIST compare of `work_ram`, slew on the
 BIST address nets, and hold in shift on the TAP-to-core request), the IR drop
 at 1.25 times the BIST peak, and two mutants that no test reaches. The
-hand-off views are built by `make views` but have not been built from this
-layout.
+hand-off views of this layout (LEF, Liberty at the slow, typical and fast
+corners, each in a session of its own, netlist and SPEF) were written by
+`scripts/write_views.tcl`, which `make views` runs; they describe an
+unfinished route.
 
 ## Building and testing
 
