@@ -14,7 +14,7 @@ import pya
 START = time.time()
 KLAYOUT_KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout")
 DENSITY_DECK = os.path.join(KLAYOUT_KIT, "tech", "drc", "rule_decks", "density.drc")
-THREADS = max(3, int(globals().get("threads", "4")))
+THREADS = int(globals().get("threads", "4"))
 TIME_LIMIT = 1200
 
 
@@ -39,10 +39,6 @@ def argument(name):
     if value is None or callable(value):
         fail(f"missing -rd {name}=PATH")
     return str(value)
-
-
-def um(value):
-    return int(round(value * 1000))
 
 
 # ------------------------------------------------------------------------------
@@ -71,9 +67,10 @@ DEVICE_TILES = [(4.9, 4.9), (2.4, 2.4), (1.4, 1.4)]
 # (MFil.b, TM1Fil.b) and sets the density in open areas, and an opening drops
 # whatever is narrower than the minimum width (MFil.a1, TM1Fil.a). Space is
 # kept to metal of the same layer (MFil.c, TM1Fil.c) and to TRANS (MFil.d,
-# TM1Fil.d). Metal2 carries little besides the vertical routing, so it gets
-# the closest fill. The upper metals get wider gaps, because pads and macros
-# already cover about 30% of the die on them and the global limit is 60%.
+# TM1Fil.d). Metal2 starts lowest, with little of it in the pad cells and its
+# routing leaving only narrow vertical channels, so it gets the closest fill.
+# The upper metals get wider gaps, because pads and macros already cover
+# about 30% of the die on them and the global limit is 60%.
 #             layer  square  gap   space  width  trans
 METAL_FILL = {
     "Metal1":    (8,    5.0,  1.2,  0.6,   1.0,   1.0),
@@ -108,6 +105,10 @@ target = argument("output")
 if not os.path.isfile(source):
     fail(f"{source} does not exist")
 
+# Three density runs overlap with the fill, one of them on two threads
+if THREADS < 4:
+    fail("needs -rd threads=4 or more")
+
 layout = pya.Layout()
 layout.read(source)
 tops = layout.top_cells()
@@ -119,6 +120,10 @@ note(f"read {source}, top cell {top.name}")
 
 def layer_index(spec):
     return layout.find_layer(spec[0], spec[1])
+
+
+def um(value):
+    return int(round(value / layout.dbu))
 
 
 # The die is the DEF die area, streamed as the top cell's boundary
@@ -154,8 +159,12 @@ def merged_in_tiles(inputs, expression, threads):
     processor = pya.TilingProcessor()
     processor.dbu = layout.dbu
     processor.threads = threads
+    # The tile count must be given with the origin, or the last partial row
+    # and column of the die are left out
+    tile = um(100)
     processor.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
     processor.tile_size(100, 100)
+    processor.tiles(-(-die.width() // tile), -(-die.height() // tile))
     processor.tile_border(5, 5)
     for name, value in inputs.items():
         processor.input(name, value)
@@ -313,6 +322,7 @@ def mesh(square, gap):
 
 
 def metal_fill(name, threads):
+    """Cuts the fill of one metal out of the free space, tile by tile."""
     number, square, gap, space, width, trans = METAL_FILL[name]
     masters, blocked = blocking[number]
     inputs = {"base": fill_area, "mesh": mesh(square, gap),
@@ -490,10 +500,10 @@ for names, view_path, report, log, output, process in runs:
             markers[category] = markers.get(category, 0) + 1
 
 print("")
-print(f"{'layer':<11} {'density':>8} {'fill tiles':>11}")
+print(f"{'layer':<11} {'density':>8} {'fill shapes':>12}")
 for name in DENSITY_LAYERS:
     if name in densities:
-        print(f"{name:<11} {densities[name]:7.2f}% {fill_counts.get(name, 0):>11}")
+        print(f"{name:<11} {densities[name]:7.2f}% {fill_counts.get(name, 0):>12}")
 for category, count in sorted(markers.items()):
     print(f"marker      {category:<10} {count}")
 missing = [name for name in DENSITY_LAYERS if name != "LBE" and name not in densities]

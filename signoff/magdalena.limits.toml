@@ -125,3 +125,9 @@ max = 10000
 [[goal]]
 figure = "macro_area_um2"
 min = 1443000
+
+# Outline at RTL freeze: core 2,086.56 um square at 53% starting utilization,
+# inside the pad ring, seal ring and margins, 2,797 um square
+[[goal]]
+figure = "die_area_um2"
+max = 7824000
