@@ -532,7 +532,10 @@ every ``pdm_clk`` is low and the registers return to their reset values, so
 imaging is disabled afterwards. A packet that was being sent is cut off without
 an abort marker, and the stream starts again at a packet boundary. The TAP is
 not affected. A BIST request that is held high across ``rst_n`` does not start
-a run: the request must be seen low first.
+a run: the request must be seen low first. The ``clk`` domain leaves reset at
+the second rising edge of ``clk`` after ``rst_n`` rises, and the BIST request
+is first sampled at the next rising edge of ``clk``. A request that is high at
+that edge counts as held high across ``rst_n``.
 
 6.2 TAP reset
 =============
@@ -646,8 +649,13 @@ Step  Action
 1     Load BIST_CTRL (0x9) and shift in 0, which lowers the request. This arms
       the chip for a run, and it is needed only after ``rst_n``, after a
       previous run, or when the request state is unknown
-2     Shift 1 into BIST_CTRL. The run starts a few ``clk`` cycles after
-      Update-DR
+2     Shift 1 into BIST_CTRL. The request changes at the rising edge of
+      ``tck`` that leaves Update-DR and passes a two-stage synchronizer on
+      ``clk``. If the chip is armed and no host memory read is in progress,
+      the run starts in the ``clk`` cycle after the second rising edge of
+      ``clk`` that follows, and from the third such edge capture is disabled
+      and every ``pdm_clk`` pin is low. A request that changes within the
+      synchronizer's setup window can take one ``clk`` cycle more
 3     Load BIST_STATUS (0xA) and read the 32-bit register until ``done`` is 1.
       A run takes exactly 5,129 ``clk`` cycles from its start to ``done``
       (about 44.5 us), the count that BIST_STATUS reports

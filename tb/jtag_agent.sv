@@ -20,10 +20,12 @@ typedef enum int {
     SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
 } tap_state_t;
 
-tap_state_t state        = TEST_LOGIC_RESET;
-bit         reset_seen   = 1'b1;
-realtime    update_time  = 0.0;
-realtime    capture_time = 0.0;
+tap_state_t state            = TEST_LOGIC_RESET;
+bit         reset_seen       = 1'b1;
+realtime    rise_time        = 0.0;
+realtime    update_time      = 0.0;
+realtime    update_exit_time = 0.0;
+realtime    capture_time     = 0.0;
 
 initial begin
     tms = 1'b1;
@@ -67,8 +69,11 @@ always @(posedge tck or negedge trst_n) begin
         if (tdo_check && !reset_seen && state != SHIFT_IR && state != SHIFT_DR && tdo !== 1'b0)
             error($sformatf("jtag: tdo is %b outside Shift-IR and Shift-DR (state %s)", tdo, state.name()));
         reset_seen = 1'b0;
+        rise_time  = $realtime;
         if (next_state(state, tms) == UPDATE_DR)
             update_time = $realtime;
+        if (state == UPDATE_DR)
+            update_exit_time = $realtime;
         if (state == CAPTURE_DR)
             capture_time = $realtime;
         state = next_state(state, tms);
@@ -169,6 +174,39 @@ task automatic shift_paused(input bit instruction, input int length, input int p
     step(1'b0, 1'b0, unused);
     if (instruction && captured[3:0] != IR_CAPTURE)
         error($sformatf("jtag: Capture-IR gave %b in a paused scan, expected %b", captured[3:0], IR_CAPTURE));
+endtask
+
+// A DR scan that stops in Pause-DR, so that the caller chooses the tck edge
+// of its update
+task automatic shift_dr_to_pause(input int length, input logic [63:0] value, output logic [63:0] captured);
+    logic unused;
+    captured = 64'h0;
+    if (state != RUN_TEST_IDLE)
+        error($sformatf("jtag: DR scan started in %s", state.name()));
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++)
+        step(i == length - 1, value[i], captured[i]);
+    step(1'b0, 1'b0, unused);
+endtask
+
+task automatic stay_in_pause();
+    logic unused;
+    if (state != PAUSE_DR)
+        error($sformatf("jtag: expected Pause-DR, found %s", state.name()));
+    step(1'b0, 1'b0, unused);
+endtask
+
+// The data register takes the scanned value at the rising edge of tck that
+// leaves Update-DR, three tck periods after the rising edge before the call
+task automatic update_from_pause();
+    logic unused;
+    if (state != PAUSE_DR)
+        error($sformatf("jtag: update from %s, expected Pause-DR", state.name()));
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
 endtask
 
 // Capture goes straight to Exit1 and Update, so no bit is shifted

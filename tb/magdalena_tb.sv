@@ -137,8 +137,30 @@ initial begin
     end
 end
 
-always @(posedge clk)
+realtime clk_rise_time   = 0.0;
+real     clk_rise_period = 0.0;
+
+always @(posedge clk) begin
     clk_cycles++;
+    if (clk_cycles > 1)
+        clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+end
+
+// First rising edge of clk after a given time, from the edges seen so far
+function automatic realtime next_clk_rise(input realtime after);
+    return clk_rise_time + $ceil((after - clk_rise_time) / clk_rise_period) * clk_rise_period;
+endfunction
+
+// pdm_clk is registered on clk, so it is sampled between the rising edges
+realtime pdm_rise_time = -1.0;
+logic    pdm_sampled   = 1'b0;
+
+always @(negedge clk) begin
+    if (pdm_clk[0] && !pdm_sampled)
+        pdm_rise_time = clk_rise_time;
+    pdm_sampled = pdm_clk[0];
+end
 
 task automatic wait_clk(input longint cycles);
     repeat (cycles) @(posedge clk);
@@ -304,8 +326,12 @@ task automatic stop_imaging();
     host.wait_sent();
 endtask
 
+// Capture is enabled only while no BIST run is active, so no STATUS word
+// shows both
 task automatic read_status(output logic [15:0] status);
     host.read_reg(REG_STATUS, status);
+    if (status[STATUS_CAPTURING] && status[STATUS_BIST_RUN])
+        error($sformatf("STATUS 0x%04h shows capture and a BIST run at once", status));
 endtask
 
 // Polls STATUS for a time and fails on any sign of a BIST run
@@ -474,6 +500,78 @@ task automatic check_memories(input string label);
 endtask
 
 // -----------------------------------------------------------------------------
+// Windows of one frame
+// -----------------------------------------------------------------------------
+function automatic int pair_index(input int first, input int second);
+    return first * (63 - first) / 2 + (second - first - 1);
+endfunction
+
+// Images a window of one hop from the loaded microphone bits and stops
+// imaging while its map runs, so that the CSM and autos of that frame stay
+task automatic image_one_frame(input string label);
+    logic [15:0] status;
+    longint      end_cycle;
+    int          headers;
+
+    host.write_reg(REG_WINDOW_HOPS, 16'd1);
+    headers = host.map_headers;
+    start_imaging();
+
+    // The frame ends its last CSM write in the cycle that starts the map
+    wait_clk(2 * HOP_CYCLES);
+    status    = 16'h0000;
+    end_cycle = clk_cycles + HOP_CYCLES_LIMIT;
+    while (!status[STATUS_MAP_RUNNING] && clk_cycles < end_cycle)
+        read_status(status);
+    if (!status[STATUS_MAP_RUNNING] || status[STATUS_OVERRUN])
+        error($sformatf("%s: STATUS 0x%04h after the first frame, expected a map running without overrun",
+                        label, status));
+    host.abort_allowed = 1'b1;
+    stop_imaging();
+    wait_clk(2000);
+    if (host.map_headers != headers)
+        host.wait_map_end(headers + 1, host_cycles(20000));
+    if (host.map_headers != headers && !host.map_aborted)
+        error($sformatf("%s: the map stopped by clearing CONTROL.enable did not end with the abort marker", label));
+    host.abort_allowed = 1'b0;
+    pdm_expect = PDM_STOPPED;
+endtask
+
+// Channels that carry the same bits give one auto word per band, and their
+// pairs one CSM word per band. Entry m of a band in auto_ram holds channels
+// 2m and 2m + 1.
+task automatic check_group_words(input string label, input int first_channel, input int last_channel,
+                                 input logic [63:0] auto_words [0:MAP_BANDS-1],
+                                 input logic [63:0] csm_words [0:MAP_BANDS-1], output int mismatches);
+    logic [15:0] status;
+    logic [63:0] data;
+    int          first;
+    int          second;
+
+    mismatches = 0;
+    for (int band = 0; band < MAP_BANDS; band++) begin
+        for (int word = first_channel / 2; word <= last_channel / 2; word++) begin
+            host.read_mem(4'(MEM_ID_AUTO), 16'(band * 16 + word), status, data);
+            if (status != MEM_DONE || data != auto_words[band]) begin
+                mismatches++;
+                error($sformatf("%s: auto word %0d of band %0d is 0x%016h (status 0x%04h), expected 0x%016h",
+                                label, word, band, data, status, auto_words[band]));
+            end
+        end
+        for (int sample = 0; sample < 6; sample++) begin
+            first  = $urandom_range(last_channel - 1, first_channel);
+            second = $urandom_range(last_channel, first + 1);
+            host.read_mem(4'(band), 16'(pair_index(first, second)), status, data);
+            if (status != MEM_DONE || data != csm_words[band]) begin
+                mismatches++;
+                error($sformatf("%s: csm%0d pair (%0d, %0d) is 0x%016h (status 0x%04h), expected 0x%016h",
+                                label, band, first, second, data, status, csm_words[band]));
+            end
+        end
+    end
+endtask
+
+// -----------------------------------------------------------------------------
 // BIST through the TAP
 // -----------------------------------------------------------------------------
 realtime bist_request_time = 0.0;
@@ -483,6 +581,116 @@ task automatic bist_request(input logic level);
     jtag.load_instruction(IR_BIST_CTRL);
     jtag.shift_dr(1, {63'h0, level}, captured);
     bist_request_time = jtag.update_time;
+endtask
+
+// The request rises at the tck edge that leaves Update-DR and passes two
+// synchronizer flops on clk. A run therefore starts in the cycle after the
+// second clk edge and holds capture off from the third. Placed requests keep
+// REQUEST_MARGIN_NS from every clk edge, so that the edge count is exact.
+localparam real REQUEST_MARGIN_NS = 1.5;
+localparam int  PLACEMENT_TRIES   = 12;
+
+function automatic realtime request_time_from_pause();
+    return jtag.rise_time + 3.0 * tck_period_ns;
+endfunction
+
+function automatic bit request_clear_of_clk(input realtime request);
+    realtime after;
+    after = next_clk_rise(request);
+    return after - request >= REQUEST_MARGIN_NS && request - (after - clk_rise_period) >= REQUEST_MARGIN_NS;
+endfunction
+
+function automatic void check_request_time(input realtime request, input string label);
+    if (jtag.update_exit_time < request - 0.01 || jtag.update_exit_time > request + 0.01)
+        error($sformatf("bench: %s: request rose at %0.3f ns, placed at %0.3f ns", label, jtag.update_exit_time,
+                        request));
+endfunction
+
+// The update is placed where pdm_clk would still be high after the third clk
+// edge if capture went on, so a capture that stops one cycle late shows at
+// the pins
+task automatic bist_request_in_capture(input string label);
+    logic [63:0] captured;
+    realtime     request;
+    realtime     third_edge;
+    int          phase;
+    bit          placed;
+
+    if (pdm_rise_time < 0.0 || $realtime - pdm_rise_time > 30.0 * clk_rise_period)
+        error($sformatf("%s: pdm_clk not running before the BIST request", label));
+    jtag.load_instruction(IR_BIST_CTRL);
+    jtag.shift_dr_to_pause(1, 64'h1, captured);
+    placed = 1'b0;
+    for (int tries = 0; tries < PLACEMENT_TRIES && !placed; tries++) begin
+        request    = request_time_from_pause();
+        third_edge = next_clk_rise(request) + 2.0 * clk_rise_period;
+        phase      = $rtoi((third_edge - pdm_rise_time) / clk_rise_period + 0.5) % 24;
+        placed     = request_clear_of_clk(request) && phase >= 1 && phase <= 10;
+        if (!placed)
+            jtag.stay_in_pause();
+    end
+    if (!placed)
+        error($sformatf("bench: %s: no tck edge within %0d tries puts the run start in a high phase of pdm_clk",
+                        label, PLACEMENT_TRIES));
+    jtag.update_from_pause();
+    bist_request_time = jtag.update_time;
+    check_request_time(request, label);
+
+    repeat (2) @(posedge clk);
+    #(clk_rise_period / 2.0);
+    if (pdm_clk != 4'hF)
+        error($sformatf("bench: %s: pdm_clk is %b in the cycle before the run, the request missed its high phase",
+                        label, pdm_clk));
+    @(posedge clk);
+    for (int cycle = 0; cycle < 100; cycle++) begin
+        #(clk_rise_period / 2.0);
+        if (pdm_clk != 4'h0) begin
+            error($sformatf("%s: pdm_clk is %b in cycle %0d of the BIST run, expected low from its first cycle",
+                            label, pdm_clk, cycle));
+            return;
+        end
+        @(posedge clk);
+    end
+    note($sformatf("%s: BIST requested in a high phase of pdm_clk, low from the third clk edge", label));
+endtask
+
+// rst_n is released so that exactly the given number of clk edges pass
+// before the request rises. The clk domain leaves reset at the second of
+// them and samples the request from the third on.
+task automatic release_reset_before_request(input int edges);
+    logic [63:0] captured;
+    realtime     request;
+    realtime     release_time;
+    longint      release_cycle;
+    bit          placed;
+
+    jtag.load_instruction(IR_BIST_CTRL);
+    jtag.shift_dr_to_pause(1, 64'h1, captured);
+    #(7.3);
+    rst_n  = 1'b0;
+    placed = 1'b0;
+    for (int tries = 0; tries < PLACEMENT_TRIES && !placed; tries++) begin
+        jtag.stay_in_pause();
+        request = request_time_from_pause();
+        placed  = request_clear_of_clk(request);
+    end
+    if (!placed)
+        error($sformatf("bench: no tck edge within %0d tries keeps the request clear of clk", PLACEMENT_TRIES));
+    release_time = next_clk_rise(request) - (real'(edges) + 0.5) * clk_rise_period;
+    fork
+        jtag.update_from_pause();
+        begin
+            #(release_time - $realtime);
+            rst_n         = 1'b1;
+            release_cycle = clk_cycles;
+        end
+    join
+    bist_request_time = jtag.update_time;
+    check_request_time(request, "request after rst_n");
+    if (clk_cycles - release_cycle != longint'(edges))
+        error($sformatf("bench: %0d clk edges between the release of rst_n and the request, placed %0d",
+                        clk_cycles - release_cycle, edges));
+    wait_link_ready();
 endtask
 
 task automatic bist_wait_done(output logic [31:0] result, output longint bound_cycles,
@@ -638,81 +846,51 @@ endtask
 // -----------------------------------------------------------------------------
 // Run: host
 // -----------------------------------------------------------------------------
-// A full-scale square wave of 300 PDM periods (16 kHz) on every microphone
-// overshoots the half-band filter, so the decimator clips. All channels carry
-// the same bits, so every CSM entry of a band holds the same word, as does
-// every auto entry. Both PDM offsets are 23, the last count, which still
+// Two stimuli share one frame, each on half of the microphones. Channels 0 to
+// 15 carry a full-scale square wave of 300 PDM periods (16 kHz), which
+// overshoots the half-band filter, so the decimator clips. Channels 16 to 31
+// carry ten tones in band 1 at 0.56 of the modulator's full scale, which
+// spread the energy over the band without lifting the FFT block shifts, so
+// every auto band sum of band 1 there is 74,872,009 (2^26.2). With 4 bits of
+// headroom against the 6 that an auto entry keeps, the floor stage of the
+// reduce shifts it by 2. The tone phases are those of a search for the
+// largest band sum. Both PDM offsets are 23, the last count, which still
 // gives every channel its own period because both halves carry the same bit.
-// The expected words come from first_window() of model/magdalena_model.py for
-// this input with a window of one hop.
+// The expected words come from first_window() of model/magdalena_model.py
+// for these bits (the tones made with the integer arithmetic of
+// load_triangles()) with a window of one hop.
 localparam int          OVERLOAD_HALF_PERIOD = 150;
 localparam logic [63:0] OVERLOAD_AUTO [0:MAP_BANDS-1] = '{64'h005C0000_005C0000, 64'h41FFC49C_41FFC49C,
                                                          64'h00200000_00200000, 64'h00000000_00000000};
 localparam logic [63:0] OVERLOAD_CSM  [0:MAP_BANDS-1] = '{64'h00000000_005C0000, 64'h0E000000_07FF1270,
                                                          64'h00000000_00200000, 64'h00000000_00000000};
 
-function automatic int pair_index(input int first, input int second);
-    return first * (63 - first) / 2 + (second - first - 1);
-endfunction
+localparam int          HEADROOM_TONES   = 10;
+localparam int          HEADROOM_BINS    [0:HEADROOM_TONES-1] = '{16, 17, 18, 19, 21, 22, 23, 24, 25, 26};
+localparam int          HEADROOM_PHASES  [0:HEADROOM_TONES-1] = '{2750, 1517, 2092, 673, 48, 1117, 6191, 700, 2640,
+                                                                  4438};
+localparam int          HEADROOM_GAIN    = 71;
+localparam int          HEADROOM_PERIODS = 13200;
+localparam logic [63:0] HEADROOM_AUTO [0:MAP_BANDS-1] = '{64'h19B96370_19B96370, 64'h311D9D32_311D9D32,
+                                                         64'h0000AC00_0000AC00, 64'h0D118680_0D118680};
+localparam logic [63:0] HEADROOM_CSM  [0:MAP_BANDS-1] = '{64'h04000000_06E58DC0, 64'h0A000000_047674C9,
+                                                         64'h00000000_0000AC00, 64'h01000000_04461A00};
 
-task automatic check_overload();
-    logic [15:0] status;
-    logic [63:0] data;
-    longint      end_cycle;
-    int          headers;
-    int          first;
-    int          second;
-    int          mismatches;
-
+task automatic check_full_scale();
+    int mismatches;
     microphones.load_square(OVERLOAD_HALF_PERIOD, clk_period_ns);
+    microphones.load_triangles(HEADROOM_BINS, HEADROOM_PHASES, HEADROOM_GAIN, HEADROOM_PERIODS, 32'hFFFF_0000,
+                               clk_period_ns);
     host.write_reg(REG_PDM_OFFSET, 16'h1717);
-    host.write_reg(REG_WINDOW_HOPS, 16'd1);
-    headers = host.map_headers;
-    start_imaging();
-
-    // The frame ends its last CSM write in the cycle that starts the map
-    wait_clk(2 * HOP_CYCLES);
-    status    = 16'h0000;
-    end_cycle = clk_cycles + HOP_CYCLES_LIMIT;
-    while (!status[STATUS_MAP_RUNNING] && clk_cycles < end_cycle)
-        read_status(status);
-    if (!status[STATUS_MAP_RUNNING] || status[STATUS_OVERRUN])
-        error($sformatf("overload: STATUS 0x%04h after the first frame, expected a map running without overrun",
-                        status));
-    host.abort_allowed = 1'b1;
-    stop_imaging();
-    wait_clk(2000);
-    if (host.map_headers != headers)
-        host.wait_map_end(headers + 1, host_cycles(20000));
-    if (host.map_headers != headers && !host.map_aborted)
-        error("overload: the map stopped by clearing CONTROL.enable did not end with the abort marker");
-    host.abort_allowed = 1'b0;
-    pdm_expect = PDM_STOPPED;
+    image_one_frame("full scale");
     host.write_reg(REG_PDM_OFFSET, 16'h1206);
 
-    mismatches = 0;
-    for (int band = 0; band < MAP_BANDS; band++) begin
-        for (int word = 0; word < 16; word++) begin
-            host.read_mem(4'(MEM_ID_AUTO), 16'(band * 16 + word), status, data);
-            if (status != MEM_DONE || data != OVERLOAD_AUTO[band]) begin
-                mismatches++;
-                error($sformatf("overload: auto word %0d of band %0d is 0x%016h (status 0x%04h), expected 0x%016h",
-                                word, band, data, status, OVERLOAD_AUTO[band]));
-            end
-        end
-        for (int sample = 0; sample < 8; sample++) begin
-            first  = $urandom_range(30);
-            second = $urandom_range(31, first + 1);
-            host.read_mem(4'(band), 16'(pair_index(first, second)), status, data);
-            if (status != MEM_DONE || data != OVERLOAD_CSM[band]) begin
-                mismatches++;
-                error($sformatf("overload: csm%0d pair (%0d, %0d) is 0x%016h (status 0x%04h), expected 0x%016h",
-                                band, first, second, data, status, OVERLOAD_CSM[band]));
-            end
-        end
-    end
+    check_group_words("overload", 0, 15, OVERLOAD_AUTO, OVERLOAD_CSM, mismatches);
     if (mismatches == 0)
-        note("overload: clipped square wave on every microphone gives the model's CSM and auto words");
+        note("overload: clipped square wave on channels 0 to 15 gives the model's CSM and auto words");
+    check_group_words("headroom", 16, 31, HEADROOM_AUTO, HEADROOM_CSM, mismatches);
+    if (mismatches == 0)
+        note("headroom: auto band sums above 2^26 on channels 16 to 31 give the model's CSM and auto words");
 endtask
 
 task automatic run_host();
@@ -845,7 +1023,7 @@ task automatic run_host();
         error($sformatf("READ_MEM after imaging stopped gave status 0x%04h, expected done", status));
     note("READ_MEM status checked for bad id, address wrap, soft reset, idle and imaging");
 
-    check_overload();
+    check_full_scale();
 
     // Command FIFO until host_din_ready drops
     host.ready_mode = host.READY_LOW;
@@ -1088,6 +1266,22 @@ task automatic run_bist_idle();
     check_bist_result(again, bound, "bist_idle run 2");
     if (again[31:16] != result[31:16])
         error($sformatf("second BIST run took %0d cycles, the first %0d", again[31:16], result[31:16]));
+
+    // A request that rises in the first clk cycle after the reset of the clk
+    // domain ends is high at its first sample, so it counts as held high
+    bist_request(1'b0);
+    release_reset_before_request(2);
+    expect_no_bist(6000, "with the request raised in the first clk cycle after rst_n");
+    jtag.load_instruction(IR_BIST_STATUS);
+    jtag.read_dr32(again);
+    if (again != 32'h0)
+        error($sformatf("BIST_STATUS 0x%08h after rst_n, expected 0", again));
+
+    // One cycle later the request is seen low first and starts a run
+    bist_request(1'b0);
+    release_reset_before_request(3);
+    bist_wait_done(again, bound);
+    check_bist_result(again, bound, "bist_idle run 3, requested in the second clk cycle after rst_n");
 endtask
 
 // -----------------------------------------------------------------------------
@@ -1112,7 +1306,7 @@ task automatic run_bist_busy();
     starts             = microphones.starts[0];
     note($sformatf("BIST requested at map word %0d, %0d clk cycles after the map header", host.map_length,
                    longint'(($realtime - host.map_header_time) / clk_period_ns)));
-    bist_request(1'b1);
+    bist_request_in_capture("bist_busy");
     host.wait_map_end(1, host_cycles(20000));
     check_map(0, 1'b1, "map cut by BIST");
     host.abort_allowed = 1'b0;

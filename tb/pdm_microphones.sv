@@ -53,6 +53,47 @@ task automatic load_square(input int half_period, input real clk_period_ns);
     note($sformatf("microphones: square wave of %0d PDM periods on every channel", line_count));
 endtask
 
+// The microphones in channel_mask send the same sum of triangle waves
+// through a second-order sigma-delta modulator, and the others repeat the
+// pattern loaded before over the new length. The arithmetic is integer, so
+// that the model can repeat the bits exactly. Tone t has a period of
+// 6400 / tone_bins[t] PDM periods (bin tone_bins[t] of the 128-point FFT)
+// and starts at phase tone_phases[t] of 6400.
+localparam int     TRIANGLE_TONES       = 10;
+localparam longint MODULATOR_FULL_SCALE = 64'd1 << 20;
+
+task automatic load_triangles(input int tone_bins [0:TRIANGLE_TONES-1], input int tone_phases [0:TRIANGLE_TONES-1],
+                              input int gain, input int periods, input logic [31:0] channel_mask,
+                              input real clk_period_ns);
+    longint      first;
+    longint      second;
+    longint      value;
+    longint      feedback;
+    int          phase;
+    int          old_count;
+    logic [31:0] kept;
+    clock_period = clk_period_ns;
+    old_count    = line_count;
+    first        = 0;
+    second       = 0;
+    for (int n = 0; n < periods; n++) begin
+        value = 0;
+        foreach (tone_bins[tone]) begin
+            phase = (tone_bins[tone] * n + tone_phases[tone]) % 6400;
+            value += (phase < 3200) ? longint'(phase - 1600) : longint'(4800 - phase);
+        end
+        value    = value * gain;
+        feedback = (second >= 0) ? MODULATOR_FULL_SCALE : -MODULATOR_FULL_SCALE;
+        kept     = (old_count == 0) ? 32'h0 : lines[n % old_count][31:0] & ~channel_mask;
+        lines[n] = {1'b0, kept | ((second >= 0) ? channel_mask : 32'h0)};
+        first    = first + value - feedback;
+        second   = second + first - feedback;
+    end
+    line_count = periods;
+    note($sformatf("microphones: %0d triangle waves on channel mask %08h, %0d PDM periods", TRIANGLE_TONES,
+                   channel_mask, line_count));
+endtask
+
 // -----------------------------------------------------------------------------
 // One model per PDM clock, eight microphones each
 // -----------------------------------------------------------------------------
