@@ -14,7 +14,7 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds chains scan-shift power-up \
+.PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds chains scan-shift power-up bist-sim \
         physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
         ci ci-sim ci-model ci-early vectors roms
 
@@ -90,14 +90,38 @@ ci-flow:
 # Final GDS, sign-off and the project's own checks
 # ------------------------------------------------------------------------------
 
-RESULTS = $(WORK_HOME)/results/ihp-sg13g2/magdalena/$(FLOW_VARIANT)
-FINAL   = build/final/$(FLOW_VARIANT)
-CHECKS  = build/checks/$(FLOW_VARIANT)
-VIEWS   = build/views/$(FLOW_VARIANT)
+# The routed database of the flow variant is repaired in a variant of its
+# own, whose results are the ones signed off
+FLOW_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/magdalena/$(FLOW_VARIANT)
+ECO_VARIANT  = $(FLOW_VARIANT)_eco
+RESULTS      = $(WORK_HOME)/results/ihp-sg13g2/magdalena/$(ECO_VARIANT)
+FINAL        = build/final/$(ECO_VARIANT)
+CHECKS       = build/checks/$(FLOW_VARIANT)
+VIEWS        = build/views/$(FLOW_VARIANT)
+ORFS_ECO     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+               FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS)
 OPENROAD_SCRIPT = openroad -exit -no_init -threads $(THREADS)
 
-# Scripted changes to the routed database
+# Hold repair in each sign-off mode on the routed database, then the final
+# report and stream of the repaired layout, and the net names
+HOLD_MODES = shift capture bist func
+
 eco: layout
+	mkdir -p $(RESULTS)
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_2_yosys.v $(RESULTS)/
+	input=$(FLOW_RESULTS)/6_final.odb; \
+	for mode in $(HOLD_MODES); do \
+	  MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/hold_$$mode.odb \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=hold_eco_$$mode \
+	    > /dev/null || exit 1; \
+	  grep -h "^before\|^after\|^Nets" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(ECO_VARIANT)/hold_eco_$$mode.log; \
+	  input=$(RESULTS)/hold_$$mode.odb; \
+	done; \
+	ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null || exit 1
+	cp $(FLOW_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) do-6_report do-gds
 	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(RESULTS)/6_final_eco.odb \
 	  $(OPENROAD_SCRIPT) flow/eco.tcl > $(RESULTS)/eco.log 2>&1 || (tail -20 $(RESULTS)/eco.log; exit 1)
 
@@ -121,6 +145,11 @@ scan-shift: chains
 power-up:
 	scripts/power_up_sim.sh build/checks/power_up
 
+# March C- of all twelve SRAMs through the TAP, fault-free and with a stuck
+# read-data bit in auto_ram
+bist-sim:
+	python3 scripts/bist_sim.py --netlist $(RESULTS)/6_final_eco.v --work $(CHECKS)/bist_sim
+
 # The idle and peak powers come first, since the drop is solved at the peak
 physical-checks: eco
 	mkdir -p $(CHECKS)
@@ -142,7 +171,7 @@ physical-checks: eco
 # Every own check runs, and the target fails at the end if any of them did
 checks:
 	status=0; \
-	for target in chains scan-shift power-up physical-checks; do \
+	for target in chains scan-shift power-up bist-sim physical-checks; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -151,7 +180,7 @@ checks:
 # recorded, and then the project's own checks
 signoff: final-gds
 	status=0; \
-	$(SIGNOFF) -D variant=$(FLOW_VARIANT) -j 12 --record --out build/signoff/magdalena || status=1; \
+	$(SIGNOFF) -D variant=$(ECO_VARIANT) -j 12 --record --out build/signoff/magdalena || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -159,17 +188,58 @@ signoff: final-gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
+VIEW_DATABASE = $(RESULTS)/6_final_eco.odb
+VIEW_CORNERS  = slow typ fast
+VIEW_MODES    = func bist shift capture
+VIEW_LOGS     = $(VIEWS)/logs
+VIEW_SESSION  = timeout 30m openroad -exit -no_init -threads 1
+STA_SESSION   = timeout 30m sta -no_init -exit -threads 1
+
 # One OpenROAD session a corner, since with several corners loaded the fast
-# model takes the slow clock-to-output delays
+# model takes the slow clock-to-output delays. The sessions of a step run side
+# by side with one thread each, and a session that fails leaves its log name
+# in failed.
 views: final-gds
-	mkdir -p $(VIEWS)
-	for corner in typ slow fast; do \
-	  CORNER=$$corner DATABASE=$(RESULTS)/6_final_eco.odb VIEWS=$(VIEWS) \
-	    $(OPENROAD_SCRIPT) scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEW_LOGS)
+	for corner in $(VIEW_CORNERS); do \
+	  ( CORNER=$$corner DATABASE=$(VIEW_DATABASE) VIEWS=$(VIEWS) \
+	      $(VIEW_SESSION) scripts/write_views.tcl > $(VIEW_LOGS)/write_$$corner.log 2>&1 \
+	    || echo write_$$corner.log >> $(VIEW_LOGS)/failed ) & \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  MODE=$$mode DATABASE=$(VIEW_DATABASE) VIEWS=$(VIEWS) \
+	    $(VIEW_SESSION) scripts/write_constraints.tcl > $(VIEW_LOGS)/write_$$mode.log 2>&1 \
+	    || echo write_$$mode.log >> $(VIEW_LOGS)/failed; \
+	done; \
+	DATABASE=$(VIEW_DATABASE) SCAN_CHAINS=$(VIEWS)/scan_chains.txt \
+	  $(VIEW_SESSION) scripts/check_chains.tcl > $(VIEW_LOGS)/scan_chains.log 2>&1 \
+	  || echo scan_chains.log >> $(VIEW_LOGS)/failed; \
+	wait
 	cp $(FINAL)/magdalena.gds $(VIEWS)/
-	cp constraints/*.sdc $(VIEWS)/
+	if [ -s $(VIEW_LOGS)/failed ]; then \
+	  for log in $$(cat $(VIEW_LOGS)/failed); do echo "== $$log"; tail -20 $(VIEW_LOGS)/$$log; done; exit 1; \
+	fi
+
+# Every view is read back by the tool that consumes it, and each read-back
+# gives one line of views_readback.txt
+	run() { log=$(VIEW_LOGS)/$$1; shift; "$$@" > $$log 2>&1 || echo "READBACK FAIL $$(basename $$log): exit status $$?" >> $$log; }; \
+	run read_cells.log env VIEWS=$(VIEWS) $(VIEW_SESSION) scripts/read_cell_views.tcl; \
+	run read_gds.log timeout 30m klayout -b -r scripts/read_gds.py -rd gds=$(VIEWS)/magdalena.gds -rd lef=$(VIEWS)/magdalena.lef; \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    listing=$$([ $$mode$$corner = functyp ] && echo $(VIEWS)/scan_chains.txt); \
+	    run read_$${mode}_$$corner.log env MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) SCAN_CHAINS=$$listing \
+	      $(STA_SESSION) scripts/read_views.tcl & \
+	  done; \
+	  wait; \
+	done
+	for log in $(VIEW_LOGS)/read_*.log; do \
+	  grep -h "^READBACK" $$log || echo "READBACK FAIL $$(basename $$log): no result line"; \
+	done > $(VIEWS)/views_readback.txt
+	cat $(VIEWS)/views_readback.txt
 	ls -l $(VIEWS)
+	! grep -q "^READBACK FAIL" $(VIEWS)/views_readback.txt
 
 # ------------------------------------------------------------------------------
 # Continuous integration

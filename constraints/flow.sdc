@@ -27,3 +27,11 @@ set_false_path -through [get_pins {u_scan_out_*/A1}]
 # A_BIST_EN has no timing check in the macro Liberty, so it is bounded to one
 # core period as in bist.sdc
 set_max_delay 8.6806 -through [get_pins {*u_macro/A_BIST_EN}]
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# The clock pins are held to 150 ps at the typical corner. The tree's repair
+# works at the slow corner, where the same edges are about 1.5 times slower.
+set_max_transition 0.22 -clock_path [all_clocks]

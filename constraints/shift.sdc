@@ -31,6 +31,10 @@ set_case_analysis 1 [get_pins {u_core.u_tap.test_mode$*/Q}]
 # Test-Logic-Reset and clear SCAN_MODE in the middle of a shift
 set_case_analysis 1 [get_ports trst_n]
 
+# rst_n is held high by the tester while the chains shift, because a low
+# would clear every flop with an asynchronous reset and lose the shifted state
+set_case_analysis 1 [get_ports rst_n]
+
 source constraints/environment.sdc
 
 # ------------------------------------------------------------------------------
@@ -43,7 +47,7 @@ source constraints/environment.sdc
 # The budgets are the board's, at the pads, so every delay counts from the
 # clock's edge at its pin and not from the mean arrival at the registers
 set scan_clock [list -clock clk]
-set core_inputs  [get_ports {pdm_dat[*] rst_n}]
+set core_inputs  [get_ports {pdm_dat[*]}]
 set core_outputs [get_ports {host_dout[*] pdm_clk[*]}]
 
 set_input_delay  {*}$scan_clock -max 30.0 $core_inputs
@@ -68,3 +72,16 @@ set_input_delay {*}$jtag_clock -min 0.0  [get_ports {tms tdi trst_n}]
 # tdo changes on the falling edge of tck, so its budget counts from that edge
 set_output_delay {*}$jtag_clock -clock_fall -max 30.0 [get_ports tdo]
 set_output_delay {*}$jtag_clock -clock_fall -min 0.0  [get_ports tdo]
+
+# ------------------------------------------------------------------------------
+# Synchronizer data pins
+# ------------------------------------------------------------------------------
+
+# With scan_en high every scan flop loads its SCD pin (the kit's function is
+# SCE & SCD | !SCE & D), so the PDM data reaching the functional D pin of a
+# synchronizer's first stage is captured by nothing while the chains shift.
+# The kit's scan flop keeps its D-pin hold check with SCE high, and against
+# the tester's zero minimum delay that check would ask for about 2.4 ns of
+# delay cells on each PDM input, so it is removed for these 16 pins in this
+# mode only. The scan inputs themselves enter at SCD and keep every check.
+set_false_path -hold -from [get_ports {pdm_dat[*]}] -to [get_pins {u_core.g_pdm_sync[*].u_sync.stage1$*/D}]

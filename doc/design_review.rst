@@ -205,8 +205,8 @@ outcome.
        capture that pulses two clocks launches and captures across crossings
        that no mode times, so patterns can fail on good parts
      - Each capture pulses only one of ``clk``, ``host_clk`` and ``tck``,
-       with the other two held low (Magdalena-BF Integration Notes,
-       section 3.4)
+       with the other two held low (Magdalena-BF Scan, TAP and BIST
+       Description, section 4.2)
      - To be applied by the pattern generation
      - Open: rule stated, no pattern generator exists yet
    * - S4
@@ -290,3 +290,102 @@ reading the RTL, as the following table shows.
      - The release moves by two ``host_clk`` cycles, which no run measures
    * - Map count incremented one header word early
      - Seen only if a map is cut short between its first two header words
+
+
+==========================
+4. Layout review of run 8
+==========================
+
+The records, layout picture and worst paths of run 8, the first full layout,
+were read without running anything. Each finding is listed in the following
+table with the run that closes it, or with the reason it does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - ID
+     - Finding
+     - Fix
+     - Closed by
+     - Outcome
+   * - L1
+     - The 35 um west and east margins carry more north-south nets than
+       their tracks, and the overflow spilled into the I/O cells
+     - The columns stand 40.32 um inside the core edges, with a 75 um
+       routing strip outside each (section 10.5)
+     - Run 9, global route
+     - Reading corrected, see the text below
+   * - L2
+     - Only Metal4 was blocked over the SRAMs, and the router used Metal3
+       over them
+     - Metal2 and Metal4 are blocked over every macro but 1 um at its pin
+       edge. Metal1 and Metal3 are blocked whole by the abstracts
+     - Run 9, detailed route
+     - Fixed
+   * - L3
+     - Overflow at pins in global-route cells of no capacity points at a
+       wrong model of pin access or blockage edges
+     - The overflow cells were traced to their nets (text below)
+     - Run 9, global route
+     - See the text below
+   * - L4
+     - The placer pulled the read registers of ``csm2`` and ``csm3`` out of
+       their channels
+     - Interface registers and tie cells of every macro are placed at its
+       pin edge before global placement and held, and the rest of each
+       channel is blocked for cells (section 10.4)
+     - Run 9, placement
+     - Fixed
+   * - L5
+     - Hold is repaired only against ``flow.sdc``, in which shift does not
+       exist
+     - A scripted stage on the routed database repairs hold in each
+       sign-off mode in turn and routes the changed nets. ``rst_n`` is held
+       high by the tester in shift and is constant in that mode
+     - Run 9, sign-off timing
+     - Fixed in the flow
+   * - L6
+     - No repair on routed parasitics
+     - Repair on global-route parasitics and antenna repair are turned on,
+       and the hold stage repairs on extracted parasitics
+     - Run 9, sign-off electrical
+     - Fixed in the flow
+   * - L7
+     - Clock-pin slew up to 374 ps at the typical corner
+     - The clock paths get a slew limit of 0.22 ns at the slow corner in the
+       flow constraints, and the read registers of ``bin_hi`` now stand at
+       their macro instead of far along channel B
+     - Run 9, sign-off clocks
+     - Fixed in the flow
+   * - L8
+     - Short branches are balanced by chains of up to ten ``sg13g2_buf_4``
+       at their tops, which OCV derates as skew
+     - Shorten the latest branch rather than delay the others
+     - Not yet run
+     - Open
+   * - L9
+     - IR drop of 2.24% at 1.25 times the peak
+     - TopMetal1 straps widened to 3.2 um and TopMetal2 to 5.0 um, and the
+       activity taken from simulation
+     - Run 9, own IR script
+     - Fixed in the flow
+   * - L10
+     - The sign-off decks had not finished at landing, and local fill
+       markers remained
+     - The fill script names its tile count, so the last partial row and
+       column of tiles are filled. The decks run in the background as soon as
+       a routed GDS exists
+     - Run 9, sign-off drc and lvs
+     - Fixed in the fill script
+
+The overflow of run 8 was read cell by cell from its congestion report. Of the
+12,190 units, 4,483 lay in the I/O ring, 6,051 over the macros and 275 in the
+margins. Nearly all of them were in cells of zero capacity, and the nets that
+caused them joined two places of one column on either side of a macro, for
+example one net of channel D logic with loads in channels C and D and below
+``csm3``. No vertical layer is open over a macro, so such a net can only go
+round the column, and the global router, with overflow allowed, went through
+the macros and the I/O cells instead. The margins themselves were not over
+capacity, so L1 and L3 have one cause: logic shared by several macros placed in
+the pin channels (L4). The inset strips and the blocked channels remove it.

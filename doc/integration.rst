@@ -1,45 +1,109 @@
 .. =============================================================================
-.. integration.rst: hand-off, board use, scan chains and TAP
+.. integration.rst: hand-off views, pads, clocks, resets and port timing
 .. =============================================================================
 
 ###############################
 Magdalena-BF Integration Notes
 ###############################
 
-===============
+===========
 1. Hand-off
-===============
+===========
 
 Magdalena-BF is delivered as one flat chip, ``magdalena``, with its pad ring,
 seal ring and fill. Its function and floorplan are given in the Magdalena-BF
-Specification, and its pins and registers in the Magdalena-BF Interface. The
-hand-off views, listed in the following table, are built by the Makefile from a
-clean checkout with the installed tools.
+Specification, its pins and registers in the Magdalena-BF Interface, and its
+scan chains, TAP and memory BIST in the Magdalena-BF Scan, TAP and BIST
+Description. The chip is not signed off (section 7).
+
+1.1 Views
+=========
+
+The hand-off views are built by ``make views`` from the final database of a
+flow variant, with the installed tools, into ``build/views/<variant>/``. They
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 22 78
 
    * - View
      - Contents
    * - GDS
-     - Full chip with seal ring and metal fill
+     - Full chip with seal ring and metal fill, the SRAM layouts merged
+       (``magdalena.gds``)
    * - LEF
-     - Abstract of the chip with its pad pins
+     - Abstract of the chip with its pad pins (``magdalena.lef``)
    * - Liberty
-     - Timing model of the chip at its pins
+     - Timing model at the pins in the func mode, one file for each corner:
+       slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C
+       (``magdalena_slow.lib``, ``magdalena_typ.lib``,
+       ``magdalena_fast.lib``)
    * - Netlist
-     - Final Verilog netlist with scan chains, pads and macros
+     - Final Verilog netlist with scan chains, pads and macros, without the
+       filler, spacer and bond pad cells (``magdalena.v``)
    * - SPEF
-     - Extracted parasitics of the routed chip
+     - Parasitics extracted from the routed layout, one file for each corner
+       (``magdalena_slow.spef``, ``magdalena_typ.spef``,
+       ``magdalena_fast.spef``). The PDK's extraction rules are nominal, so
+       the slow and fast files scale every capacitance to 1.12 and 0.88 of
+       nominal and keep the nominal resistance
    * - SDC
-     - One constraint file per mode: ``func``, ``bist``, ``shift`` and
-       ``capture``
-   * - Scan and TAP description
-     - Section 3 of this document, with the chain lists written by the scan
-       stage of the flow
+     - One flat file for each mode, written by the timer after it has read
+       the mode's constraints, with propagated clocks and the mode's case
+       analysis (``magdalena_func.sdc``, ``magdalena_bist.sdc``,
+       ``magdalena_shift.sdc`` and ``magdalena_capture.sdc``)
+   * - Scan chains
+     - ``scan_chains.txt``, the order of every chain element, generated from
+       the final database
    * - BIST simulation
-     - The testbench's BIST runs, which also run on the final netlist
+     - ``make bist-sim``, a BIST run on the final netlist, with its run record
+
+The flat files need no other file. The project's own mode files in
+``constraints/`` source ``clocks.sdc``, ``environment.sdc`` and ``ports.sdc``
+by their paths, and ``environment.sdc`` also sources the SDC procedures of the
+sign-off installation (``/opt/signoff/sdc.tcl``), so they are read from the
+project's root.
+
+1.2 SRAM views
+==============
+
+The twelve SRAMs are instances of four IHP macros
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``).
+The views of the PDK's SRAM library that the build reads are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - View
+     - Files
+     - Used for
+   * - LEF
+     - ``lef/<macro>.lef``
+     - Floorplan, placement and routing
+   * - Liberty
+     - ``lib/<macro>_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib`` and
+       ``_fast_1p32V_m55C.lib``
+     - Timing at the slow, typical and fast corners, in the flow, in
+       sign-off and in the chip's Liberty views
+   * - GDS
+     - ``gds/<macro>.gds``
+     - Merged into the chip's GDS
+   * - Verilog
+     - ``verilog/<macro>.v`` and
+       ``verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v``
+     - Netlist simulations, with ``FUNCTIONAL`` defined
+
+The fast Liberty of the SRAMs is characterized at -55 C, while the cells and
+pads of the fast corner are at -40 C, because the PDK has no -40 C view of the
+macros. Every corner has its own SRAM Liberty, so no timing figure of the
+chip rests on a typical-only SRAM model.
+
+1.3 Instance names
+==================
 
 The pad instances are named after their pins so that the flow and the
 integration scripts can find them: ``u_pad_<pin>`` for a single-bit pin,
@@ -48,47 +112,22 @@ integration scripts can find them: ``u_pad_<pin>`` for a single-bit pin,
 ``u_pad_iovdd_<side>`` and ``u_pad_iovss_<side>`` for the pad ring supply, with
 the side one of n, e, s and w and n equal to 0 or 1. The SRAM wrappers are
 ``u_comb_ram``, ``u_ring0`` to ``u_ring2``, ``u_work_ram``, ``u_bin_lo``,
-``u_bin_hi``, ``u_csm0`` to ``u_csm3`` and ``u_auto_ram`` in ``magdalena_core``,
-each holding its macro as ``u_macro``.
+``u_bin_hi``, ``u_csm0`` to ``u_csm3`` and ``u_auto_ram`` in ``magdalena_core``
+(``u_core``). Each holds its macro in a block named after its size, so the
+flat netlist names the macros as in ``u_core.u_ring2.g_512x64.u_macro``.
 
 
-==================
-2. Board use
-==================
+=======
+2. Pads
+=======
 
-2.1 Power-up and resets
-=======================
-
-``trst_n`` must be held low together with ``rst_n`` at power-up, because only
-``trst_n`` sets the TAP to a known state. A board without a tester ties
-``trst_n`` low, which keeps the TAP in Test-Logic-Reset. ``scan_en`` must be
-tied low in functional use. After ``rst_n`` is released the host waits for
-``host_din_ready`` before it sends the first command.
-
-2.2 Clocks
-==========
-
-``clk`` (115.2 MHz), ``host_clk`` (25 MHz) and ``tck`` (10 MHz) may come from
-independent sources, since every crossing between them is synchronized. Each
-``pdm_clk`` pad drives the eight microphones of its four data pads on the same
-side of the die, with up to 24 pF of microphone and trace load. The other
-outputs are designed for 10 pF.
-
-2.3 Supplies
-============
-
-The core supply is 1.2 V nominal and enters through six VDD and six VSS pads,
-with at least one of each on every side. The pad ring runs from its own IOVDD
-and IOVSS pads, one of each per side, at 3.3 V nominal. The board must connect
-every supply pad.
-
-
-2.4 Pad order
+2.1 Pad order
 =============
 
-The pads are spread evenly along each row with fillers between them. Their
+The 69 pads stand in four rows, spread evenly with fillers between them. Their
 order is given in the following table, west to east on the north and south
-rows and south to north on the east and west rows.
+rows and south to north on the east and west rows. It is the order of the
+run 8 layout.
 
 .. list-table::
    :header-rows: 1
@@ -113,114 +152,183 @@ rows and south to north on the east and west rows.
        ``pdm_clk[1]``, ``pdm_dat[6]``, ``pdm_dat[7]``, VDD
 
 Each ``pdm_clk`` pad stands between the two pairs of data pads that it clocks.
+The pad cells of each pin are given in the Magdalena-BF Interface, section 1.1.
+
+2.2 Supplies
+============
+
+The core supply is 1.2 V nominal and enters through six VDD and six VSS pads,
+with at least one of each on every side (Magdalena-BF Interface, section 1.2).
+The pad ring runs from its own IOVDD and IOVSS pads, one of each per side, at
+3.3 V nominal. The board must connect every supply pad, because the core grid
+is fed from the pads alone.
+
+2.3 Unused inputs
+=================
+
+The input pads have no pull resistors, so every input must be driven or tied
+on the board. ``scan_en`` is tied low in functional use. A board without a
+JTAG controller ties ``trst_n`` low, which keeps the TAP in Test-Logic-Reset,
+and ties ``tck``, ``tms`` and ``tdi`` to fixed levels.
 
 
-=============================
-3. Scan chains and TAP
-=============================
-
-3.1 Chains
-==========
-
-Scan replaces every flop except the TAP's state, instruction and test-mode
-registers, which hold test mode while the chains shift. In the flow 8,486 flops
-become scan flops and the 25 TAP registers are kept off the chains. There are
-eight chains. They share the PDM data and host output pads, which are switched
-to scan by test mode, as the following table shows.
-
-=====  ==============  ================  ======  ==============
-Chain  Scan-in         Scan-out          Flops   Shift cycles
-=====  ==============  ================  ======  ==============
-0      ``pdm_dat[0]``  ``host_dout[0]``   1,061   1,061
-1      ``pdm_dat[1]``  ``host_dout[1]``   1,061   1,061
-2      ``pdm_dat[2]``  ``host_dout[2]``   1,061   1,061
-3      ``pdm_dat[3]``  ``host_dout[3]``   1,061   1,061
-4      ``pdm_dat[4]``  ``host_dout[4]``   1,061   1,060
-5      ``pdm_dat[5]``  ``host_dout[5]``   1,061   1,061
-6      ``pdm_dat[6]``  ``host_dout[6]``   1,060   1,060
-7      ``pdm_dat[7]``  ``host_dout[7]``   1,060   1,060
-=====  ==============  ================  ======  ==============
-
-The chains are stitched after global placement. The flops of ``clk`` are cut
-into eight bands by height, and chain k takes the k-th band from the south and
-runs through it from west to east in columns 40 um wide, walked south to north
-and back. The 181 flops of ``host_clk`` join the end of chain 2 and the 37 of
-``tck`` the end of chain 4, the chains whose bands lie nearest them, and each
-band is shortened by as many flops, so the lengths differ by at most one flop.
-A lockup latch (``sg13g2_dllrq_1`` with its reset tied high, open while the
-launching clock is low) sits at each of the two crossings between trees. The
-falling-edge ``tdo`` register stands one place before the end of chain 4, so
-both its neighbours are half a period away and it never drives a scan-out pad,
-and it adds no shift cycle. No chain ends on the first stage of a synchronizer.
-The flop list of each chain, in shift order, is written by the chain check
-(``scripts/check_chains.tcl``), and the chain lengths are taken from it. The
-figures above are those of the placed chip of the CI flow.
-
-While test mode is set, every clock gate is forced on, the reset synchronizers
-are bypassed so that ``rst_n`` reaches every flop directly, and each memory
-wrapper holds its macro disabled and loads its read register from its write
-data. Scan therefore never accesses a macro, and the read registers are no
-source of unknown values. The macros are tested by the BIST (section 4).
-
-3.2 Entering test mode
-======================
-
-Test mode is set by the SCAN_MODE instruction of the TAP (Magdalena-BF
-Interface, section 7.1). The tester holds ``trst_n`` and ``rst_n`` high, loads
-SCAN_MODE and returns the TAP to Run-Test/Idle. It then keeps ``tms`` low, so
-the TAP stays in Run-Test/Idle while ``tck`` runs as a scan clock and the
-instruction, and with it test mode, is held. ``rst_n`` can be used as a scan
-reset from this point.
-
-3.3 Shift
-=========
-
-With ``scan_en`` at 1, ``clk``, ``host_clk`` and ``tck`` are driven together
-from one tester clock at 20 MHz. Scan data enter on ``pdm_dat[7:0]`` and leave
-on ``host_dout[7:0]`` within the shift budgets of the Magdalena-BF Interface,
-section 1.3. The ``pdm_clk`` pins follow the flops that drive them and carry no
-clock.
-
-3.4 Capture
-===========
-
-With ``scan_en`` at 0 each capture pulses exactly one of ``clk``, ``host_clk``
-and ``tck``, and the other two clocks are held low. The paths between the three
-trees cross through synchronizers and are not timed in the capture mode, so a
-capture that pulsed two clocks could launch and capture across an untimed
-crossing and fail on a good part. The functional paths of each clock are timed
-at its functional period with the clock gates forced on. The pattern generation
-must apply this rule. No pattern generator exists in the project yet.
-
-3.5 Leaving test mode
+=====================
+3. Clocks and resets
 =====================
 
-A pulse on ``trst_n``, or loading any instruction other than SCAN_MODE, clears
-test mode. The chains leave the functional state undefined, so ``rst_n`` must be
-pulsed before functional use.
+3.1 Clocks
+==========
+
+The three clock pads are on the north side. Their clocks may come from
+independent sources, because every crossing between them is synchronized. The
+clocks and their sources are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 24 38
+
+   * - Clock
+     - Frequency
+     - Source
+     - Drives
+   * - ``clk``
+     - 115.2 MHz
+     - Board clock
+     - All processing, the registers, the BIST and the PDM clock divider
+   * - ``host_clk``
+     - 25 MHz
+     - Host, the clock against which its link data are timed
+     - Host byte interfaces and the host ends of the FIFOs
+   * - ``tck``
+     - At most 10 MHz
+     - JTAG controller or tester
+     - TAP and its data registers
+   * - ``pdm_clk[3:0]``
+     - 4.8 MHz
+     - Divided from ``clk`` by 24 on the chip
+     - The eight microphones of its four data pads on the same side, with
+       up to 24 pF of microphone and trace load, and no register on the chip
+
+In scan shift ``clk``, ``host_clk`` and ``tck`` are driven together from one
+tester clock at 20 MHz.
+
+3.2 Reset sequence
+==================
+
+The chip has two reset pins, ``rst_n`` for the ``clk`` and ``host_clk``
+domains and ``trst_n`` for the TAP. Both act asynchronously on assertion. The
+power-up sequence is given in the following table.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Apply the supplies with ``rst_n`` and ``trst_n`` low and ``scan_en`` low
+2     Release ``rst_n``. Each domain leaves reset on the second edge of its own
+      clock after the release, so the clocks may start before or after it.
+      ``host_din_ready`` rises once both domains are out of reset, and the
+      host waits for it before it sends the first command
+3     Release ``trst_n`` with ``tms`` high if a JTAG controller is present,
+      or keep it low
+====  ==========================================================================
+
+``trst_n`` must be low together with ``rst_n`` at power-up, because only
+``trst_n`` sets the TAP, and with it test mode and the scan-out selects, to a
+known state. After ``rst_n`` the processing units stay in soft reset for
+another 32 ``clk`` cycles, and imaging stays off until ``CONTROL.enable`` is
+set. What each reset does on its own is given in the Magdalena-BF Interface,
+section 6.
 
 
-=================
-4. Memory BIST
-=================
+==============
+4. Port timing
+==============
 
-The BIST tests all twelve SRAMs at once through their BIST ports and is started
-and read through the TAP, as the Magdalena-BF Interface, section 7.2, describes.
-It needs no test mode and runs at the functional ``clk`` frequency, so it can
-also be run in the field. The testbench runs it from idle after reset and in the
-middle of imaging, on the RTL and on the final netlist, and reports the run
-length as ``bist_cycles``. A run leaves every SRAM word at 0, so the CSM and
-autos of an earlier window are lost, and the testbench checks this by reading
-CSM and auto words after a run.
+The port budgets of the Magdalena-BF Interface, section 1.3, are signed off as
+the delays in the following table. Every delay counts from the edge of its
+clock at the clock's own pad, not from the clock's arrival at the registers,
+so the clock insertion delay inside the chip is part of the chip's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 28 16
+
+   * - Pins
+     - Modes
+     - Edge
+     - Constraint
+     - Chip share
+   * - ``host_din[7:0]``, ``host_din_valid``, ``host_dout_ready``
+     - func, bist, capture
+     - ``host_clk`` rise
+     - Input delay 24 ns, minimum 0 ns
+     - 16 ns
+   * - ``host_dout[7:0]``, ``host_dout_valid``, ``host_din_ready``
+     - func, bist, capture
+     - ``host_clk`` rise
+     - Output delay 20 ns, minimum 0 ns
+     - 20 ns
+   * - ``tms``, ``tdi``
+     - func, bist, capture
+     - ``tck`` rise
+     - Input delay 60 ns, minimum 0 ns
+     - 40 ns
+   * - ``tdo``
+     - func, bist, capture
+     - ``tck`` fall
+     - Output delay 50 ns, minimum 0 ns
+     - 50 ns
+   * - ``pdm_clk[3:0]``
+     - func, bist, capture
+     - ``clk`` rise
+     - Output delay 0 ns
+     - One ``clk`` period
+   * - ``pdm_dat[15:0]``, ``rst_n``
+     - func, bist, capture
+     - ``clk``
+     - Maximum delay 8.6806 ns from the pad, no hold check
+     - Asynchronous
+   * - ``trst_n``
+     - func, bist, capture
+     - ``tck``
+     - Maximum delay 40 ns from the pad, no hold check
+     - Asynchronous
+   * - ``pdm_dat[15:0]``, ``host_dout[7:0]``, ``pdm_clk[3:0]``
+     - shift
+     - ``clk`` rise
+     - Input and output delay 30 ns, minimum 0 ns
+     - 20 ns
+   * - ``host_din[7:0]``, ``host_din_valid``, ``host_dout_ready``,
+       ``host_dout_valid``, ``host_din_ready``
+     - shift
+     - ``host_clk`` rise
+     - Input and output delay 30 ns, minimum 0 ns
+     - 20 ns
+   * - ``tms``, ``tdi``
+     - shift
+     - ``tck`` rise
+     - Input delay 30 ns, minimum 0 ns
+     - 20 ns
+   * - ``tdo``
+     - shift
+     - ``tck`` fall
+     - Output delay 30 ns, minimum 0 ns
+     - 20 ns
+
+In shift ``trst_n`` and ``rst_n`` are static (section 5). The inputs are timed
+with the drive of an ``sg13g2_buf_4``. The host outputs and ``tdo`` are timed
+into 10 pF and the PDM clocks into 24 pF. These board loads lie above the
+pads' Liberty maximum capacitance, although inside their delay tables, and the
+sign-off configuration lists those pad pins with that reason. The routed timing of run 8 does not yet meet these budgets at every
+port (section 7).
 
 
-=================
+==============
 5. Constraints
-=================
+==============
 
-The chip is timed in the four modes of the Magdalena-BF Specification, section
-8, with one SDC file for each. Every exception in them carries its reason, and
-the exceptions are summarized in the following table.
+The chip is timed in the four modes of the Magdalena-BF Specification,
+section 8, with one SDC file for each. Every exception in them carries its
+reason, and the exceptions are summarized in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -241,39 +349,38 @@ the exceptions are summarized in the following table.
      - The TAP drives ``tdo`` on that edge
    * - ``A_BIST_EN`` nets bounded to one ``clk`` period in ``bist``
      - The macro Liberty has no timing arc on that pin
+   * - Scan-out selects bounded to one ``host_clk`` period in ``capture``
+     - The tester reads the chain ends only while the chains shift, where
+       the shift mode times them
    * - Case analysis on ``scan_en`` and on the test-mode register output
      - Selects the mode
+   * - Case analysis of ``trst_n`` at 1 in ``shift``
+     - A low would reset the TAP and end test mode in the middle of a shift
+   * - Case analysis of ``rst_n`` at 1 in ``shift``
+     - The tester holds it high, because in test mode a low clears every
+       flop with an asynchronous reset and loses the shifted state
 
-The PDM and host output pads drive board loads above the pads' Liberty maximum
-capacitance, although inside their delay tables. The sign-off configuration
-lists those pad pins with that reason.
+
+=======
+6. Test
+=======
+
+The TAP, the test-mode entry and exit, the scan protocol, the chains and the
+BIST procedure are given in the Magdalena-BF Scan, TAP and BIST Description.
+The BIST needs no test mode and runs at the functional ``clk`` rate, so it can
+also be run in the field. A run overwrites every SRAM and ends the current
+integration window.
 
 
-=========
-6. Status
-=========
+=============
+7. Open items
+=============
 
-The following items are not yet in place and are listed so that integration
-can plan around them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
-
-   * - Item
-     - State
-   * - Routed views
-     - The Makefile runs the flow through global placement. The GDS, LEF,
-       Liberty and SPEF views follow the routed database
-   * - Chain stitching
-     - The flow replaces 8,192 flops by scan flops before the power grid and
-       keeps the 25 TAP registers plain. The chains, their lockup latches and
-       the flop lists are not stitched yet
-   * - Pattern generation
-     - No pattern generator exists in the project. The capture rule of
-       section 3.4 must be applied when one is added
-   * - Measured figures
-     - The die, core, pad rows, pin channels and corridor in the Magdalena-BF
-       Specification, section 10, are those built by the flow through global
-       placement. Timing, insertion delay and IR drop there are estimates.
-       The measured figures are kept with the run records
+The chip is not signed off. The views built so far are those of run 8,
+whose detailed route was stopped before it was clean, so they describe an
+unfinished route and are not for tape-out. Every
+miss of the last sign-off run, with its figure and its cause, stands in the
+sign-off's list of open items, ``signoff/pending``, which is the record of
+what is open. No scan pattern generator exists in the project, so no patterns
+are delivered, and the capture rule of the Magdalena-BF Scan, TAP and BIST
+Description, section 4.2, must be applied when one is added.

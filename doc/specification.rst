@@ -911,9 +911,11 @@ the Interface, section 1, and the pad order in the Integration Notes.
 
 The SRAM macros block Metal1 to Metal4, and Metal5 runs east-west, so a signal
 can cross a macro only east-west on Metal5. The field is therefore laid out so
-that the crossbar runs east-west. Ten large macros stand in two columns flush
-with the west and east core edges, below an 80 um north channel, with the lanes
-in a corridor between them. Macros are placed in R0 or MX only, with their pins
+that the crossbar runs east-west. Ten large macros stand in two columns, each
+40.32 um (84 sites) inside its core edge, below an 80 um north channel, with
+the lanes in a corridor between them. The strip between a column and its core
+edge is blocked for cells and carries the north-south routes that pass the
+column on its outer side (section 10.5). Macros are placed in R0 or MX only, with their pins
 on the bottom edge in R0. Two macros face each other across one shared pin
 channel, and macros that stand back to back are kept two rows (7.56 um) apart,
 blocked for cells. The arrangement is sketched below and listed in the
@@ -959,10 +961,13 @@ work_ram    South   MX           South band, under the east quarter of
 ==========  ======  ===========  ========================================
 
 With the channels and gaps the west column is about 1,065 um high and the east
-column 1,011.6 um, both below the north channel. Ring traffic from channel A
-leaves the column to the west and runs south in the core margin. Bin traffic
-runs east from channel B to the corridor, and CSM traffic runs west from
-channels C and D. The upper east host pads run south in the east margin. The
+column 1,011.6 um, both below the north channel. Every net that joins two
+places of one column on either side of a macro must leave the column, because
+no vertical layer is open over a macro. It runs north or south either in the
+corridor or in the outer strip. Bin traffic runs east from channel B to the
+corridor, and CSM traffic runs west from channels C and D. Ring traffic from
+channel A runs south in the west strip or in the corridor, and the upper east
+host pads run south in the east strip. The
 floorplan script finds macros and pads by query and computes every coordinate
 from the macro and core sizes.
 
@@ -1003,6 +1008,35 @@ keep-outs at the mouths are soft placement blockages, so that routes can enter
 and leave every channel. As built, channels A to D are 80.8 to 81.6 um high,
 because every macro is placed on the 3.78 um row grid.
 
+The interface registers of every macro are found by query before global
+placement and placed in rows along its pin edge, one free row away from the
+pins: every register of the macro's wrapper (read register, read and BIST
+strobes, fail flag) and every register that drives only this macro's input
+pins through at most two gates (write data, bit mask, address and control).
+Registers that drive several macros, such as the shared ring write bus and the
+BIST address and data, are left to the placer. The rows are filled to 60% in
+the order of the pins that the registers serve, and the registers are held in
+place. What the rows of two facing macros leave of the channel is blocked for
+cells, so that no logic shared by several macros is placed in a channel and no
+net has to cross a macro strip within its column. The following table gives
+the registers and rows found on the synthesized netlist.
+
+================  =========  ====  ===================================
+Macro             Registers  Rows  Facing
+================  =========  ====  ===================================
+bin_lo            145        6     Channel B
+bin_hi            142        6     Channel B
+ring2, ring1      66 each    3     Channel A
+ring0             70         3     South band
+csm0 to csm3      77 to 81   4     Channels C and D
+auto_ram          80         4     South band
+comb_ram          147        10    South band
+work_ram          86         6     South band
+================  =========  ====  ===================================
+
+Channel B keeps 26.5 um free for routing between its rows, channels C and D
+41.6 um, and channel A 49.1 um.
+
 10.5 Corridor and margins
 =========================
 
@@ -1016,28 +1050,34 @@ that. At 517.6 x 1,011.6 um the corridor allows about 0.26 mm\ :sup:`2` of
 cells, and the synthesized area of those modules must stay below that. After
 global placement its density is 0.38 to 0.42, measured over the whole corridor
 and beside each pin channel. The steering-phase writer, pixel formatting, CSM
-read-modify-write adders and map control sit at the top of the south band or in
-channels C and D.
+read-modify-write adders and map control sit in the south band.
 
 For wires, the corridor offers about 1,230 vertical tracks on each of Metal2 and
 Metal4 at their 0.42 um pitch. With half of Metal2 taken by the corridor cells,
 about 1,850 tracks remain for the lanes' own wiring and for the nets that cross
 the field from north to south, estimated at 370.
 
-The 35 um west margin (35.12 um as built) carries the ring traffic of channel A
-south to the frame unit, at least about 170 nets (two read words and the 16-bit
-write path with its addresses and controls), together with the routes of the
-west pads beside the column. Metal2 and Metal4 give about 166 vertical tracks
-there, so the margin is full. The read data of ``ring1`` and ``ring2`` may instead run east to
-the corridor and south through it, which its track budget allows.
+In the first layout the columns stood flush with the core edges and the 35 um
+margins were the only routing outside them. The placer filled channels A to D
+with logic that serves several macros, so that about 380 nets joined channels C
+and D, 230 joined channel C with the south band, and 230 joined channel A with
+channel B. Global routing ran many of them through the margins and the I/O
+cells, where no track is free, and left 12,190 units of overflow. The columns
+now stand 40.32 um inside the core edges. With the 35 um margin, each outer
+strip is 75 um wide and offers 156 vertical tracks on each of Metal2 and Metal4,
+about 190 after the global-route reductions of 65% on Metal2 and 15% on Metal4. The channels hold
+only interface rows (section 10.4), so the strips carry the routes of the pads
+beside the columns and the part of the ring and CSM traffic that runs outside
+the column, and the corridor the rest. The corridor is 437 um wide as built.
 
 10.6 Logic placement
 ====================
 
 The south band holds capture next to the PDM pads, the decimator above
 ``comb_ram``, the frame unit above ``work_ram``, the BIST controller, the map
-control and the host link next to the east pads. Each macro's read register,
-write data register and BIST comparator are placed in its pin channel.
+control, the steering-phase writer, the CSM read-modify-write adders and the
+host link next to the east pads. Each macro's interface registers stand in
+rows at its pin edge (section 10.4).
 
 
 ===============

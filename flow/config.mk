@@ -101,6 +101,12 @@ export IO_WEST_PINS  = u_pad_vss_w0 u_pad_pdm_dat_0 u_pad_pdm_dat_1 u_pad_pdm_cl
 # ------------------------------------------------------------------------------
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+
+# Each column stands 84 sites off its core edge. With the 35 um margin this
+# leaves a 75 um strip, 156 vertical tracks on each of Metal2 and Metal4,
+# for the nets that pass a column on its outer side: the pad routes beside
+# the column and what channels A to D exchange with the south band.
+export COLUMN_INSET = 40.32
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
 # ------------------------------------------------------------------------------
@@ -118,9 +124,10 @@ export GPL_TIMING_DRIVEN = 0
 # Setup repair runs before legalization instead, with ideal clocks
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
-# Clock gates are held in the root cluster, and the chains are stitched once
-# the flops have their places
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/clock_root.tcl
+# Clock gates are held in the root cluster and the SRAM interface registers
+# at their pin edges, and the chains are stitched once the flops have their
+# places
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
@@ -149,33 +156,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(PROJECT_DIR)/flow/fastroute.tcl
 
-# Global routing leaves overflow at the corridor side of the pin channels,
-# where about 300 nets of two macros leave each channel through 80 um, more
-# than Metal3 and Metal5 offer after their adjustments, and it counts pin
-# access at macro and pad edges as overflow in blocked cells. Further
-# congestion iterations took 2 minutes each and removed neither, so the stage
-# stops after 5 and goes on to the detailed router, which has the full tracks.
-# The overflow is recorded.
+# Every global route of the stage allows overflow, so that what is left is
+# reported and read rather than stopping the stage; the floorplan is judged
+# by it reaching zero
 export GLOBAL_ROUTE_ARGS    = -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_hook.tcl
 
-# Antenna diodes are placed after detailed routing. At this stage the router's
-# own reroute of the diodes' nets ran for over 15 minutes on the overflow.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-
-# First pass: the detailed router stops after its first three iterations and
-# the violations left are recorded. At up to 40,000 violations an iteration
-# took 6 to 10 minutes, and the fourth to sixth removed only a fifth of them.
-# Antenna diodes wait for a clean route, since each repair round reruns the
-# router.
-export DETAILED_ROUTE_END_ITERATION = 3
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# Repair on global-route parasitics is left out: after the tree the chip
-# met setup and hold at placement parasitics, and the routed timing is
-# judged on extracted parasitics
-export SKIP_INCREMENTAL_REPAIR = 1
-
+# Antenna diodes after global routing and after detailed routing, and repair
+# of slew, capacitance and timing on global-route parasitics, the stock steps
 # No decap in the fill, which breaks the kit's Metal1 rules beside some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

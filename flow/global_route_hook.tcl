@@ -1,17 +1,19 @@
 # ==============================================================================
-# global_route_hook.tcl: every global route of the stage runs to its end
+# global_route_hook.tcl: routing blockages and the stage's global routes
 # ==============================================================================
 
-# The stage's incremental routes after resizing and antenna repair stop with
-# GRT-0116 on the overflow left at the channel mouths, and without the cap
-# one of them spent over 25 minutes in congestion iterations. Every call
-# other than the start of an incremental route gets the stage's own
-# arguments, so the overflow is reported and left to the detailed router.
+# The stage's incremental routes after repair stop with GRT-0116 on any
+# overflow left, so every call other than the start of an incremental route
+# allows it and the stage goes on to report it. Only the first full route
+# gets extra iterations to remove overflow; the incremental ones route a few
+# changed nets.
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
-    if {"-start_incremental" ni $args} {
-      lappend args -allow_congestion -congestion_iterations 5
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion
+    } elseif {"-start_incremental" ni $args} {
+      lappend args -allow_congestion -congestion_iterations 30
     }
     ::global_route_stock {*}$args
   }
@@ -71,13 +73,15 @@ foreach inst [$block getInsts] {
 puts "Routing blockages over $ring_cells I/O ring cells"
 
 # ------------------------------------------------------------------------------
-# Metal4 over the SRAMs
+# SRAM strips
 # ------------------------------------------------------------------------------
 
-# The SRAM abstracts block Metal4 only in part, beside their upright supply
-# pins, and the first detailed route ran signals through the gaps, with over
-# 3,000 shorts to VDD and VSS over the macros. Metal4 is blocked over each
-# macro but for 1 um along its pin edge, where the Metal2 pins are reached.
+# The SRAM strips block Metal1 to Metal4. The abstracts block Metal1 and
+# Metal3 whole, but Metal2 and Metal4 only in part, beside their pins and
+# upright supply pins, and the first detailed route ran signals through the
+# gaps, with over 3,000 shorts to VDD and VSS over the macros. Metal2 and
+# Metal4 are blocked over each macro but for 1 um along its pin edge, where
+# the Metal2 pins are reached from outside.
 set edge [expr {round(1.0 * $dbu)}]
 set macros 0
 foreach inst [$block getInsts] {
@@ -92,7 +96,9 @@ foreach inst [$block getInsts] {
     set y0 [$box yMin]
     set y1 [expr {[$box yMax] - $edge}]
   }
-  odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] $y0 [$box xMax] $y1
+  foreach layer {Metal2 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+  }
   incr macros
 }
-puts "Metal4 blocked over $macros macros"
+puts "Metal2 and Metal4 blocked over $macros macros"

@@ -33,6 +33,12 @@ set back_gap [expr {2 * $::row_height}]
 # of the channel can enter and leave it
 set mouth_depth 40.0
 
+# Both columns stand off the core edge by COLUMN_INSET. The strip between a
+# column and its core edge is kept free of cells and carries the north-south
+# routes that pass the column on its outer side, since no vertical layer is
+# open over a macro.
+set inset $::env(COLUMN_INSET)
+
 # ------------------------------------------------------------------------------
 # Macros by wrapper instance
 # ------------------------------------------------------------------------------
@@ -82,7 +88,7 @@ set ring2  [find_macro u_ring2]
 set ring1  [find_macro u_ring1]
 set ring0  [find_macro u_ring0]
 
-set x $core_left
+set x [expr {$core_left + $inset}]
 
 set y [snap_down [expr {$column_top - [macro_height $bin_lo]}]]
 place_sram $bin_lo $x $y R0
@@ -102,7 +108,9 @@ place_sram $ring1 $x $y MX
 
 set y [snap_down [expr {$y - $back_gap - [macro_height $ring0]}]]
 place_sram $ring0 $x $y R0
+set west_left  $x
 set west_right [expr {$x + [macro_width $ring0]}]
+set west_bottom $y
 
 # ------------------------------------------------------------------------------
 # East column: CSM bands over the auto-spectra
@@ -114,7 +122,7 @@ set csm2     [find_macro u_csm2]
 set csm3     [find_macro u_csm3]
 set auto_ram [find_macro u_auto_ram]
 
-set x [expr {$core_right - [macro_width $csm0]}]
+set x [expr {$core_right - $inset - [macro_width $csm0]}]
 
 set y [snap_down [expr {$column_top - [macro_height $csm0]}]]
 place_sram $csm0 $x $y R0
@@ -134,7 +142,9 @@ place_sram $csm3 $x $y MX
 
 set y [snap_down [expr {$y - $back_gap - [macro_height $auto_ram]}]]
 place_sram $auto_ram $x $y R0
-set east_left $x
+set east_left  $x
+set east_right [expr {$x + [macro_width $auto_ram]}]
+set east_bottom $y
 
 # ------------------------------------------------------------------------------
 # South band: decimator and FFT work memories
@@ -146,7 +156,7 @@ set east_left $x
 set comb_ram [find_macro u_comb_ram]
 set work_ram [find_macro u_work_ram]
 
-set gap [expr {($west_right - $core_left) / 3.0}]
+set gap [expr {($west_right - $west_left) / 3.0}]
 set x [expr {floor(($core_left + $gap) / 0.48) * 0.48}]
 place_sram $comb_ram $x $core_bottom MX
 
@@ -157,21 +167,25 @@ place_sram $work_ram $x $core_bottom MX
 # Keep-outs
 # ------------------------------------------------------------------------------
 
+# Routing strips between the columns and the core edges
+create_blockage -region [list $core_left $west_bottom $west_left $column_top]
+create_blockage -region [list $east_right $east_bottom $core_right $column_top]
+
 # Gaps between back-to-back macros
 foreach {left right upper lower} [list \
-    $core_left  $west_right [expr {[[$bin_hi getBBox] yMin] / double($dbu)}] [expr {[[$ring2 getBBox] yMax] / double($dbu)}] \
-    $core_left  $west_right [expr {[[$ring1 getBBox] yMin] / double($dbu)}] [expr {[[$ring0 getBBox] yMax] / double($dbu)}] \
-    $east_left  $core_right [expr {[[$csm1 getBBox] yMin] / double($dbu)}]  [expr {[[$csm2 getBBox] yMax] / double($dbu)}] \
-    $east_left  $core_right [expr {[[$csm3 getBBox] yMin] / double($dbu)}]  [expr {[[$auto_ram getBBox] yMax] / double($dbu)}]] {
+    $west_left  $west_right [expr {[[$bin_hi getBBox] yMin] / double($dbu)}] [expr {[[$ring2 getBBox] yMax] / double($dbu)}] \
+    $west_left  $west_right [expr {[[$ring1 getBBox] yMin] / double($dbu)}] [expr {[[$ring0 getBBox] yMax] / double($dbu)}] \
+    $east_left  $east_right [expr {[[$csm1 getBBox] yMin] / double($dbu)}]  [expr {[[$csm2 getBBox] yMax] / double($dbu)}] \
+    $east_left  $east_right [expr {[[$csm3 getBBox] yMin] / double($dbu)}]  [expr {[[$auto_ram getBBox] yMax] / double($dbu)}]] {
   create_blockage -region [list $left $lower $right $upper]
 }
 
 # Mouths of the pin channels, at the core edge and at the corridor
 foreach {left right bottom top} [list \
-    $core_left $west_right $channel_b_bottom $channel_b_top \
-    $core_left $west_right $channel_a_bottom $channel_a_top \
-    $east_left $core_right $channel_d_bottom $channel_d_top \
-    $east_left $core_right $channel_c_bottom $channel_c_top] {
+    $west_left $west_right $channel_b_bottom $channel_b_top \
+    $west_left $west_right $channel_a_bottom $channel_a_top \
+    $east_left $east_right $channel_d_bottom $channel_d_top \
+    $east_left $east_right $channel_c_bottom $channel_c_top] {
   create_blockage -region [list $left $bottom [expr {$left + $mouth_depth}] $top]
   create_blockage -region [list [expr {$right - $mouth_depth}] $bottom $right $top]
 }

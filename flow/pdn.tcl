@@ -32,8 +32,12 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0
   -core_offsets 4.5 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0    -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# Straps of 2.2 um dropped 2.24% at 1.25 times the BIST peak, worst at the
+# clock root cluster in the core centre. TopMetal2 carries no via stack to the
+# rows and is widened most; TopMetal1 less, since its via stacks down to
+# Metal1 take Metal2 to Metal5 tracks in proportion to its width.
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0  -pitch 75.6 -offset 13.6 -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -144,14 +144,51 @@ foreach domain {host_clk tck} {
 # Order inside each band
 # ------------------------------------------------------------------------------
 
-# Columns 40 um wide from west to east, walked south to north and back
+# The SRAM columns above the south band, from the placed macros. No vertical
+# layer is open over a macro, so a chain that walked a 40 um column through
+# them would cross every macro strip once per column.
+set core   [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set ::west_field [list [$core xMax] [$core yMax] [$core xMin]]
+set ::east_field [list [$core xMin] [$core yMax] [$core xMax]]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] || [$box yMin] == [$core yMin]} {
+    continue
+  }
+  if {[$box xMax] < $middle} {
+    lassign $::west_field left bottom right
+    set ::west_field [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] [expr {max($right, [$box xMax])}]]
+  } else {
+    lassign $::east_field left bottom right
+    set ::east_field [list [expr {min($left, [$box xMin])}] [expr {max(0, min($bottom, [$box yMin]))}] [expr {max($right, [$box xMax])}]]
+  }
+}
+
+# Flops within a column's field (its pin channels and interface rows) are
+# walked row by row, west to east and back, and the field is taken as a whole
+# at its place in the west-to-east order. Elsewhere the walk goes through
+# columns 40 um wide from west to east, south to north and back.
 proc snake {members column_width} {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set row [expr {round(3.78 * $dbu)}]
+  lassign $::west_field west_left west_bottom west_right
+  lassign $::east_field east_left east_bottom east_right
   set keyed {}
   foreach inst $members {
     lassign [centre $inst] x y
-    set column [expr {int($x / ($column_width * $dbu))}]
-    set key [expr {$column % 2 ? -$y : $y}]
+    if {$x >= $west_left && $x <= $west_right && $y >= $west_bottom} {
+      set column [expr {int($west_left / ($column_width * $dbu))}]
+      set line [expr {$y / $row}]
+      set key [expr {$line * 100000000 + ($line % 2 ? -$x : $x)}]
+    } elseif {$x >= $east_left && $x <= $east_right && $y >= $east_bottom} {
+      set column [expr {int($east_left / ($column_width * $dbu))}]
+      set line [expr {$y / $row}]
+      set key [expr {$line * 100000000 + ($line % 2 ? -$x : $x)}]
+    } else {
+      set column [expr {int($x / ($column_width * $dbu))}]
+      set key [expr {$column % 2 ? -$y : $y}]
+    }
     lappend keyed [list $column $key $inst]
   }
   set ordered {}

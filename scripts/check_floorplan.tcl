@@ -212,7 +212,9 @@ if {[llength $stray]} {
 # Macros
 # ------------------------------------------------------------------------------
 
-# Orientation, column edge and pin side of each macro
+# Orientation, column edge and pin side of each macro. The columns stand
+# COLUMN_INSET off their core edges, with the strip between kept for routing.
+set inset $::env(COLUMN_INSET)
 set arrangement {
   u_bin_lo   R0 west   u_bin_hi   MX west   u_ring2 R0 west  u_ring1 MX west  u_ring0 R0 west
   u_csm0     R0 east   u_csm1     MX east   u_csm2  R0 east  u_csm3  MX east  u_auto_ram R0 east
@@ -240,12 +242,12 @@ foreach {wrapper orientation edge} $arrangement {
     lappend problems "outside the core"
   }
   switch $edge {
-    west  { set flush [expr {abs($x0 - $core_left) < 0.001}] }
-    east  { set flush [expr {abs($x1 - $core_right) < 0.001}] }
+    west  { set flush [expr {abs($x0 - $core_left - $inset) < 0.001}] }
+    east  { set flush [expr {abs($x1 - $core_right + $inset) < 0.001}] }
     south { set flush [expr {abs($y0 - $core_bottom) < 0.001}] }
   }
   if {!$flush} {
-    lappend problems "not on the $edge core edge"
+    lappend problems "not at its place on the $edge core edge"
   }
   if {[llength $problems]} {
     fail "$wrapper: [join $problems {, }]"
