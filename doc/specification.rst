@@ -758,8 +758,8 @@ The modes are listed in the following table.
 Mode        scan_en    test mode    Clocks              Timed paths
 ==========  =========  ===========  ==================  ====================================================
 func        0          0            Functional periods  All functional paths and port budgets
-bist        0          0            Functional periods  BIST controller to the macro BIST pins, with the
-                                                        BIST-active register held at 1
+bist        0          0            Functional periods  The func paths, and the ``A_BIST_EN`` nets bounded
+                                                        to one period
 shift       1          1            All at 50 ns        Scan chains, lockup latches, scan-in and scan-out
 capture     0          1            Functional periods  Functional paths with clock gates forced on and
                                                         reset synchronizers bypassed
@@ -770,7 +770,7 @@ to one ``clk`` period in the bist mode. In shift all three clocks come from one
 tester clock and are timed together. The PDM clocks are not defined in shift,
 where ``pdm_clk[3:0]`` are plain outputs of scan flops. Test mode forces every
 clock gate on. The scan chains and the test procedures are described in the
-Magdalena-BF Integration Notes.
+Magdalena-BF Scan, TAP and BIST Description.
 
 
 ==============
@@ -876,8 +876,8 @@ Corridor width                397 um                    517.6 um
 ============================  ========================  ========================
 
 The utilization counts cells and macros over the core. It rises after
-synthesis because the flow replaces 8,192 flops by scan flops, which are
-larger.
+synthesis because the flow replaces every flop but the TAP's (8,486 in run 8)
+by a scan flop, which is larger.
 
 10.2 Pad ring
 =============

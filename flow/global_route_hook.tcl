@@ -72,6 +72,82 @@ foreach inst [$block getInsts] {
 }
 puts "Routing blockages over $ring_cells I/O ring cells"
 
+# The band between the die edge and the I/O cells holds only the seal ring
+# and the bond pads, and the global router used it as a free path round the
+# whole chip: with the cells closed, 128 core nets crossed the west and east
+# pad rows to reach it, 6,733 units of overflow. The band is blocked on the
+# signal layers too, but for a 10 um window at the middle of each pad's outer
+# edge, where its pad pin meets the bond pad.
+set die    [$block getDieArea]
+set window [expr {round(10.0 * $dbu)}]
+set ring_outer [expr {round(($::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE)) * $dbu)}]
+set inner [expr {$ring_outer - $window}]
+set x0 [$die xMin]
+set y0 [$die yMin]
+set x1 [$die xMax]
+set y1 [$die yMax]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set tech_layer [$tech findLayer $layer]
+  odb::dbObstruction_create $block $tech_layer $x0 $y0 [expr {$x0 + $inner}] $y1
+  odb::dbObstruction_create $block $tech_layer [expr {$x1 - $inner}] $y0 $x1 $y1
+  odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 [expr {$y0 + $inner}]
+  odb::dbObstruction_create $block $tech_layer $x0 [expr {$y1 - $inner}] $x1 $y1
+}
+
+# The 10 um next to the I/O cells is blocked beside every pad pin window
+set edge_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isPad] && [$master getType] ne "PAD" && ![string match sg13g2_Corner* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bx0 [$box xMin]
+  set by0 [$box yMin]
+  set bx1 [$box xMax]
+  set by1 [$box yMax]
+  set pad [string match sg13g2_IOPad* [$master getName]]
+  set boxes {}
+  if {$bx0 == $x0 + $ring_outer && $bx1 < [$core xMin]} {
+    set along [list $by0 $by1]
+    set band  [list [expr {$x0 + $inner}] [expr {$x0 + $ring_outer}]]
+    set vertical 1
+  } elseif {$bx1 == $x1 - $ring_outer && $bx0 > [$core xMax]} {
+    set along [list $by0 $by1]
+    set band  [list [expr {$x1 - $ring_outer}] [expr {$x1 - $inner}]]
+    set vertical 1
+  } elseif {$by0 == $y0 + $ring_outer && $by1 < [$core yMin]} {
+    set along [list $bx0 $bx1]
+    set band  [list [expr {$y0 + $inner}] [expr {$y0 + $ring_outer}]]
+    set vertical 0
+  } elseif {$by1 == $y1 - $ring_outer && $by0 > [$core yMax]} {
+    set along [list $bx0 $bx1]
+    set band  [list [expr {$y1 - $ring_outer}] [expr {$y1 - $inner}]]
+    set vertical 0
+  } else {
+    continue
+  }
+  lassign $along a0 a1
+  if {$pad} {
+    set middle [expr {($a0 + $a1) / 2}]
+    set pieces [list $a0 [expr {$middle - $window / 2}] [expr {$middle + $window / 2}] $a1]
+  } else {
+    set pieces [list $a0 $a1]
+  }
+  foreach {p0 p1} $pieces {
+    lassign $band b0 b1
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      if {$vertical} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $b0 $p0 $b1 $p1
+      } else {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $p0 $b0 $p1 $b1
+      }
+    }
+  }
+  incr edge_cells
+}
+puts "Seal ring and bond pad band blocked, $edge_cells I/O cells along it"
+
 # ------------------------------------------------------------------------------
 # SRAM strips
 # ------------------------------------------------------------------------------
