@@ -389,3 +389,87 @@ round the column, and the global router, with overflow allowed, went through
 the macros and the I/O cells instead. The margins themselves were not over
 capacity, so L1 and L3 have one cause: logic shared by several macros placed in
 the pin channels (L4). The inset strips and the blocked channels remove it.
+
+
+=================================
+5. Review of the column inset
+=================================
+
+The change of sections 10.3 to 10.6 and 12 (columns inset by 40.32 um,
+interface rows, blocked channels, Metal2 and Metal4 blocked over the macros,
+wider TopMetal straps) was reviewed by reading the specification and the
+scripts that implement it, against the requirements, with figures taken from
+the databases and reports of run 9. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - F1
+     - High
+     - The overflow only moved. After 30 iterations run 9 ended at 12,213
+       units against 12,190 in run 8: 4,679 over the columns, where
+       Metal1 to Metal4 have no capacity, and 6,867 in the I/O ring, where
+       128 core nets crossed the pad rows to the free band at the die edge
+     - The band between the die edge and the I/O cells is blocked but for a
+       window at each pad pin. The row rails end at the core edge (F2).
+       Leaf clock buffers stand at their sinks (F3). A global-route region
+       adjustment for Metal2 in the strips was tried and left out, because
+       the command changed the Metal2 resources of the whole die (270,775 to
+       530,142). Moving the CSM read-modify-write adders beside channels C
+       and D is not done, since placement regions diverge on this design
+     - Run 10, global route
+   * - F2
+     - Medium
+     - The strips were credited with 190 tracks. The via stacks of the row
+       rails under the core ring took 42 of the 74 Metal2 and Metal4 tracks
+       of each margin and a TopMetal1 strap 8 more, and the corridor figure
+       used a 0.42 um pitch where the vertical tracks are 0.48 um apart
+     - Rails end at the core edge. Section 10.5 recomputed at 0.48 um
+     - Run 10, global route
+   * - F3
+     - Medium
+     - 52 of 1,359 leaf clock nets had their buffer on the far side of a
+       macro, up to 399 um away, and 25 of them were in the overflow over
+       the columns
+     - A leaf buffer more than 40 um from the centre of its sinks is moved
+       there after the tree is built (``flow/post_cts.tcl``)
+     - Run 10, clock tree
+   * - F4
+     - Low
+     - After global placement 78 cells in the rows of channel D take inputs
+       from outside it and drive loads outside it, so logic shared by
+       several macros still sits in a channel
+     - Section 10.4 says so. Moving such cells out before legalization is
+       open
+     - Open
+   * - F5
+     - Low
+     - Corridor width and area, register rows, free channel heights,
+       horizontal tracks, strap widths and the share of Metal5 taken by
+       the macro grids were stale in sections 10 and 12
+     - Updated from the printed figures
+     - This document's revision
+   * - F6
+     - Medium
+     - The latest clock arrival reaches 3.72 ns (rise) at a held register of
+       the pair branch in channel B when counted from the ``clk`` port,
+       over the 3.5 ns limit
+     - The project's insertion check counts from the pad's core-side pin,
+       as the requirements word the limit, and read 3.30 ns in run 8. The
+       pair branch is the latest branch, and shortening it is finding L8
+     - ``scripts/insertion_delay.tcl``; L8
+
+The review checked and found sound the geometry (corridor 436.96 um, inset 84
+sites, channels 80.8 to 81.6 um), the corridor density after global placement
+(0.37, and 0.39 to 0.41 beside the channels), legalization with the 50% rows
+and soft channel blockages, room in the rows for write-data hold cells, the
+placed timing (worst -0.06 ns, on ``csm1`` BIST fail), pin access of the
+macros with the new blockages, and that no cell landed in the strips or the
+gaps between macros.

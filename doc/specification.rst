@@ -872,7 +872,7 @@ Die side                      2,676 um                  2,797 um
 Utilization after rounding    51.6%                     52.1%
 Utilization after scan swap                             55.6%
 Pad row per side              2,036 um                  2,157 um
-Corridor width                397 um                    517.6 um
+Corridor width                397 um                    437.0 um (517.6 um in run 8)
 ============================  ========================  ========================
 
 The utilization counts cells and macros over the core. It rises after
@@ -994,68 +994,75 @@ Length for cells, less a 40 um keep-out at each     704 um
 mouth
 Rows at 60% density                                 14 rows, 53 um
 Nets leaving at the mouths                          about 300
-Horizontal tracks in an 80 um channel, Metal3 and   333
-Metal5 at 0.48 um
+Horizontal tracks in an 80 um channel on each of    194
+Metal3 and Metal5 at 0.42 um
 Channel height                                      80 um
 ==================================================  =========================
 
 The routing sets the height. About 300 nets leave each channel at its mouths,
-and an 80 um channel gives 333 horizontal tracks on Metal3 and Metal5, so the
-cells fit in the same height. Metal5 over the two macros beside a channel adds
-650 to 800 tracks, less about 15% for the grid straps, as a reserve. Channel B
+and an 80 um channel gives 194 horizontal tracks on each of Metal3 and Metal5,
+of which 174 and 132 are free of the grid along the channel, so the cells fit
+in the same height. Metal5 over the two macros beside a channel adds about 700
+tracks, less 23.5% for the grid straps (107 of 456 over ``bin_lo``), as a
+reserve. Channel B
 has the same height, since ``bin_hi`` has nearly the same pin count. The
-keep-outs at the mouths are soft placement blockages, so that routes can enter
-and leave every channel. As built, channels A to D are 80.8 to 81.6 um high,
+keep-outs at the mouths are placement blockages, so that routes can enter and
+leave every channel. As built, channels A to D are 80.8 to 81.6 um high,
 because every macro is placed on the 3.78 um row grid.
 
 The interface registers of every macro are found by query before global
-placement and placed in rows along its pin edge, one free row away from the
-pins: every register of the macro's wrapper (read register, read and BIST
+placement and placed in rows along its pin edge. The row next to a macro is
+removed by the macro's halo, so the registers start 3.78 um (pins down) or
+5.22 um (pins up) from the pin edge. They are every register of the macro's wrapper (read register, read and BIST
 strobes, fail flag) and every register that drives only this macro's input
 pins through at most two gates (write data, bit mask, address and control).
-Registers that drive several macros, such as the shared ring write bus and the
-BIST address and data, are left to the placer. The rows are filled to 60% in
-the order of the pins that the registers serve, and the registers are held in
-place. What the rows of two facing macros leave of the channel is blocked for
-cells, so that no logic shared by several macros is placed in a channel and no
-net has to cross a macro strip within its column. The following table gives
-the registers and rows found on the synthesized netlist.
+The tie cells of the macro's constant pins join them. Registers that drive
+several macros, such as the shared ring write bus and the BIST address and
+data, are left to the placer. The rows are filled to 50% in the order of the
+pins that the registers serve, and the registers are held in place. What the
+rows of two facing macros leave of the channel is a soft blockage: global
+placement keeps logic shared by several macros out of it, and legalization may
+still use it for the buffers that repair inserts at the macro pins. The free
+half of the rows is open to any cell, and after global placement about 80
+cells in the rows of channel D have inputs and loads outside it. The following
+table gives the cells held and the rows found on the synthesized netlist.
 
-================  =========  ====  ===================================
-Macro             Registers  Rows  Facing
-================  =========  ====  ===================================
-bin_lo            145        6     Channel B
-bin_hi            142        6     Channel B
-ring2, ring1      66 each    3     Channel A
-ring0             70         3     South band
-csm0 to csm3      77 to 81   4     Channels C and D
-auto_ram          80         4     South band
-comb_ram          147        10    South band
-work_ram          86         6     South band
-================  =========  ====  ===================================
+================  ==========  ==========  ====  ===================================
+Macro             Registers   Tie cells   Rows  Facing
+================  ==========  ==========  ====  ===================================
+bin_lo            145         129         8     Channel B
+bin_hi            142         129         8     Channel B
+ring2, ring1      66 each     65 each     4     Channel A
+ring0             70          65          4     South band
+csm0 to csm3      77 to 81    129         5     Channels C and D
+auto_ram          80          65          5     South band
+comb_ram          147         65          13    South band
+work_ram          86          66          8     South band
+================  ==========  ==========  ====  ===================================
 
-Channel B keeps 26.5 um free for routing between its rows, channels C and D
-41.6 um, and channel A 49.1 um.
+Between their rows, channel B keeps 11.3 um free of cells, channels C and D
+34.0 um, and channel A 41.6 um.
 
 10.5 Corridor and margins
 =========================
 
-The corridor between the columns is 517.6 um wide and, down to the foot of the
+The corridor between the columns is 437 um wide and, down to the foot of the
 east column, 1,011.6 um high (397 um and about 1,060 um in the plan). It is the
 only north-south path across the field inside the core, so it is budgeted for
 both cells and wires. It holds only the lanes, the row buffer, the corridor
 registers and the sine stage, at no more than 50% cell density after
 placement, and global placement runs at a target density of 45% to keep below
-that. At 517.6 x 1,011.6 um the corridor allows about 0.26 mm\ :sup:`2` of
-cells, and the synthesized area of those modules must stay below that. After
-global placement its density is 0.38 to 0.42, measured over the whole corridor
-and beside each pin channel. The steering-phase writer, pixel formatting, CSM
+that. At 437 x 1,011.6 um the corridor allows about 0.221 mm\ :sup:`2` of
+cells, and the synthesized area of those modules (0.163 mm\ :sup:`2`) stays
+below that. After global placement its density is 0.37 over the whole corridor
+and 0.39 to 0.41 beside each pin channel. The steering-phase writer, pixel formatting, CSM
 read-modify-write adders and map control sit in the south band.
 
-For wires, the corridor offers about 1,230 vertical tracks on each of Metal2 and
-Metal4 at their 0.42 um pitch. With half of Metal2 taken by the corridor cells,
-about 1,850 tracks remain for the lanes' own wiring and for the nets that cross
-the field from north to south, estimated at 370.
+For wires, the corridor offers 910 vertical tracks on each of Metal2 and Metal4
+at their 0.48 um pitch, 819 of them free of the grid's via stacks. With the
+global-route reductions of 65% on Metal2 and 15% on Metal4 among the cells,
+about 980 remain for the lanes' own wiring and for the nets that cross the
+field from north to south.
 
 In the first layout the columns stood flush with the core edges and the 35 um
 margins were the only routing outside them. The placer filled channels A to D
@@ -1064,11 +1071,12 @@ and D, 230 joined channel C with the south band, and 230 joined channel A with
 channel B. Global routing ran many of them through the margins and the I/O
 cells, where no track is free, and left 12,190 units of overflow. The columns
 now stand 40.32 um inside the core edges. With the 35 um margin, each outer
-strip is 75 um wide and offers 156 vertical tracks on each of Metal2 and Metal4,
-about 190 after the global-route reductions of 65% on Metal2 and 15% on Metal4. The channels hold
-only interface rows (section 10.4), so the strips carry the routes of the pads
-beside the columns and the part of the ring and CSM traffic that runs outside
-the column, and the corridor the rest. The corridor is 437 um wide as built.
+strip is 75 um wide and holds 158 vertical tracks on each of Metal2 and Metal4.
+With the row rails carried to the core ring, their via stacks to TopMetal1
+under the ring took 42 of them and a TopMetal1 strap 8 more, so the rails now
+end at the core edge. The channels hold only interface rows (section 10.4), so
+the strips carry the routes of the pads beside the columns and the part of the
+ring and CSM traffic that runs outside the column, and the corridor the rest.
 
 10.6 Logic placement
 ====================
@@ -1151,16 +1159,21 @@ table.
 Layer            Direction    Use
 ===============  ===========  =================================================
 TopMetal1/2      ring         Core ring joined to the pads, 10 um wide
-TopMetal1        north-south  Straps 2.2 um wide at a 75.6 um pitch
-TopMetal2        east-west    Straps 2.2 um wide at a 75.6 um pitch
+TopMetal1        north-south  Straps 3.2 um wide at a 75.6 um pitch
+TopMetal2        east-west    Straps 5.0 um wide at a 75.6 um pitch
 Metal5           east-west    Pairs 1.6 um wide every 20 um over each macro,
                               crossing its Metal4 ``VDD!``, ``VDDARRAY!``
                               and ``VSS!`` pins and joining TopMetal1
-Metal1           east-west    Follow-pin rails of the rows
+Metal1           east-west    Follow-pin rails of the rows, ending at the
+                              core edge
 ===============  ===========  =================================================
 
-The Metal5 pairs over a macro take about 15% of the Metal5 tracks there, and the
-rest carry the crossbar.
+The Metal5 pairs over a macro take 23.5% of the Metal5 tracks there, and the
+rest carry the crossbar. The straps were 2.2 um wide in run 8, where the
+project's check read 2.24% (VDD) at 1.25 times the BIST peak, worst at the
+clock root cluster in the core centre. TopMetal2 carries no via stack down to
+the rows and is widened most. Each TopMetal1 strap's via stacks to Metal1 take
+Metal2 to Metal5 tracks in proportion to its width, so it is widened less.
 
 The static IR drop must stay below 2% per rail at 1.25 times the peak power.
 The peak power is the larger of sustained imaging and all twelve SRAMs in BIST

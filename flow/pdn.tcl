@@ -31,7 +31,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 
-add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0    -followpins -extend_to_core_ring
+# The row rails end at the core edge. Extended to the ring, their via stacks
+# to TopMetal1 under the ring took 42 of the 74 Metal2 and Metal4 tracks of
+# each 35 um margin.
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0    -followpins
 # Straps of 2.2 um dropped 2.24% at 1.25 times the BIST peak, worst at the
 # clock root cluster in the core centre. TopMetal2 carries no via stack to the
 # rows and is widened most; TopMetal1 less, since its via stacks down to

@@ -9,6 +9,50 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ------------------------------------------------------------------------------
+
+# The tree builder placed some leaf buffers on the far side of a macro from
+# their registers, up to 400 um away, and their nets then had to cross a
+# macro strip (52 of 1,359 leaves in run 9). A leaf buffer more than 40 um
+# from the centre of its sinks is moved there and legalized.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set xs 0
+  set ys 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver $inst
+      continue
+    }
+    lassign [$inst getLocation] x y
+    incr xs $x
+    incr ys $y
+    incr sinks
+  }
+  if {$driver eq "" || $sinks == 0} {
+    continue
+  }
+  set x [expr {$xs / $sinks}]
+  set y [expr {$ys / $sinks}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {hypot($driver_x - $x, $driver_y - $y) > 40.0 * $dbu} {
+    $driver setLocation $x $y
+    incr moved
+  }
+}
+puts "Leaf buffers moved to their sinks: $moved"
+detailed_placement
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 global_connect
 
