@@ -274,11 +274,13 @@ dict for {macro insts} $counts {
       set w [[$register getMaster] getWidth]
       set x [expr {max($cursor, ($x - $w / 2 - [$core xMin]) / $site * $site + [$core xMin])}]
       lappend placed [list $register $x]
-      set cursor [expr {$x + $w}]
+      set cursor [expr {$x + $w + $site}]
     }
 
-    # Pushed back from the right end where the row overflows
-    set limit $right
+    # Pushed back from the right end where the row overflows. A free site
+    # after every cell leaves room for the resizer, which upsizes held
+    # registers too (sg13g2_sdfrbpq_1 to _2 adds one site).
+    set limit [expr {$right - $site}]
     for {set item [expr {[llength $placed] - 1}]} {$item >= 0} {incr item -1} {
       lassign [lindex $placed $item] register x
       set w [[$register getMaster] getWidth]
@@ -287,7 +289,7 @@ dict for {macro insts} $counts {
         error "the registers of $macro do not fit in $count rows (row $index, [llength $placed] cells, [expr {($right - $left) / double($dbu)}] um)"
       }
       lset placed $item 1 $x
-      set limit $x
+      set limit [expr {$x - $site}]
     }
 
     set row [lindex $rows $index]

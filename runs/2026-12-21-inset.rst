@@ -1,0 +1,57 @@
+==================================================
+Run record: column inset and interface rows
+==================================================
+
+Run 8 left 12,190 units of global-route overflow, and its congestion report
+was read cell by cell (``runs/2026-12-20-layout.rst`` has the run). Of the
+overflow, 4,483 units lay in the I/O ring, 6,051 over the macros and 275 in
+the 35 um margins, nearly all of it in cells of zero capacity. The nets
+behind it joined two places of one column on either side of a macro, for
+example::
+
+  net _102585_: loads at x 2,168 to 2,190 um, y 1,323, 1,682, 2,105 and 2,151 um
+  (below auto_ram, channel C, channel D)
+
+No vertical layer is open over a macro, so such a net can only go round the
+column. The placer had put logic shared by several macros into the pin
+channels, about 380 nets joined channels C and D, and the router, allowed to
+overflow, ran them through the macros and the I/O cells.
+
+Run 9 (commit 6f1d288, synthesis of run 8) changed the floorplan as section
+10 of the specification now describes: columns 40.32 um inside the core
+edges with routing strips outside them, interface registers and tie cells
+held in rows at each pin edge, the rest of each channel a soft blockage,
+Metal2 and Metal4 blocked over the macros. The first attempt at 60% row fill
+with hard channel blockages failed legalization on 12 cells at the west end
+of ``ring1``::
+
+  [INFO DPL-0034] Detailed placement failed on the following 12 instances:
+  [INFO DPL-0035]  wire10971
+  [INFO DPL-0035]  u_core.u_ring1.rdata\[5\]$_DFFE_PP__1902
+
+so the rows were filled to 50% and the channel blockages made soft. The
+placement then legalized, and after the tree and its repair the placed slack
+was +0.02 ns (setup) and +0.07 ns (hold).
+
+The global route of run 9 did not improve. The following table compares the
+final overflow of the two runs by where it lies.
+
+=================================  =========  =========
+Where                              Run 8      Run 9
+=================================  =========  =========
+I/O ring                           4,483      6,867
+Over the macro columns             6,051      4,592
+Margins and strips                 275        172
+Core                               1,381      582
+Total                              12,190     12,213
+=================================  =========  =========
+
+In run 9, 128 core nets crossed the west and east pad rows, whose cells have
+no capacity, to reach the band between the I/O cells and the die edge, which
+holds only the seal ring and the bond pads and was left open, and ran north
+and south there. The review of the change (``doc/design_review.rst``,
+section 5) found two more causes: the via stacks of the row rails under the
+core ring took 42 of the 74 vertical tracks of each margin, and 52 leaf clock
+buffers stood across a macro from their registers. The band is now blocked
+but for a window at each pad pin, the rails end at the core edge, and leaf
+buffers are moved to their sinks. Those fixes are judged in run 10.

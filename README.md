@@ -12,9 +12,14 @@ JTAG TAP and a March C- BIST of all twelve memories.
 The chip is not signed off. It has been taken once through the whole flow to
 a GDS with seal ring and fill (run 8 of `runs/runs.rst`, commit 848461c, flow
 variant `route8`), and the sign-off command has judged that layout in every
-mode and corner. The detailed route stopped with 17,627 violations, so
-routing, DRC, LVS, antennas and the routed timing are open. The RTL is frozen
-(specification, section 1.3).
+mode and corner; its detailed route stopped with 17,627 violations, so
+routing, DRC, LVS, antennas and the routed timing are open. The second pass
+(runs 9 to 11) moved both SRAM columns 40.32 um off the core edges, holds
+every macro's interface registers at its pin edge, blocks the pad ring and
+the band outside it for signal routes, and adds a hold repair in each
+sign-off mode on the routed database. Its global route is the open step;
+the figures below are those of run 8 unless a row names another run. The
+RTL is frozen (specification, section 1.3).
 
 ![Routed chip, run 8](runs/2026-12-20-layout/routed.png)
 
@@ -34,12 +39,12 @@ its figure.
 |---|---|---|---|
 | Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | signoff bench, run 8 |
 | BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | signoff bench, run 8 |
-| BIST shown on the final netlist | required | passes (gatesim, final netlist, 4 starts) | signoff gatesim, run 8 |
+| BIST shown on the final netlist | required | passes (gatesim, final netlist, 4 starts); `make bist-sim`: 5,129 cycles, 0x14093000, and the planted `auto_ram` fault reported against that macro alone | signoff gatesim and `scripts/bist_sim.py`, run 8 |
 | Bench on the synthesized and final netlists | every run passes | 14 of 14 | signoff gatesim, run 8 |
 | Equivalence, final netlist to synthesis | proved | 6 of 6 | signoff equiv, run 8 |
 | Clock-domain crossings | every one listed and built | 17 of 17 | signoff crossings, run 8 |
 | Coverage of lines and branches | 90% | passes (13 of 13 items) | signoff coverage, run 8 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control passed | signoff mutants, run 8 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, bench of commit 23b9cf4 (`runs/2026-12-21-mutants.rst`) |
 | Setup, every mode, slow corner, routed | 0 ns | -6.11 ns (func), open | signoff slack, run 8 |
 | Hold, every mode, slow and fast, routed | 0 ns | -1.31 ns (func, host inputs), -2.43 ns (shift), open | signoff slack, run 8 |
 | Routing, DRC, LVS, antennas | clean | 17,627 violations left by the router (14,671 markers in sign-off's own check), 257 antenna nets; DRC and LVS see the record | run 8 |
