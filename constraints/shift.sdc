@@ -35,6 +35,11 @@ set_case_analysis 1 [get_ports trst_n]
 # would clear every flop with an asynchronous reset and lose the shifted state
 set_case_analysis 1 [get_ports rst_n]
 
+# The PDM inputs that carry no scan-in are held low by the tester while the
+# chains shift, since their only loads are the synchronizers' functional D
+# pins, which capture nothing with scan_en high
+set_case_analysis 0 [get_ports {pdm_dat[8] pdm_dat[9] pdm_dat[10] pdm_dat[11] pdm_dat[12] pdm_dat[13] pdm_dat[14] pdm_dat[15]}]
+
 source constraints/environment.sdc
 
 # ------------------------------------------------------------------------------
@@ -47,7 +52,7 @@ source constraints/environment.sdc
 # The budgets are the board's, at the pads, so every delay counts from the
 # clock's edge at its pin and not from the mean arrival at the registers
 set scan_clock [list -clock clk]
-set core_inputs  [get_ports {pdm_dat[*]}]
+set core_inputs  [get_ports {pdm_dat[0] pdm_dat[1] pdm_dat[2] pdm_dat[3] pdm_dat[4] pdm_dat[5] pdm_dat[6] pdm_dat[7]}]
 set core_outputs [get_ports {host_dout[*] pdm_clk[*]}]
 
 set_input_delay  {*}$scan_clock -max 30.0 $core_inputs
@@ -78,10 +83,11 @@ set_output_delay {*}$jtag_clock -clock_fall -min 0.0  [get_ports tdo]
 # ------------------------------------------------------------------------------
 
 # With scan_en high every scan flop loads its SCD pin (the kit's function is
-# SCE & SCD | !SCE & D), so the PDM data reaching the functional D pin of a
-# synchronizer's first stage is captured by nothing while the chains shift.
+# SCE & SCD | !SCE & D), so the scan-in data reaching the functional D pin of
+# a synchronizer's first stage is captured by nothing while the chains shift.
 # The kit's scan flop keeps its D-pin hold check with SCE high, and against
 # the tester's zero minimum delay that check would ask for about 2.4 ns of
-# delay cells on each PDM input, so it is removed for these 16 pins in this
-# mode only. The scan inputs themselves enter at SCD and keep every check.
-set_false_path -hold -from [get_ports {pdm_dat[*]}] -to [get_pins {u_core.g_pdm_sync[*].u_sync.stage1$*/D}]
+# delay cells on each scan input, so it is removed for these eight pins in
+# this mode only. The scan inputs keep their hold checks at the chain heads.
+set_false_path -hold -from [get_ports {pdm_dat[0] pdm_dat[1] pdm_dat[2] pdm_dat[3] pdm_dat[4] pdm_dat[5] pdm_dat[6] pdm_dat[7]}] \
+  -to [get_pins {u_core.g_pdm_sync[*].u_sync.stage1$*/D}]

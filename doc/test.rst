@@ -288,7 +288,10 @@ The tester holds these pins through every shift:
 - ``rst_n`` high, because in test mode it reaches the asynchronous reset of
   every core flop directly, and a low clears the chains. The shift
   constraints treat it as static.
-- ``pdm_dat[15:8]``, ``tdi`` and the host inputs at fixed levels.
+- ``pdm_dat[15:8]`` low, because their only loads are the synchronizers'
+  functional data pins, which capture nothing while ``scan_en`` is 1. The
+  shift constraints treat them as static.
+- ``tdi`` and the host inputs at fixed levels.
 
 Each chain shifts the number of cycles given in section 4.3. A load or unload
 of all eight chains takes 1,061 cycles (53.05 us), and the chains of 1,060

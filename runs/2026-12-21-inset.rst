@@ -54,4 +54,29 @@ section 5) found two more causes: the via stacks of the row rails under the
 core ring took 42 of the 74 vertical tracks of each margin, and 52 leaf clock
 buffers stood across a macro from their registers. The band is now blocked
 but for a window at each pad pin, the rails end at the core edge, and leaf
-buffers are moved to their sinks. Those fixes are judged in run 10.
+buffers are moved to their sinks.
+
+Run 10 (commit 77ee4d6) routed run 9's placement again with the band
+blocked. The overflow fell to 9,006 units, and the following table sorts it
+by where it lies.
+
+=================================  =========
+Where                              Run 10
+=================================  =========
+Over the macro columns             6,833
+I/O ring                           691
+Strips beside the columns          558
+Corridor                           527
+Channels and north channel         397
+=================================  =========
+
+With the band closed, the nets no longer leave the core, but 262 of them
+still cross a macro, 85 over ``csm3`` and 53 to 62 over each of ``ring0``
+and ``ring1``, while the strips and the corridor beside the channel mouths
+are themselves at their capacity. The north-south demand of the column
+fields, the ring and bin traffic of channels A and B to the south band and
+the CSM traffic of channels C and D to the CSM adders in the south band, is
+larger than what the strips and the corridor carry. The rail via stacks and
+the clock leaves (run 11) return part of it; the rest needs either less
+demand across the fields or wider strips, and is the next step of the
+floorplan. Detailed routing was not started on these results.
