@@ -76,7 +76,38 @@ and ``ring1``, while the strips and the corridor beside the channel mouths
 are themselves at their capacity. The north-south demand of the column
 fields, the ring and bin traffic of channels A and B to the south band and
 the CSM traffic of channels C and D to the CSM adders in the south band, is
-larger than what the strips and the corridor carry. The rail via stacks and
-the clock leaves (run 11) return part of it; the rest needs either less
-demand across the fields or wider strips, and is the next step of the
-floorplan. Detailed routing was not started on these results.
+larger than what the strips and the corridor carry. Detailed routing was not started on these results.
+
+Run 11 (commit bdbc51d, flow variant ``route10``) was placed and routed from
+the same synthesis with the fixes of the review: the row rails end at the
+core edge, 114 leaf clock buffers were moved to their sinks after the tree,
+the chains walk the column fields row by row, and every held register has a
+free site after it (its first attempt failed legalization where the resizer
+had upsized a held read register into a channel mouth, DPL-0033). After the
+tree and its repair the placed slack was 0.00 ns (setup) and +0.06 ns (hold).
+The overflow of the global route fell to 2,250 units::
+
+  Metal2          278370        150920           54.22%             1 /  2 / 387
+  Metal3          502517        271056           53.94%             2 /  1 / 667
+  Metal4          685105        201352           29.39%             1 /  3 / 1015
+  Metal5          853021        178931           20.98%             3 /  1 / 181
+  Total          2319013        802259           34.59%             7 /  7 / 2250
+
+=================================  =========  =========
+Where                              Run 10     Run 11
+=================================  =========  =========
+Over the macro columns             6,833      1,861
+I/O ring                           691        0
+Strips beside the columns          558        53
+Corridor                           527        151
+Channels and north channel         397        185
+=================================  =========  =========
+
+110 nets still cross a macro. Their pins were sorted by region on the
+database after the tree. The largest groups join the rows below
+``auto_ram`` with channel C (34 nets, over ``auto_ram`` and ``csm3``),
+channel B with the north channel (15, over ``bin_lo``), and channel A or B
+with the south band (24, the ring and bin traffic). The strips now keep most
+of their tracks, so these nets are short of a way round at the channel mouths
+rather than of north-south capacity. They are the next step of the
+floorplan, and detailed routing waits for a global route without overflow.

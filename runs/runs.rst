@@ -21,6 +21,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 8    848461c  GDS, 4 route iterations  -6.11     -755.9    -1.31      12,194    17,627  1.19 mm2   2026-12-20-layout.rst
 9    6f1d288  global route             0.02      0.00      0.07       12,213                       2026-12-21-inset.rst
 10   77ee4d6  global route             0.02      0.00      0.07       9,006                        2026-12-21-inset.rst
+11   bdbc51d  global route             0.00      0.00      0.06       2,250                        2026-12-21-inset.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -37,4 +38,7 @@ budgets at the pin edge (hold at the slow corner), and every mode and corner
 is in its record. Runs 9 and 10 share one placement and clock tree (flow
 variant ``route9``, synthesis of run 8), whose slack is read on placement
 parasitics after the tree and its repair; they differ in the global route,
-where run 10 blocks the band between the I/O cells and the die edge.
+where run 10 blocks the band between the I/O cells and the die edge. Run 11
+(flow variant ``route10``) adds the row rails that end at the core edge, the
+leaf clock buffers moved to their sinks and the row-by-row stitch of the
+column fields.

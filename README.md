@@ -65,25 +65,29 @@ of the workload.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review and integration documents; the
-bit-accurate model and its test; the frozen RTL; the self-checking testbench
-with 99% line and 98% branch coverage; the four mode constraints; the flow
-from synthesis to GDS with the designed floorplan, pad ring, power grid,
-scan stitching, clock root cluster and branch balancing; the project's own
-scan, power-up, power, IR, insertion, hold-buffer and utilization checks;
-the sign-off command's function, logic, placement, grid, power and IR checks
-on the routed layout.
+Closed: the specification, interface, review, integration and test
+documents; the bit-accurate model and its test; the frozen RTL; the
+self-checking testbench with 99% line and 98% branch coverage and 27 of 30
+mutants caught; the four mode constraints; the flow from synthesis to GDS
+with the designed floorplan, pad ring, power grid, scan stitching, clock root
+cluster and branch balancing; the hold repair in each sign-off mode on the
+routed database (`make eco`); the hand-off views with their read-back
+(`make views`) and the BIST simulation on the final netlist
+(`make bist-sim`), both tried on run 8's database; the project's own scan,
+power-up, power, IR, insertion, hold-buffer and utilization checks; the
+sign-off command's function, logic, placement, grid, power and IR checks on
+run 8's layout.
 
-Open, with the cause in the records: the detailed route (the router was
-stopped after four iterations, with violations in the I/O ring beside the
-core margins and over the SRAMs), antenna repair, DRC and LVS on the final
-GDS, the routed timing (setup on the BIST compare of `work_ram`, slew on the
-BIST address nets, and hold in shift on the TAP-to-core request), the IR drop
-at 1.25 times the BIST peak, and two mutants that no test reaches. The
-hand-off views of this layout (LEF, Liberty at the slow, typical and fast
-corners, each in a session of its own, netlist and SPEF) were written by
-`scripts/write_views.tcl`, which `make views` runs; they describe an
-unfinished route.
+Open, with the cause in the records and each figure in `signoff/pending`:
+the global route of the second floorplan still overflows by 2,250 units on
+110 nets that cross a macro near the channel mouths (run 11), so the detailed
+route, antennas, DRC, LVS and the routed timing, slew and clock-slew figures
+are still those of run 8's unfinished route; the IR drop at 1.25 times the
+BIST peak (2.24% in run 8, before the straps were widened); the branch
+balance by delay chains (finding L8); one `make signoff` from a clean
+checkout, timed end to end; and release 1.0, which waits for a routed
+database that closure signs off. The design review keeps the layout findings
+L1 to L10 and the review of the column inset.
 
 ## Building and testing
 
@@ -99,9 +103,11 @@ mutant bar open as `signoff/pending` lists.
 |---|---|
 | `make ci` | the CI run described above |
 | `make layout` | synthesis to the routed, filled GDS in `build/flow` |
-| `make signoff` | the layout, its ECO stage, seal ring and fill, the full `signoff run` with `--record`, and the project's own checks |
-| `make checks` | the project's own checks on the routed database |
-| `make views` | GDS, LEF, Liberty at each corner (one session a corner), netlist, SPEF and SDC in `build/views` |
+| `make eco` | hold repair on the routed database in each sign-off mode, routing of the changed nets, final report and stream, in the flow variant `<variant>_eco` |
+| `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record`, and the project's own checks |
+| `make checks` | the project's own checks on the repaired database, the BIST simulation among them |
+| `make bist-sim` | the memory BIST on the final netlist through the TAP, with and without a planted `auto_ram` fault |
+| `make views` | GDS, LEF, Liberty and SPEF at each corner, netlist, flat SDC of each mode and the scan chain listing in `build/views`, each read back by its consumer |
 | `make placement`, `make timing-place`, `make congestion` | placement, placed slack and global-route congestion |
 | `make vectors`, `make roms` | regenerate the test vectors and the ROM tables from `model/` |
 
