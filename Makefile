@@ -14,7 +14,7 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds chains scan-shift power-up bist-sim \
+.PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds chains scan-shift power-up bist-sim activity \
         physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
         ci ci-sim ci-model ci-early vectors roms
 
@@ -150,8 +150,18 @@ power-up:
 bist-sim:
 	python3 scripts/bist_sim.py --netlist $(RESULTS)/6_final_eco.v --work $(CHECKS)/bist_sim
 
+# Gate-level runs of the bench on the final netlist, one SAIF file for each
+# window of activity: idle, a hop of imaging, a hop of the map and BIST
+ACTIVITY ?= $(CHECKS)/activity
+
+activity: eco
+	mkdir -p $(ACTIVITY)
+	python3 scripts/activity_sim.py --netlist $(RESULTS)/6_final_eco.v --work $(ACTIVITY) --jobs 4 \
+	  > $(ACTIVITY)/activity_sim.log 2>&1 || (tail -20 $(ACTIVITY)/activity_sim.log; exit 1)
+	tail -5 $(ACTIVITY)/activity_sim.log
+
 # The idle and peak powers come first, since the drop is solved at the peak
-physical-checks: eco
+physical-checks: eco activity
 	mkdir -p $(CHECKS)
 	status=0; \
 	DATABASE=$(RESULTS)/6_final_eco.odb SYNTH_DATABASE=$(RESULTS)/1_synth.odb REPORT=$(CHECKS)/utilization.rpt \
@@ -161,7 +171,7 @@ physical-checks: eco
 	DATABASE=$(RESULTS)/6_final_eco.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/insertion_delay.rpt \
 	  $(OPENROAD_SCRIPT) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || status=1; \
 	DATABASE=$(RESULTS)/6_final_eco.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/idle_power.rpt \
-	  INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
+	  ACTIVITY=$(ACTIVITY) INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
 	  $(OPENROAD_SCRIPT) scripts/idle_power.tcl > $(CHECKS)/idle_power.log 2>&1 || status=1; \
 	DATABASE=$(RESULTS)/6_final_eco.odb REPORT=$(CHECKS)/ir_drop.rpt INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
 	  $(OPENROAD_SCRIPT) scripts/ir_drop.tcl > $(CHECKS)/ir_drop.log 2>&1 || status=1; \

@@ -1159,7 +1159,7 @@ table.
 Layer            Direction    Use
 ===============  ===========  =================================================
 TopMetal1/2      ring         Core ring joined to the pads, 10 um wide
-TopMetal1        north-south  Straps 3.2 um wide at a 75.6 um pitch
+TopMetal1        north-south  Straps 2.2 um wide at a 75.6 um pitch
 TopMetal2        east-west    Straps 5.0 um wide at a 75.6 um pitch
 Metal5           east-west    Pairs 1.6 um wide every 20 um over each macro,
                               crossing its Metal4 ``VDD!``, ``VDDARRAY!``
@@ -1169,11 +1169,16 @@ Metal1           east-west    Follow-pin rails of the rows, ending at the
 ===============  ===========  =================================================
 
 The Metal5 pairs over a macro take 23.5% of the Metal5 tracks there, and the
-rest carry the crossbar. The straps were 2.2 um wide in run 8, where the
-project's check read 2.24% (VDD) at 1.25 times the BIST peak, worst at the
-clock root cluster in the core centre. TopMetal2 carries no via stack down to
-the rows and is widened most. Each TopMetal1 strap's via stacks to Metal1 take
-Metal2 to Metal5 tracks in proportion to its width, so it is widened less.
+rest carry the crossbar. With activity from simulation of the routed netlist
+of run 8, the project's check read 1.59% (VDD) and 1.77% (VSS) at 1.25 times
+the peak, which is the map window of imaging, with 2.2 um straps on both top
+metals (an estimate, since the SRAM power rests on the typical Liberty). The
+VDD drop is worst at the clock root cluster, the VSS drop beside the east edge
+of ``bin_lo``, where the nearest VSS strap lies over the macro. TopMetal2
+carries no via stack down to the rows and is widened to 5 um for margin
+(1.38% and 1.67% on the same database). Each TopMetal1 strap's via stacks to
+Metal1 take Metal2 to Metal5 tracks in proportion to its width, and 3.2 um
+gained only 0.04%, so TopMetal1 stays at 2.2 um.
 
 The static IR drop must stay below 2% per rail at 1.25 times the peak power.
 The peak power is the larger of sustained imaging and all twelve SRAMs in BIST

@@ -35,11 +35,14 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0
 # to TopMetal1 under the ring took 42 of the 74 Metal2 and Metal4 tracks of
 # each 35 um margin.
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0    -followpins
-# Straps of 2.2 um dropped 2.24% at 1.25 times the BIST peak, worst at the
-# clock root cluster in the core centre. TopMetal2 carries no via stack to the
-# rows and is widened most; TopMetal1 less, since its via stacks down to
-# Metal1 take Metal2 to Metal5 tracks in proportion to its width.
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# With the activity of the bench's map window, the 2.2 um straps of run 8
+# dropped 1.59% (VDD) and 1.77% (VSS) at 1.25 times the peak, worst at the
+# clock root cluster and beside the west column. TopMetal2 carries no via
+# stack down to the rows and no signal, so it is widened to 5 um for margin
+# (1.38% and 1.67% on the same database). TopMetal1 stays at 2.2 um, since
+# 3.2 um gained only 0.04% and its via stacks take Metal2 to Metal5 tracks in
+# proportion to its width.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0  -pitch 75.6 -offset 13.6 -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -41,4 +41,6 @@ parasitics after the tree and its repair; they differ in the global route,
 where run 10 blocks the band between the I/O cells and the die edge. Run 11
 (flow variant ``route10``) adds the row rails that end at the core edge, the
 leaf clock buffers moved to their sinks and the row-by-row stitch of the
-column fields.
+column fields. The power and IR figures of run 8 on simulated activity are in
+``2026-12-21-power.rst``, and its memory BIST on the routed netlist in
+``2026-12-21-bist-sim.rst``.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# idle_power.tcl: imaging, idle and BIST power of the core
+# idle_power.tcl: imaging, idle and BIST power from simulated activity
 # ==============================================================================
 
 set report $::env(REPORT)
@@ -13,6 +13,7 @@ if {[info exists ::env(INSTANCE_POWER)]} {
 file delete -force $instance_power
 
 set database $::env(DATABASE)
+set activity $::env(ACTIVITY)
 if {![file isfile $database]} {
   error "$database does not exist"
 }
@@ -63,95 +64,79 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # ------------------------------------------------------------------------------
-# Activity model
+# Activity windows
 # ------------------------------------------------------------------------------
 
-# Without a simulation of the workload every figure here is an estimate. Clocks
-# run at their SDC rates. A clock gate output gets the full clk rate while the
-# workload opens the gate, and no activity while it is closed. Every register
-# output toggles on a tenth of the active edges at its clock pin. The pads are
-# quiet apart from the microphone data, which changes on every second PDM bit,
-# and the timer propagates the rest through the logic. It carries no activity
-# out of an SRAM read port, so the read data nets count as quiet.
-set period        [get_property [get_clocks clk] period]
-set clock_density [expr {2.0 / $period}]
-set pdm_density   [expr {0.5 / (24 * $period)}]
-set output_rate   0.1
+# Each window is a SAIF file of scripts/activity_sim.py, from the gate-level
+# run of the bench on the netlist of this database
+set scope   activity_tb/bench/dut
+set windows {idle hop map bist}
 
-set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
-set unit_gates {}
-set other_gates {}
-foreach gate $gates {
-  if {[string match u_core.u_clock_control.u_gate_* [get_full_name $gate]]} {
-    lappend unit_gates $gate
-  } else {
-    lappend other_gates $gate
+# Every cell pin must take its activity from the SAIF or a clock, but for the
+# macro outputs and their loads, about 0.6% of the pins
+set min_annotated 99.0
+
+proc saif_seconds {path} {
+  set file [open $path r]
+  set header [read $file 1000]
+  close $file
+  if {![regexp {\(TIMESCALE 1ps\)} $header] || ![regexp {\(DURATION (\d+)\)} $header -> duration]
+      || $duration == 0} {
+    error "$path has no window length in ps"
   }
-}
-if {[llength $unit_gates] == 0} {
-  error "no unit clock gate found under u_core.u_clock_control"
+  return [expr {$duration * 1e-12}]
 }
 
-set macros [get_cells -hierarchical -filter "is_memory"]
-if {[llength $macros] == 0} {
-  error "no SRAM macro found"
-}
-
-# Each register's clock pin and outputs
-set registers {}
-foreach clock_pin [all_registers -clock_pins] {
-  set outputs [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"]
-  lappend registers $clock_pin $outputs
-}
-
-proc gate_pins {gates} {
-  return [get_pins -of_objects $gates -filter "lib_pin_name == GCLK"]
-}
-
-# One workload: the unit gates that are open, the microphone data rate and
-# whether the twelve SRAMs run the March test
-proc apply_workload {open_gates pdm bist} {
-  set_power_activity -input -density 0
-  set_power_activity -input_ports [get_ports pdm_dat*] -density $pdm -duty 0.5
-
-  # Gates outside the clock control unit, such as the register file's, are
-  # taken as open in every workload
-  set_power_activity -pins [gate_pins $::unit_gates] -density 0 -duty 0
-  foreach open [list $::other_gates $open_gates] {
-    if {[llength $open]} {
-      set_power_activity -pins [gate_pins $open] -density $::clock_density -duty 0.5
+# Activity origin of every cell pin. The timer keeps the SDC rate on the
+# ungated clock trees, which is the simulated rate there, and gives macro
+# outputs and their loads no activity at all.
+proc origins {} {
+  set counts {saif 0 clock 0 other 0}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction != internal"] {
+    set origin [lindex [get_property $pin activity] 2]
+    if {$origin ni {saif clock}} {
+      set origin other
     }
+    dict incr counts $origin
   }
+  return $counts
+}
 
-  # In the March test every macro writes once a cycle through its BIST port
-  # with the functional enables held low. A write costs more than a read in
-  # each macro's Liberty, so every cycle is taken as a write.
-  foreach {pin duty} {A_MEN 0 A_WEN 0 A_REN 0 A_BIST_EN 1 A_BIST_MEN 1 A_BIST_WEN 1 A_BIST_REN 0} {
-    set pins [get_pins -of_objects $::macros -filter "lib_pin_name == $pin"]
-    if {$bist} {
-      set_power_activity -pins $pins -density 0 -duty $duty
-    } else {
-      unset_power_activity -pins $pins
-    }
-  }
-
-  # Register outputs follow the clock that reaches each register
-  set by_density {}
-  foreach {clock_pin outputs} $::registers {
-    lassign [get_property $clock_pin activity] clock_pin_density
-    set density [expr {$::output_rate * $clock_pin_density / 2.0 * [sta::time_ui_sta 1.0]}]
-    dict lappend by_density $density {*}$outputs
-  }
-  dict for {density pins} $by_density {
-    set_power_activity -pins $pins -density $density -duty 0.5
-  }
-
+# Standard-cell power of the annotated window, without the SRAMs and pads
+proc cell_power {} {
   # total, sequential, combinational, clock, macro, pad: four figures each
   set groups [sta::design_power [sta::cmd_scene]]
   set total  [lindex $groups 3]
   set macro  [lindex $groups 19]
   set pad    [lindex $groups 23]
-  return [list [expr {$total - $macro - $pad}] $macro]
+  return [expr {$total - $macro - $pad}]
+}
+
+# The timer weighs each when condition of an SRAM clock energy by the product
+# of the enables' duties, as if they were independent, and so undercounts the
+# accesses of a macro that is not busy in every cycle. The access counts of the
+# simulation give the clock energy directly. Watts of each macro from them:
+proc access_power {path seconds} {
+  if {![file isfile $path]} {
+    error "$path does not exist"
+  }
+  set watts {}
+  set file [open $path r]
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line]} {
+      continue
+    }
+    set fields [split $line " "]
+    if {[llength $fields] != 9} {
+      error "unreadable line in $path: $line"
+    }
+    lassign $fields name reads writes bist_reads bist_writes read_pj write_pj bist_read_pj bist_write_pj
+    set joules [expr {1e-12 * ($reads * $read_pj + $writes * $write_pj + $bist_reads * $bist_read_pj \
+                               + $bist_writes * $bist_write_pj)}]
+    dict set watts $name [expr {$joules / $seconds}]
+  }
+  close $file
+  return $watts
 }
 
 # Pad cells are left out, because their supply pins sit on the pad ring and not
@@ -168,49 +153,66 @@ proc instance_powers {} {
   return $powers
 }
 
-# ------------------------------------------------------------------------------
-# Workloads
-# ------------------------------------------------------------------------------
+foreach window $windows {
+  set path $activity/$window.saif
+  if {![file isfile $path]} {
+    error "$path does not exist"
+  }
+  set seconds($window) [saif_seconds $path]
+  read_saif -scope $scope $path
+  set counts [origins]
+  set pins [expr {[dict get $counts saif] + [dict get $counts clock] + [dict get $counts other]}]
+  set annotated($window) [expr {100.0 * ([dict get $counts saif] + [dict get $counts clock]) / $pins}]
+  puts [format "%-8s %d pins from the SAIF, %d from the SDC clocks, %d without activity" $window \
+    [dict get $counts saif] [dict get $counts clock] [dict get $counts other]]
+  if {$annotated($window) < $min_annotated} {
+    error [format "%s annotates %.2f%% of the pins, below %.1f%%" $path $annotated($window) $min_annotated]
+  }
+  set cells($window)  [cell_power]
+  set powers($window) [instance_powers]
 
-# Imaging: every unit and memory gate open but the BIST gate
-set imaging_gates {}
-foreach gate $unit_gates {
-  if {![string match *u_gate_bist* [get_full_name $gate]]} {
-    lappend imaging_gates $gate
+  # Each macro draws the larger of the two figures
+  set accesses [access_power $activity/${window}_macros.txt $seconds($window)]
+  if {[dict size $accesses] != [llength [get_cells -hierarchical -filter "is_memory"]]} {
+    error "$activity/${window}_macros.txt counts [dict size $accesses] macros"
+  }
+  set timer_macros($window)  0.0
+  set access_macros($window) 0.0
+  set macros($window)        0.0
+  dict for {name watts} $accesses {
+    if {![dict exists $powers($window) $name]} {
+      error "$activity/${window}_macros.txt names $name, which is not a macro of $database"
+    }
+    set timer [dict get $powers($window) $name]
+    set timer_macros($window)  [expr {$timer_macros($window) + $timer}]
+    set access_macros($window) [expr {$access_macros($window) + $watts}]
+    set larger [expr {max($timer, $watts)}]
+    set macros($window) [expr {$macros($window) + $larger}]
+    dict set powers($window) $name $larger
   }
 }
-lassign [apply_workload $imaging_gates $pdm_density 0] imaging_cells imaging_macros
-set imaging_powers [instance_powers]
-
-# Idle: configured but not imaging, with every unit gate closed
-lassign [apply_workload {} 0 0] idle_cells idle_macros
-
-# BIST: every gate open, and the processing units in soft reset still counted
-# as busy
-lassign [apply_workload $unit_gates 0 1] bist_cells bist_macros
-set bist_powers [instance_powers]
 
 # ------------------------------------------------------------------------------
 # Peak power for the IR drop
 # ------------------------------------------------------------------------------
 
-set imaging_total [expr {$imaging_cells + $imaging_macros}]
-set bist_total    [expr {$bist_cells + $bist_macros}]
-if {$bist_total > $imaging_total} {
-  set peak_name bist
-  set peak_powers $bist_powers
-} else {
-  set peak_name imaging
-  set peak_powers $imaging_powers
+set peak_name ""
+set peak_total 0.0
+foreach window {hop map bist} {
+  set total [expr {$cells($window) + $macros($window)}]
+  if {$total > $peak_total} {
+    set peak_name  $window
+    set peak_total $total
+  }
 }
 
 # The rails are judged at 1.25 times the peak
 set margin 1.25
 set table_total 0.0
 set out [open $instance_power w]
-puts $out "# generated by scripts/idle_power.tcl from $database, do not edit"
-puts $out "# workload $peak_name at $margin times its typical power, watts per instance"
-dict for {name watts} $peak_powers {
+puts $out "# generated by scripts/idle_power.tcl from $database and $activity/$peak_name.saif, do not edit"
+puts $out "# window $peak_name at $margin times its typical power, watts per instance"
+dict for {name watts} $powers($peak_name) {
   set scaled [expr {$margin * $watts}]
   set table_total [expr {$table_total + $scaled}]
   puts $out "$name\t$scaled"
@@ -221,26 +223,34 @@ close $out
 # Report
 # ------------------------------------------------------------------------------
 
-set idle_pct [expr {100.0 * $idle_cells / $imaging_cells}]
+# Full load is the lower of the two imaging phases, so that the ratio is the
+# larger of the two
+if {$cells(hop) <= $cells(map)} {
+  set load hop
+} else {
+  set load map
+}
+set idle_pct [expr {100.0 * $cells(idle) / $cells($load)}]
 set verdict  [expr {$idle_pct <= $limit ? "PASS" : "FAIL"}]
 
 set lines {}
 lappend lines "Database        $database"
 lappend lines "Corner          typ_1p20V_25C, SDC constraints/func.sdc"
 lappend lines "Parasitics      $parasitics"
-lappend lines "Activity        estimate: SDC clock rates, gate outputs by workload,"
-lappend lines "                register outputs $output_rate per active edge, SRAM read data quiet,"
-lappend lines "                pdm_dat [format %.3g [expr {$pdm_density * 1e3}]] MHz of transitions, other pads quiet"
-lappend lines [format "%-15s %12s %12s %12s" workload "cells mW" "SRAMs mW" "core mW"]
-foreach {name cells macros} [list \
-    imaging $imaging_cells $imaging_macros \
-    idle    $idle_cells    $idle_macros \
-    bist    $bist_cells    $bist_macros] {
-  lappend lines [format "%-15s %12.3f %12.3f %12.3f" $name [expr {1e3 * $cells}] [expr {1e3 * $macros}] \
-    [expr {1e3 * ($cells + $macros)}]]
+lappend lines "Activity        $activity, scope $scope"
+lappend lines "SRAM power      estimate: the kit's typical Liberty gives one energy per access, and each"
+lappend lines "                macro is taken at the larger of the timer's figure and its access count's"
+lappend lines [format "%-8s %9s %9s %10s %11s %11s %10s %10s" window "window us" annotated "cells mW" \
+  "SRAM timer" "SRAM count" "SRAMs mW" "core mW"]
+foreach window $windows {
+  lappend lines [format "%-8s %9.1f %8.2f%% %10.3f %11.3f %11.3f %10.3f %10.3f" $window \
+    [expr {1e6 * $seconds($window)}] $annotated($window) [expr {1e3 * $cells($window)}] \
+    [expr {1e3 * $timer_macros($window)}] [expr {1e3 * $access_macros($window)}] \
+    [expr {1e3 * $macros($window)}] [expr {1e3 * ($cells($window) + $macros($window))}]]
 }
-lappend lines [format "Peak            %s, %.3f mW at %.2f times in %s" $peak_name [expr {1e3 * $table_total}] \
-  $margin $instance_power]
+lappend lines [format "Idle ratio      idle cells over %s cells" $load]
+lappend lines [format "Peak            %s, %.3f mW at %.2f times in %s (estimate)" $peak_name \
+  [expr {1e3 * $table_total}] $margin $instance_power]
 lappend lines [format "RESULT idle_power_pct %.2f %.1f %s" $idle_pct $limit $verdict]
 
 set out [open $report w]

@@ -49,8 +49,8 @@ its figure.
 | Hold, every mode, slow and fast, routed | 0 ns | -1.31 ns (func, host inputs), -2.43 ns (shift), open | signoff slack, run 8 |
 | Routing, DRC, LVS, antennas | clean | 17,627 violations left by the router (14,671 markers in sign-off's own check), 257 antenna nets; DRC and LVS see the record | run 8 |
 | Static IR drop at the workload's power (96.0 mW) | 1.6% | 0.76% | signoff ir, run 8 |
-| Static IR drop at 1.25 x peak power (BIST peak) | 2% per rail | VDD 2.24%, VSS 2.13% (estimate, open) | `scripts/ir_drop.tcl`, run 8 |
-| Idle standard-cell power | 15% of full load | 14.2% (estimate) | `scripts/idle_power.tcl`, run 8 |
+| Static IR drop at 1.25 x peak power (map window of imaging, 178 mW) | 2% per rail | VDD 1.59%, VSS 1.77% with 2.2 um straps (estimate: typical corner, SRAM power from the typical Liberty) | `scripts/ir_drop.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
+| Idle standard-cell power | 15% of full load | 5.51% (5.19 mW of 94.25 mW, typical corner) | `scripts/idle_power.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
 | Core insertion delay from the `clk` pad | 3.5 ns | 3.30 ns (slow, with OCV, extracted) | `scripts/insertion_delay.tcl`, run 8 |
 | Hold buffers | 8% of cell area | 1.25% | `scripts/hold_buffers.tcl`, run 8 |
 | Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl`, run 8 |
@@ -60,8 +60,10 @@ its figure.
 | Macro area | at least 1,443,000 um2 | 1,443,466 um2 | signoff placement, run 8 |
 | Corridor cell density | 50% | 38 to 40% | `scripts/check_floorplan.tcl`, CI |
 
-Figures marked as estimates rest on an activity model without a simulation
-of the workload.
+The power figures take their activity from gate-level simulation of the
+bench on run 8's routed netlist, in windows of idle, imaging, map and BIST;
+figures that include SRAM power are estimates, since the macros have one
+energy per access in the typical Liberty only.
 
 ## What is closed and what is open
 
@@ -82,8 +84,7 @@ Open, with the cause in the records and each figure in `signoff/pending`:
 the global route of the second floorplan still overflows by 2,250 units on
 110 nets that cross a macro near the channel mouths (run 11), so the detailed
 route, antennas, DRC, LVS and the routed timing, slew and clock-slew figures
-are still those of run 8's unfinished route; the IR drop at 1.25 times the
-BIST peak (2.24% in run 8, before the straps were widened); the branch
+are still those of run 8's unfinished route; the branch
 balance by delay chains (finding L8); one `make signoff` from a clean
 checkout, timed end to end; and release 1.0, which waits for a routed
 database that closure signs off. The design review keeps the layout findings
