@@ -366,10 +366,12 @@ table with the run that closes it, or with the reason it does not hold.
      - Open
    * - L9
      - IR drop of 2.24% at 1.25 times the peak
-     - TopMetal1 straps widened to 3.2 um and TopMetal2 to 5.0 um, and the
-       activity taken from simulation
-     - Run 9, own IR script
-     - Fixed in the flow
+     - The activity is taken from simulation of the bench on the routed
+       netlist, which gives 1.59% (VDD) and 1.77% (VSS) with the 2.2 um
+       straps. TopMetal2 is widened to 5.0 um for margin; TopMetal1 stays
+       at 2.2 um, since 3.2 um gained 0.04% for more blocked tracks
+     - ``scripts/ir_drop.tcl`` on run 8 (``runs/2026-12-21-power.rst``)
+     - Closed (estimate, typical SRAM power)
    * - L10
      - The sign-off decks had not finished at landing, and local fill
        markers remained
@@ -397,7 +399,7 @@ the pin channels (L4). The inset strips and the blocked channels remove it.
 
 The change of sections 10.3 to 10.6 and 12 (columns inset by 40.32 um,
 interface rows, blocked channels, Metal2 and Metal4 blocked over the macros,
-wider TopMetal straps) was reviewed by reading the specification and the
+TopMetal straps then widened to 3.2 and 5.0 um) was reviewed by reading the specification and the
 scripts that implement it, against the requirements, with figures taken from
 the databases and reports of run 9. The findings are listed in the following
 table.
