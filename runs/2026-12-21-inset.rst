@@ -103,6 +103,13 @@ Corridor                           527        151
 Channels and north channel         397        185
 =================================  =========  =========
 
+The placement of run 11 after the tree is shown below: the columns stand off
+the core edges, the interface rows line the pin channels, and the rest of
+each channel is empty.
+
+.. image:: 2026-12-21-inset/placed.png
+   :width: 600
+
 110 nets still cross a macro. Their pins were sorted by region on the
 database after the tree. The largest groups join the rows below
 ``auto_ram`` with channel C (34 nets, over ``auto_ram`` and ``csm3``),
