@@ -118,3 +118,17 @@ with the south band (24, the ring and bin traffic). The strips now keep most
 of their tracks, so these nets are short of a way round at the channel mouths
 rather than of north-south capacity. They are the next step of the
 floorplan, and detailed routing waits for a global route without overflow.
+
+The stage then repaired on global-route parasitics against the flow's
+constraints at both corners. ``repair_design`` fixed 255 slew and 127
+capacitance violations with 466 buffers. Setup went from -3.42 ns (the BIST
+fail flag of ``csm1``) to -0.40 ns at the read register of ``bin_lo``, and
+hold stopped at -0.46 ns on a scan input of ``csm2``'s read register::
+
+      final |  11 | 233 |  99 | 0 | 63 | +0.1% | -0.403 | -0.7 | -1.7 | 7 | u_core.u_bin_lo.rdata\[15\]$_DFFE_PP_/D
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+      final |   1 |   2 |   0 | +0.3% | -0.458 | -2.992 | u_core.u_csm2.rdata[0]$_DFFE_PP_/SCD
+
+Antenna repair after global routing found 271 violations and inserted 295
+diodes, leaving 175. These figures rest on global-route parasitics with
+overflow and were not read by sign-off.
