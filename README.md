@@ -96,9 +96,8 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
 mutant checks, the model's own test, and the flow from an empty build through
 global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 12 minutes 43
-seconds on a clean clone of commit ad520ef with an empty HOME, with the
-mutant bar open as `signoff/pending` lists.
+and `signoff run --early` on the placed database. It took 11 minutes 43
+seconds on a clean clone of commit 4e6137c with an empty HOME.
 
 | Command | Result |
 |---|---|
