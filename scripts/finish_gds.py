@@ -46,7 +46,7 @@ def argument(name):
 # ------------------------------------------------------------------------------
 
 # Spaces in um, from the kit's rule tables (sections 5.6, 5.9, 5.18, 5.23, 5.26)
-SEAL_SPACE = 2.0    # any fill to the seal ring
+SEAL_SPACE = 2.0    # fill, cells and routing to the seal ring
 CELL_SPACE = 1.1    # AFil.c, AFil.d, GFil.d, GFil.e: device fill to any cell
 PWELL_SPACE = 1.5   # AFil.i
 TRANS_SPACE = 1.1   # AFil.e, GFil.f
@@ -237,8 +237,10 @@ seal_variant = layout.add_pcell_variant(library, declaration.id(),
                                         {"l": f"{seal_width:.3f}u", "w": f"{seal_height:.3f}u"})
 seal_cell = layout.cell(seal_variant)
 
-# Flattened into the top cell. Its text labels are left out, because they
-# hold the kit's checkout and would read as pin labels in extraction.
+# Flattened into the top cell once the band is known to be clear. Its text
+# labels are left out, because they hold the kit's checkout and would read
+# as pin labels in extraction.
+seal_layers = []
 seal_shapes = pya.Region()
 placement = pya.ICplxTrans(pya.Trans(pya.Vector(die.left, die.bottom)))
 for index in layout.layer_indexes():
@@ -246,14 +248,12 @@ for index in layout.layer_indexes():
     if region.is_empty():
         continue
     region.transform(placement)
-    top.shapes(index).insert(region)
+    seal_layers.append((index, region))
     info = layout.get_info(index)
     if (info.layer, info.datatype) != (EDGE_SEAL, 4):
         seal_shapes += region
 layout.delete_cell_rec(seal_variant)
 seal_shapes.merge()
-if pya.Region(top.shapes(layer_index((EDGE_SEAL, 4)))).bbox() != die:
-    fail("the seal ring boundary differs from the die")
 
 # The pad ring must leave the seal ring band empty
 centre = die.center()
@@ -264,6 +264,45 @@ seal_keepout = seal_shapes.sized(um(SEAL_SPACE))
 intruders = cell_area & seal_keepout
 if not intruders.is_empty():
     fail(f"cells within {SEAL_SPACE} um of the seal ring at {intruders.bbox().to_dtype(layout.dbu)}")
+
+# Routing under the seal ring would join its nets through the ring. It is
+# listed at the end, after the output is written, so that the decks can
+# still be run on the layout to locate it.
+inner = (seal_inside - seal_keepout).bbox()
+strips = [pya.Box(die.left, die.bottom, inner.left, die.top), pya.Box(inner.right, die.bottom, die.right, die.top),
+          pya.Box(die.left, die.bottom, die.right, inner.bottom), pya.Box(die.left, inner.top, die.right, die.top)]
+under_seal = pya.Region()
+under_seal_shapes = set()
+under_seal_nets = set()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype not in (DRAWING, PIN) or info.layer in (BOUNDARY[0], EDGE_SEAL):
+        continue
+    for strip in strips:
+        shapes = top.begin_shapes_rec_touching(index, strip)
+        while not shapes.at_end():
+            shape = shapes.shape()
+            if shape.polygon is not None:
+                polygon = shape.polygon.transformed(shapes.trans())
+                piece = pya.Region(polygon) & seal_keepout
+                if not piece.is_empty():
+                    under_seal += piece
+                    under_seal_shapes.add((index, str(polygon)))
+                    if shape.property(1) is not None:
+                        under_seal_nets.add(str(shape.property(1)))
+            shapes.next()
+
+problems = []
+if not under_seal.is_empty():
+    problems.append(f"{len(under_seal_shapes)} routing shapes of {len(under_seal_nets)} nets within {SEAL_SPACE} um "
+                    f"of the seal ring at {under_seal.bbox().to_dtype(layout.dbu)} "
+                    f"(nets {', '.join(sorted(under_seal_nets)[:4])})")
+    note(problems[-1])
+
+for index, region in seal_layers:
+    top.shapes(index).insert(region)
+if pya.Region(top.shapes(layer_index((EDGE_SEAL, 4)))).bbox() != die:
+    fail("the seal ring boundary differs from the die")
 
 
 def edge_distance(box):
@@ -472,7 +511,6 @@ def rule_layer(category):
 
 densities = {}
 markers = {}
-problems = []
 for names, view_path, report, log, output, process in runs:
     try:
         code = process.wait(timeout=max(1, TIME_LIMIT - (time.time() - START)))
