@@ -101,6 +101,7 @@ export IO_WEST_PINS  = u_pad_vss_w0 u_pad_pdm_dat_0 u_pad_pdm_dat_1 u_pad_pdm_cl
 # ------------------------------------------------------------------------------
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/rows.tcl
 
 # Each column stands 84 sites off its core edge. With the 35 um margin this
 # leaves a 75 um strip, 156 vertical tracks on each of Metal2 and Metal4,
@@ -125,10 +126,10 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # Clock gates are held in the root cluster and the SRAM interface registers
-# at their pin edges, and the chains are stitched once the flops have their
-# places
+# at their pin edges. Once the flops have their places the chains are
+# stitched, and nets that leave a pin channel get a buffer at its end.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/pre_place.tcl
-export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/post_global_place.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -171,6 +171,13 @@ place_sram $work_ram $x $core_bottom MX
 create_blockage -region [list $core_left $west_bottom $west_left $column_top]
 create_blockage -region [list $east_right $east_bottom $core_right $column_top]
 
+# North channel over each column. It joins the channels below only through
+# the corridor, and logic that the placer put there (1,300 cells in run 11,
+# with a branch of the pair clock tree) reached channels B and D straight
+# over bin_lo and csm0.
+create_blockage -region [list $west_left $column_top $west_right $core_top]
+create_blockage -region [list $east_left $column_top $east_right $core_top]
+
 # Gaps between back-to-back macros
 foreach {left right upper lower} [list \
     $west_left  $west_right [expr {[[$bin_hi getBBox] yMin] / double($dbu)}] [expr {[[$ring2 getBBox] yMax] / double($dbu)}] \

@@ -16,12 +16,16 @@ estimate_parasitics -placement
 # The tree builder placed some leaf buffers on the far side of a macro from
 # their registers, up to 400 um away, and their nets then had to cross a
 # macro strip (52 of 1,359 leaves in run 9). A leaf buffer more than 40 um
-# from the centre of its sinks is moved there and legalized.
+# from the centre of its sinks is moved there and legalized. The tree's
+# dummy loads do not count as sinks, since legalization had put some of them
+# under the next macro (8 nets over csm3 in run 11), and each is moved next
+# to its driver.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set moved 0
+set dummies {}
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
+  if {![string match clknet_* [$net getName]]} {
     continue
   }
   set driver ""
@@ -34,12 +38,16 @@ foreach net [$block getNets] {
       set driver $inst
       continue
     }
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+      continue
+    }
     lassign [$inst getLocation] x y
     incr xs $x
     incr ys $y
     incr sinks
   }
-  if {$driver eq "" || $sinks == 0} {
+  if {$driver eq "" || $sinks == 0 || ![string match clknet_leaf_* [$net getName]]} {
     continue
   }
   set x [expr {$xs / $sinks}]
@@ -51,6 +59,24 @@ foreach net [$block getNets] {
   }
 }
 puts "Leaf buffers moved to their sinks: $moved"
+
+foreach dummy $dummies {
+  set input ""
+  foreach iterm [$dummy getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  if {$input eq "" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      $dummy setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+}
+puts "Dummy loads moved to their drivers: [llength $dummies]"
 detailed_placement
 
 source [file join [file dirname [info script]] clock_balance.tcl]
