@@ -126,10 +126,10 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # Clock gates are held in the root cluster and the SRAM interface registers
-# at their pin edges. Once the flops have their places the chains are
-# stitched, and nets that leave a pin channel get a buffer at its end.
+# at their pin edges, and the chains are stitched once the flops have their
+# places
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/pre_place.tcl
-export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

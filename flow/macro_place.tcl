@@ -21,7 +21,7 @@ set ::row_height 3.78
 
 # Facing macros share one pin channel. Between stacked SRAMs on this kit a
 # 40 um channel fails global route and 80 um routes. The north channel carries
-# the north pad routes into the corridor and holds the TAP.
+# the north pad routes into the corridor. Over the columns it holds no cells.
 set pin_channel   80.0
 set north_channel 80.0
 
