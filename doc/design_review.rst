@@ -475,3 +475,94 @@ and soft channel blockages, room in the rows for write-data hold cells, the
 placed timing (worst -0.06 ns, on ``csm1`` BIST fail), pin access of the
 macros with the new blockages, and that no cell landed in the strips or the
 gaps between macros.
+
+======================================
+6. Review of the channel changes
+======================================
+
+The change of sections 10.3 and 10.5 for run 12 (north channel over the
+columns blocked for cells, rows cut round the macros, dummy clock loads moved
+to their drivers, and buffers at the corridor ends of the pin channels) was
+reviewed by reading the specification and the scripts against the
+requirements, with figures measured on the databases of runs 11 and 12. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - F7
+     - High
+     - The rows were cut with no side halo, so 586 row ends stood within
+       2.04 um of a macro's left or right edge (0.32 um beside the corridor
+       ends of the column macros, 0.00 um beside ``comb_ram`` and
+       ``work_ram``), and 141 placed cells of run 12 already stood there.
+       The SRAM's well runs along both side edges, so fill would break
+       NW.b1 at every such row end
+     - Rows are cut 2.5 um from every macro edge (``flow/rows.tcl``). No
+       row end lies within 2.04 um of a macro side on the floorplan of
+       run 13
+     - Run 13, floorplan; DRC of the next finished GDS
+   * - F8
+     - High
+     - The exit buffers of run 12 took every macro pin as outside its
+       channel, since the pins lie 0.13 um inside the outline. 772 of the
+       1,035 buffers served nets whose pins all lay in one channel (452 tie
+       cells, 228 nets from macro outputs), the nets through the corridor
+       mouths of channels A to D rose from 140 to 186 a channel to 371 to
+       781, the corridor density beside channels B and D reached 0.65, and
+       SRAM read slack fell by up to 0.45 ns
+     - Macro pins within 1 um of a channel count to it. On run 11's
+       placement this gives 347 buffers on 259 nets. Run 14 placed 447
+       buffers with the fix (291 after global placement, 106 after the
+       placement repair, 50 after the repair that follows the tree), and
+       its setup slack after the tree fell to -1.10 ns. The exits were
+       left out of the flow (specification, section 10.5)
+     - Run 14, to the clock tree; its global route was cut off
+   * - F9
+     - Medium
+     - Repair after the exits put crossing connections back: on run 12's
+       legal placement 164 connections in the inner half of a column ran
+       over a macro, 151 of them through buffers added by repair after the
+       exits (for example ``fanout13234`` in channel A driving
+       ``fanout13233`` in channel B)
+     - The exit pass runs again after each repair that adds buffers, before
+       legalization and after the repair that follows the tree. Tried in
+       run 14 and left out with the exits
+     - Run 14, to the clock tree
+   * - F10
+     - Low
+     - The specification and ``flow/rows.tcl`` gave NW.b1 as a 2.42 um
+       spacing, which is the rule's 1.8 um plus both wells' overhangs, and
+       the sketch and a script comment still put the TAP in the blocked
+       north channel
+     - Text corrected
+     - None needed
+   * - F11
+     - High
+     - The first start of run 12 stopped in global placement with
+       ``can't read "::channels"``, because the flow sources hooks inside a
+       procedure
+     - The shared lists are declared global
+     - Run 12
+   * - F12
+     - High
+     - With the exit buffers set dont-touch, repair stopped with RSZ-3006,
+       since the resizer cannot buffer a net in front of a dont-touch load
+     - The flag was dropped, and every exit buffer still reached the tree
+       (1,035 of 1,035 in run 12)
+     - Run 12
+
+The review also found sound the places where the exit buffers landed (981 in
+the corridor, none in a hard blockage), nets with pins in channels of both
+columns, two scan nets through exit buffers, the corridor's vertical tracks
+(at most 209 exit nets at any cut), the blocked north channel (it held one
+TAP cell in run 11 and nothing that must be there), the rows above and below
+the macros (3.68 to 5.96 um), and the dummy loads after the move (none more
+than 40 um from its driver). It did not check the global route past
+iteration 15, detailed routing, a DRC run, hold or the fast corner.

@@ -925,7 +925,7 @@ following table.
 
                          north pads (clock, reset, JTAG, test)
     +------------------------------------------------------------------+
-    | north channel: pad routes, TAP                                   |
+    | north channel: pad routes, cells only above the corridor         |
     | bin_lo    R0  pins v   |          | csm0      R0  pins v         |
     | ------ channel B ----- | corridor | ------ channel D ------      |
     | bin_hi    MX  pins ^   |  lanes   | csm1      MX  pins ^         |
@@ -970,6 +970,16 @@ channel A runs south in the west strip or in the corridor, and the upper east
 host pads run south in the east strip. The
 floorplan script finds macros and pads by query and computes every coordinate
 from the macro and core sizes.
+
+The north channel over each column is blocked for cells. It reaches the
+channels below only through the corridor, and in run 11 the placer had put
+about 1,300 cells there, with a branch of the pair clock tree, whose nets
+crossed ``bin_lo`` and ``csm0`` to reach channels B and D. Standard-cell rows
+are cut 2.5 um short of every macro edge. A cell's well reaches 0.24 um past
+its edge and the macro's 0.225 um past its outline, so a row must end at
+least 2.3 um from a macro to keep the 1.8 um between wells of rule NW.b1. The
+flow's default cut left 2.06 um over the MX macros, where run 8's DRC found
+the rule broken.
 
 10.4 Pin channels
 =================
@@ -1077,6 +1087,20 @@ under the ring took 42 of them and a TopMetal1 strap 8 more, so the rails now
 end at the core edge. The channels hold only interface rows (section 10.4), so
 the strips carry the routes of the pads beside the columns and the part of the
 ring and CSM traffic that runs outside the column, and the corridor the rest.
+
+Where a net joins a pin channel with a point above or below its column, both
+L-shaped routes between them cross a macro, and the global router takes the
+detour round the column only when it is short. In run 11 it routed 110 such
+nets straight over the macros, 1,861 units of overflow. A buffer at the
+corridor end of the channel for each such net was tried in runs 12 and 14
+and left out. In run 12 it sent about 260 more nets of each channel through
+its corridor mouth, whose horizontal tracks were already nearly taken, and the
+overflow over the macros rose to 23,100 units. Part of that came from a fault
+of the script, which took the macro pins as outside their channels. With that
+fixed, run 14 needed 447 buffers, and the exits that follow each repair sat
+on repaired paths, so that setup after the tree fell to -1.10 ns. These nets
+are left to the router, with the north channel over the columns blocked for
+cells and the dummy loads of the tree kept at their drivers.
 
 10.6 Logic placement
 ====================

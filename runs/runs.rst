@@ -22,6 +22,9 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 9    6f1d288  global route             0.02      0.00      0.07       12,213                       2026-12-21-inset.rst
 10   77ee4d6  global route             0.02      0.00      0.07       9,006                        2026-12-21-inset.rst
 11   bdbc51d  global route             0.00      0.00      0.06       2,250                        2026-12-21-inset.rst
+12   65a135b  global route, stopped    0.01      0.00      0.06       28,390                       2026-12-21-channels.rst
+13   1633680  clock tree, cut off      0.02      0.00      0.08                                    2026-12-21-channels.rst
+14   1633680  clock tree, cut off      -1.10     -13.66                                            2026-12-21-channels.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -41,6 +44,10 @@ parasitics after the tree and its repair; they differ in the global route,
 where run 10 blocks the band between the I/O cells and the die edge. Run 11
 (flow variant ``route10``) adds the row rails that end at the core edge, the
 leaf clock buffers moved to their sinks and the row-by-row stitch of the
-column fields. The power and IR figures of run 8 on simulated activity are in
+column fields. Runs 12 to 14 try the blocked north channel, the cut rows and
+buffers at the channel ends on the synthesis of run 8; run 12's overflow is
+the sum at iteration 15 of the 17 that it ran, and runs 13 and 14 were cut
+off in global routing when their machine was shut down. The power and IR
+figures of run 8 on simulated activity are in
 ``2026-12-21-power.rst``, and its memory BIST on the routed netlist in
 ``2026-12-21-bist-sim.rst``.
