@@ -9,6 +9,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_capacity.tcl]
 set block [ord::get_db_block]
 
 # The detailed router reads back some of its own Metal2 jogs into the SRAM

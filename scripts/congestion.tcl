@@ -8,6 +8,7 @@ read_db $::env(DATABASE)
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/fastroute.tcl
+source flow/route_capacity.tcl
 
 # Pin access points first, as in the routing stage, so that pins under a pad
 # or macro obstruction are reached from their open side
