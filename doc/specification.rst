@@ -1074,6 +1074,16 @@ global-route reductions of 65% on Metal2 and 15% on Metal4 among the cells,
 about 980 remain for the lanes' own wiring and for the nets that cross the
 field from north to south.
 
+The lower field, where both columns are macros, is the binding cut. At
+y = 1,450 um about 1,400 nets have pins on both sides, and 589 of them lie
+within the width of one column: read data of channels A and C to the south
+band, logic shared by the macros of one column, and repair buffers in the
+channels. All of them must cross in the corridor or in the outer strips,
+which give about 1,360 tracks at the floorplan's reductions, and run 15
+overflowed there by 3,877 units. The routing stage therefore uses reductions
+of 0.5 on Metal2 and 0.1 on Metal4 (``flow/route_capacity.tcl``), about 1,600
+tracks across the cut, and run 16 ended its first global route at 775 units.
+
 In the first layout the columns stood flush with the core edges and the 35 um
 margins were the only routing outside them. The placer filled channels A to D
 with logic that serves several macros, so that about 380 nets joined channels C
@@ -1098,9 +1108,13 @@ its corridor mouth, whose horizontal tracks were already nearly taken, and the
 overflow over the macros rose to 23,100 units. Part of that came from a fault
 of the script, which took the macro pins as outside their channels. With that
 fixed, run 14 needed 447 buffers, and the exits that follow each repair sat
-on repaired paths, so that setup after the tree fell to -1.10 ns. These nets
-are left to the router, with the north channel over the columns blocked for
-cells and the dummy loads of the tree kept at their drivers.
+on repaired paths, so that setup after the tree fell to -1.10 ns. The exits
+now come from the router's own report instead (``flow/route_exits.tcl``).
+After the first global route and after each repair, only the nets that it
+still runs on a vertical layer over a macro get a buffer at the corridor end
+of each channel that they leave, and clock nets are left to the tree. In run
+18 the first pass buffered 24 nets with 27 buffers and took the overflow from
+775 to 507 units.
 
 10.6 Logic placement
 ====================

@@ -6,7 +6,9 @@
 # overflow left, so every call other than the start of an incremental route
 # allows it and the stage goes on to report it. Only the first full route
 # gets extra iterations to remove overflow; the incremental ones route a few
-# changed nets.
+# changed nets. After the first route and after each repair, nets that the
+# router still runs over the macros get buffers at the channel ends.
+source [file join [file dirname [info script]] route_exits.tcl]
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
@@ -16,6 +18,10 @@ if {[info commands ::global_route_stock] eq ""} {
       lappend args -allow_congestion -congestion_iterations 30
     }
     ::global_route_stock {*}$args
+    set report [lsearch $args -congestion_report_file]
+    if {"-start_incremental" ni $args && $report >= 0} {
+      route_exits [lindex $args [expr {$report + 1}]]
+    }
   }
 }
 
