@@ -93,3 +93,30 @@ overflow rose again. The second pass of run 18 did not run, because an
 incremental route writes its congestion to the file of the stage's first
 route rather than to the one that it is given. Run 16 reached 1,406 units
 after its repairs, with 292 antenna diodes.
+
+Run 19 (commit 3aa0f54, flow variant ``route19``) ran the committed stage on
+run 15's tree, with an exit pass after the first route and after each of the
+three incremental routes that follow the repairs. The following table gives
+the overflow after each pass.
+
+===================================  =======  ===========  ========
+After                                Exits    Nets left    Overflow
+===================================  =======  ===========  ========
+First route                                                775
+Pass 1                               27       7 + 4 clock  507
+Repair of slew and capacitance,      34       45 + 5       1,215
+pass 2
+Repair of setup and hold, pass 3     5        56 + 5       1,227
+Power recovery, pass 4               0        59 + 5       1,227
+===================================  =======  ===========  ========
+
+The repair on global-route parasitics left setup at -1.263 ns on three
+endpoints, the worst the read register ``u_csm1.rdata[62]``, and hold at
+-0.005 ns. The last report holds 371 units on vertical layers over the
+macros (64 nets) and 576 on horizontal layers in cells of zero capacity over
+the ends of the column macros (58 nets). For most nets that the repairs
+left across a macro, no pin in a pin channel has another pin in the same
+column outside it, so the exit rule does not apply to them. The script now
+names each net that it leaves, with its pin places. The stage was stopped in its antenna repair. No detailed route was
+run on any of runs 15 to 19, and the reason for the zero horizontal capacity
+at the macro ends was not found.

@@ -25,6 +25,11 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 12   65a135b  global route, stopped    0.01      0.00      0.06       28,390                       2026-12-21-channels.rst
 13   1633680  clock tree, cut off      0.02      0.00      0.08                                    2026-12-21-channels.rst
 14   1633680  clock tree, cut off      -1.10     -13.66                                            2026-12-21-channels.rst
+15   1633680  global route, stopped    0.01      0.00      0.07       3,877                        2026-12-21-capacity.rst
+16   80d4b90  global route, stopped    -1.14               -0.38      775                          2026-12-21-capacity.rst
+17   3aa0f54  global route, stopped                                   3,791                        2026-12-21-capacity.rst
+18   3aa0f54  global route, stopped                                   507                          2026-12-21-capacity.rst
+19   3aa0f54  global route, stopped    -1.26               -0.01      1,227                        2026-12-21-capacity.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -47,7 +52,18 @@ leaf clock buffers moved to their sinks and the row-by-row stitch of the
 column fields. Runs 12 to 14 try the blocked north channel, the cut rows and
 buffers at the channel ends on the synthesis of run 8; run 12's overflow is
 the sum at iteration 15 of the 17 that it ran, and runs 13 and 14 were cut
-off in global routing when their machine was shut down. The power and IR
+off in global routing when their machine was shut down. Runs 15 to 19 share
+the synthesis, placement and tree of run 15, which began from an empty build,
+and differ in the global-route stage. For run 15 the slack is read after the
+tree, for runs 16 and 19 it is the repair's own figure on global-route
+parasitics with the flow's constraints. Run 16's overflow is that of its first
+route (1,406 after its repairs), run 17's and run 18's are after the first
+pass of buffers at the channel ends (run 17 at the old layer adjustments),
+and run 19's is after all its repairs and exit passes, before antenna repair.
+Runs 17 and 18 ran an earlier form of ``flow/route_exits.tcl``, in which only
+the first pass took effect. Runs 15 to 19 were stopped during the antenna
+repair or the repairs of the global-route stage, and their TNS on
+global-route parasitics is not given. The power and IR
 figures of run 8 on simulated activity are in
 ``2026-12-21-power.rst``, and its memory BIST on the routed netlist in
 ``2026-12-21-bist-sim.rst``.

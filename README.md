@@ -17,9 +17,14 @@ routing, DRC, LVS, antennas and the routed timing are open. The second pass
 (runs 9 to 11) moved both SRAM columns 40.32 um off the core edges, holds
 every macro's interface registers at its pin edge, blocks the pad ring and
 the band outside it for signal routes, and adds a hold repair in each
-sign-off mode on the routed database. Its global route is the open step;
-the figures below are those of run 8 unless a row names another run. The
-RTL is frozen (specification, section 1.3).
+sign-off mode on the routed database. Runs 12 to 19 blocked the north
+channel over the columns, cut the rows clear of the macros, gave the routing
+stage more vertical capacity across the SRAM field and buffers at the
+channel ends for nets that the router runs over a macro. Its global route is
+still the open step (overflow 775 units after the first route of run 16,
+1,227 after the repairs of run 19), and the second floorplan has not been
+routed in detail. The figures below are those of run 8 unless a row names
+another run. The RTL is frozen (specification, section 1.3).
 
 ![Routed chip, run 8](runs/2026-12-20-layout/routed.png)
 
@@ -48,6 +53,7 @@ its figure.
 | Setup, every mode, slow corner, routed | 0 ns | -6.11 ns (func), open | signoff slack, run 8 |
 | Hold, every mode, slow and fast, routed | 0 ns | -1.31 ns (func, host inputs), -2.43 ns (shift), open | signoff slack, run 8 |
 | Routing, DRC, LVS, antennas | clean | 17,627 violations left by the router (14,671 markers in sign-off's own check), 257 antenna nets; DRC and LVS see the record | run 8 |
+| Global-route overflow, second floorplan | 0 | 775 units after the first route (run 16), 1,227 after the repairs (run 19) | `runs/2026-12-21-capacity.rst` |
 | Static IR drop at the workload's power (96.0 mW) | 1.6% | 0.76% | signoff ir, run 8 |
 | Static IR drop at 1.25 x peak power (map window of imaging, 178 mW) | 2% per rail | VDD 1.59%, VSS 1.77% with 2.2 um straps (estimate: typical corner, SRAM power from the typical Liberty) | `scripts/ir_drop.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
 | Idle standard-cell power | 15% of full load | 5.51% (5.19 mW of 94.25 mW, typical corner) | `scripts/idle_power.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
@@ -81,14 +87,22 @@ sign-off command's function, logic, placement, grid, power and IR checks on
 run 8's layout.
 
 Open, with the cause in the records and each figure in `signoff/pending`:
-the global route of the second floorplan still overflows by 2,250 units on
-110 nets that cross a macro near the channel mouths (run 11), so the detailed
-route, antennas, DRC, LVS and the routed timing, slew and clock-slew figures
-are still those of run 8's unfinished route; the branch
+the global route of the second floorplan still overflows (1,227 units in
+run 19, over the ends of the macros and on nets that the repair of slew and
+capacitance leaves across a macro), so the detailed route, antennas, DRC,
+LVS and the routed timing, slew and clock-slew figures are still those of
+run 8's unfinished route; the branch
 balance by delay chains (finding L8); one `make signoff` from a clean
 checkout, timed end to end; and release 1.0, which waits for a routed
-database that closure signs off. The design review keeps the layout findings
-L1 to L10 and the review of the column inset.
+database that closure signs off. A sign-off DRC of the full chip took
+409 minutes on run 8's GDS, and on this floorplan the flow took 18 minutes
+from synthesis to the clock tree (run 15) and 87 minutes for the global-route
+stage up to its antenna repair (run 19). With overflow left, the reroutes of
+that repair ran for an hour in run 16 without ending. With detailed routing still to come, a
+clean-checkout `make signoff` with the decks runs longer than one working
+session. The design review keeps the
+layout findings L1 to L10, the review of the column inset and the review of
+the channel changes.
 
 ## Building and testing
 
@@ -96,8 +110,8 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
 mutant checks, the model's own test, and the flow from an empty build through
 global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 11 minutes 43
-seconds on a clean clone of commit 4e6137c with an empty HOME.
+and `signoff run --early` on the placed database. It took 14 minutes 37
+seconds on a clean clone of commit 1633680 with an empty HOME.
 
 | Command | Result |
 |---|---|
