@@ -566,3 +566,93 @@ TAP cell in run 11 and nothing that must be there), the rows above and below
 the macros (3.68 to 5.96 um), and the dummy loads after the move (none more
 than 40 um from its driver). It did not check the global route past
 iteration 15, detailed routing, a DRC run, hold or the fast corner.
+
+===========================================
+7. Review of the routing capacity and exits
+===========================================
+
+The change of section 10.5 for runs 16 to 19 (lower layer adjustments on
+Metal2 and Metal4 in the routing stage, and buffers at the channel ends for
+the nets that the router's report shows over a macro) was reviewed by
+reading the specification and the scripts against the requirements, with the
+congestion reports and logs of runs 15 to 20 and a small test block. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - F13
+     - High
+     - The report's net names were read as a Tcl list, which drops the
+       escapes of bus names, so ``u_core.ring2_rdata[20]`` (driver in
+       channel A, loads in the south band) was not found and was left as
+       a port. 12 of the 64 nets over the macros in run 19's last report
+       have bus names
+     - Names are taken from the report text as they stand, and a name that
+       is not found is reported as such
+     - Run 22, global route
+   * - F14
+     - High
+     - The global router gives Metal5 no capacity over the macros, since it
+       is the top routing layer and Metal4 below it is blocked there. The
+       resource table shows Metal5 with about as many tracks as Metal3,
+       which is blocked over 1.44 mm\ :sup:`2` of macros, and every
+       horizontal overflow over a macro in run 19 (576 units on 58 nets)
+       lies in a cell of zero capacity. The crossbar's Metal5 crossing of
+       section 10.3 is therefore never seen by the router
+     - Global routing runs over Metal2 to TopMetal1 with TopMetal1 at an
+       adjustment of 1.0, which restored most of Metal5 on a test block.
+       Tried as run 21
+     - Run 21, global route
+   * - F15
+     - Medium
+     - Exit passes also ran after the timing repair and the power
+       recovery, which no repair follows in the stage (5 buffers in run
+       19), as in run 14
+     - Exits run only after the first route and after the repair of slew
+       and capacitance
+     - Run 22, global route
+   * - F16
+     - Medium
+     - Runs 18 and 19 ran an earlier form of ``flow/route_exits.tcl``, so
+       their figures are not those of the committed script
+     - The run table and record say which form each run used, and run 22
+       gives the figures of the committed script
+     - Run 22
+   * - F17
+     - Low
+     - A net with its driver in one channel and loads in another channel
+       of the same column got two buffers in series, where the buffer at
+       the driver's channel end alone gives an L-shaped route (4 of 37
+       nets of the first report, for example ``_102471_``)
+     - When the driver's channel needs an exit, only that buffer is
+       inserted
+     - Run 22, global route
+   * - F18
+     - Medium
+     - Of the overflow left over the macros after the repairs, 17 of the 23
+       nets that could be traced have all their pins in one channel or
+       beside its mouth (for example ``_008536_`` from (1196, 2092) to
+       (1108, 2096)), and 5 are leaf clock nets of channel B. They cross the
+       macros because the channel mouths are full, so more exits cannot
+       serve them
+     - To be measured again once F14 is fixed, since Metal5 over the macros
+       then adds horizontal tracks beside every mouth
+     - Run 21
+
+The review also found the cut budget right within 3% (about 1,330 and 1,560
+tracks at the old and new adjustments from the reports' cell capacities),
+the adjustments stored in the database, so that the guides and the ECO route
+use them, and the channel limits, the pin tolerance, the corridor ends, the
+report that each pass reads and the handling of a driver in a channel sound.
+It did not check the nets that the repairs created in run 19, timing through
+the exit buffers, or detailed routing at the new adjustments. Global
+placement still reads the floorplan's adjustments, and the congestion preview
+of ``scripts/congestion.tcl`` has none of the routing stage's blockages, so
+its figures cannot be compared with the stage's.

@@ -6,8 +6,10 @@
 # overflow left, so every call other than the start of an incremental route
 # allows it and the stage goes on to report it. Only the first full route
 # gets extra iterations to remove overflow; the incremental ones route a few
-# changed nets. After the first route and after each repair, nets that the
-# router still runs over the macros get buffers at the channel ends.
+# changed nets. After the first route and after the repair of slew and
+# capacitance, nets that the router still runs over the macros get buffers at
+# the channel ends. None are added after the timing repair, which would not
+# see them.
 source [file join [file dirname [info script]] route_exits.tcl]
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
@@ -19,8 +21,11 @@ if {[info commands ::global_route_stock] eq ""} {
     }
     ::global_route_stock {*}$args
     set report [lsearch $args -congestion_report_file]
-    if {"-start_incremental" ni $args && $report >= 0} {
-      route_exits [lindex $args [expr {$report + 1}]]
+    if {$report >= 0} {
+      set report [lindex $args [expr {$report + 1}]]
+      if {![string match *post_repair_timing* $report] && ![string match *post_recover_power* $report]} {
+        route_exits $report
+      }
     }
   }
 }

@@ -124,10 +124,8 @@ proc route_exit_nets {report} {
     set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
     set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
     if {$type eq "Vertical" && $capacity == 0 && [route_exit_over_macro $x $y]} {
-      foreach source $sources {
-        if {[string match net:* $source]} {
-          dict set names [string range $source 4 end] 1
-        }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        dict set names $name 1
       }
     }
   }
@@ -174,9 +172,11 @@ proc route_exits {report} {
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
+      puts "Route exits: $name of the report not found"
+      incr skipped
+      continue
     }
-    if {$net eq "NULL" || [$net isSpecial] || [$net getBTermCount] > 0} {
+    if {[$net isSpecial] || [$net getBTermCount] > 0} {
       puts "Route exits: $name left, a port or special net"
       incr skipped
       continue
@@ -230,8 +230,9 @@ proc route_exits {report} {
     return
   }
 
-  # Loads in a channel get a buffer at its end first. A driver in a channel
-  # then gets one at its end that drives everything outside it. The buffers
+  # A driver in a channel gets one buffer at its end that drives everything
+  # outside it, since the corridor reaches every other channel of the column.
+  # Otherwise the loads in each channel get a buffer at its end. The buffers
   # go in before the incremental route starts, as the flow's own repair does.
   # Once a global route exists, each new buffer is legalized at once, and the
   # legalizer stops on a division by zero unless it has run before.
@@ -241,8 +242,8 @@ proc route_exits {report} {
   foreach item $work {
     lassign $item name driver_channel pins exits
     foreach channel $exits {
-      if {$channel == $driver_channel} {
-        continue
+      if {$driver_channel in $exits} {
+        break
       }
       set loads [lmap pin $pins {expr {[lindex $pin 3] == $channel ? [get_pins [[lindex $pin 0] getName]] : [continue]}}]
       lassign [lindex $::route_exit_channels $channel] column x0 y0 x1 y1 exit_x

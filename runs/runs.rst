@@ -61,7 +61,9 @@ route (1,406 after its repairs), run 17's and run 18's are after the first
 pass of buffers at the channel ends (run 17 at the old layer adjustments),
 and run 19's is after all its repairs and exit passes, before antenna repair.
 Runs 17 and 18 ran an earlier form of ``flow/route_exits.tcl``, in which only
-the first pass took effect. Runs 15 to 19 were stopped during the antenna
+the first pass took effect, and run 19 the form of commit 3aa0f54 without the
+lines that name the nets left and the early end of a pass with nothing to
+buffer, which change no buffer. Runs 15 to 19 were stopped during the antenna
 repair or the repairs of the global-route stage, and their TNS on
 global-route parasitics is not given. The power and IR
 figures of run 8 on simulated activity are in
