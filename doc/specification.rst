@@ -1083,6 +1083,13 @@ which give about 1,360 tracks at the floorplan's reductions, and run 15
 overflowed there by 3,877 units. The routing stage therefore uses reductions
 of 0.5 on Metal2 and 0.1 on Metal4 (``flow/route_capacity.tcl``), about 1,600
 tracks across the cut, and run 16 ended its first global route at 775 units.
+The global router also takes the top routing layer for blocked wherever the
+layer below it is blocked, so with Metal5 on top it gave Metal5 no capacity
+over the macros and never saw the crossbar's crossing of the columns. Global
+routing therefore runs up to TopMetal1 with none of its tracks, and the
+detailed router keeps to Metal5 (``flow/route_layers.tcl`` stops the stage on
+a guide above it). With that, the first route of run 21 ended at 66
+units.
 
 In the first layout the columns stood flush with the core edges and the 35 um
 margins were the only routing outside them. The placer filled channels A to D

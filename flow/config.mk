@@ -160,8 +160,9 @@ export FASTROUTE_TCL     = $(PROJECT_DIR)/flow/fastroute.tcl
 # Every global route of the stage allows overflow, so that what is left is
 # reported and read rather than stopping the stage; the floorplan is judged
 # by it reaching zero
-export GLOBAL_ROUTE_ARGS    = -congestion_report_iter_step 5 -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_hook.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route_hook.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 
 # Antenna diodes after global routing and after detailed routing, and repair
 # of slew, capacitance and timing on global-route parasitics, the stock steps

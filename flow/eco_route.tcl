@@ -37,6 +37,7 @@ puts "Nets to route: $unrouted"
 # Guides for every net; the detailed router keeps the wires that exist and
 # routes the nets that have none
 global_route -allow_congestion
+source [file join [file dirname [info script]] route_layers.tcl]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route.drc.rpt -verbose 1 \
   {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
 filler_placement $::env(FILL_CELLS)

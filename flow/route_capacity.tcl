@@ -10,3 +10,12 @@
 # 1,600 tracks.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal4 0.1
+
+# The global router takes the top routing layer for blocked wherever the
+# layer below it is blocked, so with Metal5 on top it gave Metal5 no capacity
+# over the macros, where Metal4 is blocked, and never saw the crossbar's
+# crossing of the columns (review F14). Global routing runs up to TopMetal1
+# with none of its tracks, and flow/route_layers.tcl gives the detailed
+# router Metal2 to Metal5 back.
+set_routing_layers -signal Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
