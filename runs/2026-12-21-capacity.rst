@@ -120,3 +120,48 @@ column outside it, so the exit rule does not apply to them. The script now
 names each net that it leaves, with its pin places. The stage was stopped in its antenna repair. No detailed route was
 run on any of runs 15 to 19, and the reason for the zero horizontal capacity
 at the macro ends was not found.
+
+The review of the change (``doc/design_review.rst``, section 7) found that
+the exits lost every net with a bus name (F13), that passes after the timing
+repair left their buffers unrepaired (F15), and that the global router gave
+Metal5 no capacity over the macros (F14). Metal5 is the top routing layer,
+and the router takes it for blocked wherever the layer below it is blocked,
+which Metal4 is over every macro. The resource table shows it::
+
+  Metal3     Horizontal    1050885        502518          52.18%
+  Metal5     Horizontal    1039400        853055          17.93%
+
+Metal3 is blocked over the 1.44 mm\ :sup:`2` of macros and has about as many
+tracks as Metal5, which the macros do not block. Run 20 (commit 3aa0f54,
+stopped after its first pass) printed each net that it left, for example::
+
+  Route exits: _008536_ left, no channel pin with another pin in its column: 1196,2092 1108,2096
+
+Run 21 (flow variant ``route21``, run 15's tree) routed globally over
+Metal2 to TopMetal1 with TopMetal1 at an adjustment of 1.0, the settings
+that commit a11d394 puts into ``flow/route_capacity.tcl``, and Metal5 gained
+239,134 units of resource::
+
+  Metal5     Horizontal    1278534       1043448          18.39%
+  TopMetal1    Vertical     323893             0         100.00%
+
+The overflow of the first route fell to 66 units, with no horizontal
+overflow over the macros left, and it fell at every reported iteration
+(1,311, 291, 125, 70 and 67 units at iterations 5 to 25). Run 22 ran the
+committed exits of commit 2dc337a at the old top layer for comparison. The
+following table gives both.
+
+=================================  ==========  ==========
+Global route                       Run 22      Run 21
+=================================  ==========  ==========
+Top layer of the global route      Metal5      TopMetal1
+First route                        775         66
+Exit buffers of pass 1 (nets)      26 (26)     32 (26)
+After pass 1                       477         59
+=================================  ==========  ==========
+
+Of the 59 units, 20 lie on vertical layers over the macros (18 nets) and 22
+at the channel mouths. The nets left are mostly short connections from a
+pin channel to a cell in the corridor just below or above the channel's
+height, such as ``u_ring1.macro_dout[52]`` from (1046, 1688) to
+(1189, 1680), whose route dips over the macro's corner.
