@@ -158,10 +158,18 @@ Top layer of the global route      Metal5      TopMetal1
 First route                        775         66
 Exit buffers of pass 1 (nets)      26 (26)     32 (26)
 After pass 1                       477         59
+Buffers of the slew repair                     398
+Exit buffers of pass 2 (nets)                  29 (26)
+After pass 2                                   133
 =================================  ==========  ==========
 
 Of the 59 units, 20 lie on vertical layers over the macros (18 nets) and 22
 at the channel mouths. The nets left are mostly short connections from a
 pin channel to a cell in the corridor just below or above the channel's
 height, such as ``u_ring1.macro_dout[52]`` from (1046, 1688) to
-(1189, 1680), whose route dips over the macro's corner.
+(1189, 1680), whose route dips over the macro's corner. After the repair of
+slew and capacitance and the second pass, 133 units were left, 51 of them on
+vertical layers over the macros (40 nets) and 58 at the channel mouths, and
+the pass left 27 nets that its rule does not serve. Run 21 was stopped in the
+timing repair that follows, when the session ended, so its slack, its
+antenna repair and its final overflow were not reached.

@@ -31,7 +31,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 18   3aa0f54  global route, stopped                                   507                          2026-12-21-capacity.rst
 19   3aa0f54  global route, stopped    -1.26               -0.01      1,227                        2026-12-21-capacity.rst
 20   3aa0f54  global route, stopped                                   507                          2026-12-21-capacity.rst
-21   a11d394  global route, stopped                                   59                           2026-12-21-capacity.rst
+21   a11d394  global route, stopped                                   133                          2026-12-21-capacity.rst
 22   2dc337a  global route, stopped                                   477                          2026-12-21-capacity.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
@@ -66,8 +66,9 @@ and run 19's is after all its repairs and exit passes, before antenna repair.
 Runs 17 and 18 ran an earlier form of ``flow/route_exits.tcl``, in which only
 the first pass took effect, and run 19 the form of commit 3aa0f54 without the
 lines that name the nets left and the early end of a pass with nothing to
-buffer, which change no buffer. Runs 20 to 22 are given after the first pass
-of exits, and run 21 routes globally up to TopMetal1. Runs 15 to 19 were stopped during the antenna
+buffer, which change no buffer. Runs 20 and 22 are given after the first pass
+of exits, and run 21, which routes globally up to TopMetal1, after the second
+(66 units after its first route). Runs 15 to 19 were stopped during the antenna
 repair or the repairs of the global-route stage, and their TNS on
 global-route parasitics is not given. The power and IR
 figures of run 8 on simulated activity are in

@@ -22,10 +22,10 @@ channel over the columns, cut the rows clear of the macros, gave the routing
 stage more vertical capacity across the SRAM field, let the global router see
 Metal5 over the macros and added buffers at the channel ends for nets that
 it still runs over a macro. The global route is still the open step: run 21
-ended its first route at 66 units of overflow and its first pass of exits at
-59, from 3,877 in run 15, and no run of this floorplan has yet reached the
-end of the routing stage's repairs at these settings or been routed in
-detail. The figures below are those of run 8 unless a row names
+ended its first route at 66 units of overflow, from 3,877 in run 15, and
+stood at 133 after the repair of slew and capacitance and the second pass of
+exits. No run of this floorplan has yet reached the end of the routing
+stage's repairs at these settings or been routed in detail. The figures below are those of run 8 unless a row names
 another run. The RTL is frozen (specification, section 1.3).
 
 ![Routed chip, run 8](runs/2026-12-20-layout/routed.png)
@@ -55,7 +55,7 @@ its figure.
 | Setup, every mode, slow corner, routed | 0 ns | -6.11 ns (func), open | signoff slack, run 8 |
 | Hold, every mode, slow and fast, routed | 0 ns | -1.31 ns (func, host inputs), -2.43 ns (shift), open | signoff slack, run 8 |
 | Routing, DRC, LVS, antennas | clean | 17,627 violations left by the router (14,671 markers in sign-off's own check), 257 antenna nets; DRC and LVS see the record | run 8 |
-| Global-route overflow, second floorplan | 0 | 66 units after the first route, 59 after the first pass of exits (run 21); 1,227 after the repairs at the earlier settings (run 19) | `runs/2026-12-21-capacity.rst` |
+| Global-route overflow, second floorplan | 0 | 66 units after the first route, 133 after the slew repair and the second pass of exits (run 21, commit a11d394 settings, stopped in the timing repair) | `runs/2026-12-21-capacity.rst` |
 | Static IR drop at the workload's power (96.0 mW) | 1.6% | 0.76% | signoff ir, run 8 |
 | Static IR drop at 1.25 x peak power (map window of imaging, 178 mW) | 2% per rail | VDD 1.59%, VSS 1.77% with 2.2 um straps (estimate: typical corner, SRAM power from the typical Liberty) | `scripts/ir_drop.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
 | Idle standard-cell power | 15% of full load | 5.51% (5.19 mW of 94.25 mW, typical corner) | `scripts/idle_power.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
@@ -89,9 +89,9 @@ sign-off command's function, logic, placement, grid, power and IR checks on
 run 8's layout.
 
 Open, with the cause in the records and each figure in `signoff/pending`:
-the global route of the second floorplan still overflows (59 units after
-the first exit pass of run 21, 1,227 after the repairs of run 19 at the
-earlier settings), so the detailed route, antennas, DRC,
+the global route of the second floorplan still overflows (133 units in run
+21 after the slew repair and the second exit pass), so the detailed route,
+antennas, DRC,
 LVS and the routed timing, slew and clock-slew figures are still those of
 run 8's unfinished route; the branch
 balance by delay chains (finding L8); one `make signoff` from a clean
