@@ -122,7 +122,8 @@ export PLACE_DENSITY = 0.45
 # placement is driven by wire length and routability alone
 export GPL_TIMING_DRIVEN = 0
 
-# Setup repair runs before legalization instead, with ideal clocks
+# Setup repair runs before legalization instead, with ideal clocks, and
+# cells that repair left on a macro are lifted off it first
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # Clock gates are held in the root cluster and the SRAM interface registers
@@ -144,6 +145,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 300 -apply_ndr none
 
 # Repair runs in the hook, after the constraints are read against the tree
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/lift_cells.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.08

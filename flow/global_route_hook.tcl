@@ -11,6 +11,7 @@
 # the channel ends. None are added after the timing repair, which would not
 # see them.
 source [file join [file dirname [info script]] route_exits.tcl]
+source [file join [file dirname [info script]] lift_cells.tcl]
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {

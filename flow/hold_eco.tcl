@@ -17,6 +17,7 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] lift_cells.tcl]
 
 set block [ord::get_db_block]
 set spef  [file rootname $::env(ECO_OUTPUT)].spef
