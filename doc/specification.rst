@@ -1009,12 +1009,18 @@ Metal3 and Metal5 at 0.42 um
 Channel height                                      80 um
 ==================================================  =========================
 
-The routing sets the height. About 300 nets leave each channel at its mouths,
-and an 80 um channel gives 194 horizontal tracks on each of Metal3 and Metal5,
-of which 174 and 132 are free of the grid along the channel, so the cells fit
-in the same height. Metal5 over the two macros beside a channel adds about 700
-tracks, less 23.5% for the grid straps (107 of 456 over ``bin_lo``), as a
-reserve. Channel B
+The routing sets the height. About 300 nets were planned to leave each
+channel at its mouths, and an 80 um channel gives 194 horizontal tracks on
+each of Metal3 and Metal5, of which 174 and 132 are free of the grid along the
+channel. No vertical track crosses a macro, so Metal5 over the macros beside a
+channel is no reserve for the nets that leave it: a route that runs there must
+step into the channel where no vertical track exists. On the placed database
+of run 23, 446 nets leave channel A (310 of them through its corridor mouth),
+366 channel B, 446 channel C and 357 channel D. At the global router's
+reduction of 0.5 on Metal3 a mouth offered about 230 tracks, and the first
+route overflowed at the macro edges beside the mouths. The routing stage
+therefore reduces Metal3 by 0.3 (``flow/route_capacity.tcl``), and the first
+route of run 26 ended without overflow. Channel B
 has the same height, since ``bin_hi`` has nearly the same pin count. The
 keep-outs at the mouths are placement blockages, so that routes can enter and
 leave every channel. As built, channels A to D are 80.8 to 81.6 um high,

@@ -20,13 +20,29 @@ if {[info commands ::global_route_stock] eq ""} {
     } elseif {"-start_incremental" ni $args} {
       lappend args -allow_congestion -congestion_iterations 30
     }
-    ::global_route_stock {*}$args
+
+    # The router writes no report when nothing overflows, so the last one is
+    # removed first and GRT-0115 tells whether a new one is due
     set report [lsearch $args -congestion_report_file]
     if {$report >= 0} {
       set report [lindex $args [expr {$report + 1}]]
-      if {![string match *post_repair_timing* $report] && ![string match *post_recover_power* $report]} {
-        route_exits $report
+      if {[info exists ::route_exit_report]} {
+        file delete -force $::route_exit_report
+      } else {
+        file delete -force $report
       }
+    } else {
+      set report ""
+    }
+    utl::teeStringBegin
+    set failed [catch {::global_route_stock {*}$args} message options]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      return -options $options $message
+    }
+
+    if {$report ne "" && ![string match *post_repair_timing* $report] && ![string match *post_recover_power* $report]} {
+      route_exits $report [string match *GRT-0115* $output]
     }
   }
 }

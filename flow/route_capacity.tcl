@@ -19,3 +19,18 @@ set_global_routing_layer_adjustment Metal4 0.1
 # router Metal2 to Metal5 back.
 set_routing_layers -signal Metal2-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
+
+# ------------------------------------------------------------------------------
+# Horizontal capacity of the pin channels
+# ------------------------------------------------------------------------------
+
+# Every net that leaves a pin channel runs out through one of its two mouths,
+# since no vertical track crosses a macro: 446 nets leave channel A and
+# channel C each, against about 230 horizontal tracks a mouth at Metal3's
+# reduction of 0.5. The router then ran them on Metal5 over the edge of the
+# macro and stepped into the channel through gcells with no vertical track
+# (59 of the 66 units left after the first route in run 23). Metal3 is
+# reduced by 0.3. A smaller reduction in the channels alone does not serve,
+# since the router's region adjustment wraps edge capacities round to 65,535
+# (GRT-0113).
+set_global_routing_layer_adjustment Metal3 0.3

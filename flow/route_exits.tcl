@@ -149,20 +149,32 @@ proc route_exit_point {iterm} {
 
 # An incremental route writes its congestion to the file of the stage's first
 # full route, whatever file it is given, so every pass reads that one
-proc route_exits {report} {
+proc route_exits {report congested} {
   if {![info exists ::route_exit_pass]} {
     route_exit_setup
     set ::route_exit_report $report
   }
   set report $::route_exit_report
+  incr ::route_exit_pass
+  set pass $::route_exit_pass
+  if {!$congested} {
+    if {[file exists $report]} {
+      set file [open $report]
+      set text [read $file]
+      close $file
+      if {[string match "*violation type*" $text]} {
+        error "Route exits: $report lists overflow, but the router reported none"
+      }
+    }
+    puts "Route exits, pass $pass: no overflow, no buffers"
+    return
+  }
   if {![file exists $report]} {
     error "Route exits: congestion report $report not written"
   }
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set names [route_exit_nets $report]
-  incr ::route_exit_pass
-  set pass $::route_exit_pass
 
   # A channel group needs an exit when another pin of its net lies in the
   # same column outside the channel
