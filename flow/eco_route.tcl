@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_route.tcl: routing of the nets changed by the hold repair
+# eco_route.tcl: routing of the repaired database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,34 +12,39 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_capacity.tcl]
 set block [ord::get_db_block]
 
-# The detailed router reads back some of its own Metal2 jogs into the SRAM
-# pins as non-orthogonal wires (DRT-1010) and stops, so the nets of every
-# macro pin are routed again together with the changed ones
+# Routing only the changed nets failed on run 26: the detailed router read
+# back its own jogs into SRAM, pad and clock pins as non-orthogonal wires
+# (DRT-1010) and stopped, and with the old wires held the first iteration
+# stood at 207,856 violations halfway. Every signal and clock net is
+# therefore routed again from its global route, as in the routing stage,
+# which took the first route of run 26 to zero violations in 27 minutes.
 set unrouted 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+  if {[$net getITermCount] + [$net getBTermCount] > 1} {
     incr unrouted
   }
 }
 puts "Nets to route: $unrouted"
 
-# Guides for every net; the detailed router keeps the wires that exist and
-# routes the nets that have none
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 30 -verbose
 source [file join [file dirname [info script]] route_layers.tcl]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route.drc.rpt -verbose 1 \
-  {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route.drc.rpt -verbose 1 \
+  {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]]
+detailed_route {*}$route_args
+
+# Antenna repair as in the routing stage
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -130,8 +130,8 @@ Slew and capacitance repair, buffers     398         352
 After the repair and pass 2              133         0
 Setup after the timing repair (ns)       -1.281      +0.004
 Hold after the timing repair (ns)        -0.165      -0.163
-Antenna diodes (jumpers)                 not run     563 (215)
-Antenna nets left                        not run     1
+Antenna diodes (jumpers)                 not run     566 (215)
+Antenna nets left                        not run     0
 Guides above Metal5                                  none
 =======================================  ==========  ==========
 
@@ -139,3 +139,98 @@ Setup and hold are the repair's own figures on global-route parasitics with
 the flow's constraints. The hold repair stopped at -0.163 ns on the scan
 input of ``u_csm3.rdata[0]`` (``RSZ-0064``), a path that the hold repair of
 each sign-off mode on the routed database takes up again.
+
+Detailed route
+==============
+
+With no overflow left and setup met on global-route parasitics, run 26 went
+on to the detailed route at 14 threads, with no cap on its iterations. It
+converged in seven iterations and 27 minutes::
+
+  [INFO DRT-0199]   Number of violations = 24281.
+  [INFO DRT-0199]   Number of violations = 8140.
+  [INFO DRT-0199]   Number of violations = 7317.
+  [INFO DRT-0199]   Number of violations = 82.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The antenna repair after it found 49 nets, inserted 86 diodes and routed
+again to zero violations (1,286, 183, 147, 0), then 3 nets (3 diodes) and a third round
+(57, 18, 3, 0), after which the router's check found none::
+
+  [INFO ANT-0002] Found 0 net violations.
+
+The routed stage took 53 minutes in all. Fill, the final report and the
+stream followed (``Design area 2643419 um^2 61% utilization``). The layout
+picture ``2026-12-21-mouths/routed.png`` is the routing view that the flow's
+final report writes for run 26: the crossbar runs east and west on Metal5
+over both columns, and each pin channel leaves through its two mouths.
+
+Run 8, the only route before, had stopped after four iterations at 17,627
+violations.
+
+Routed timing and the hold ECO
+==============================
+
+The sign-off command judged run 26's routed database before the hold ECO
+(``--only timing`` and a layout subset, ``-D variant=route26 -D
+stage=6_final``). Parasitics, corners, constraints, exceptions and the SDC
+pass; slack, clocks and electrical stay open. The following table gives the
+worst slack of each mode at each corner, in ns, with the sum over the
+failing endpoints in parentheses.
+
+=======  ====================  ==================  =================  ===================
+Mode     Setup, slow           Hold, slow          Hold, typical      Hold, fast
+=======  ====================  ==================  =================  ===================
+func     -4.057 (-122.6)       -0.030 (-0.05)      -0.048 (-0.27)     -0.164 (-1.67)
+bist     -4.057 (-122.6)       -0.030 (-0.05)      -0.048 (-0.27)     -0.164 (-1.67)
+shift    +12.351               -2.313 (-23.75)     -1.537 (-15.87)    -1.090 (-11.46)
+capture  -4.057 (-107.6)       +0.094              +0.029             -0.011 (-0.02)
+=======  ====================  ==================  =================  ===================
+
+Setup is met at the typical (+1.55 ns) and fast corners. Recovery misses by
+0.10 ns in func and bist and by 0.42 ns in capture (from ``rst_n``) on the
+address registers of ``csm2``. The worst setup path runs from the map unit
+to the read-address register ``csm2_addr[3]`` in channel C, whose last gate,
+a NAND3 in the south band at (2000, 1281), drives the register at
+(2016, 1676) round the east column, since no vertical track crosses
+``auto_ram`` and ``csm3``::
+
+  4.508   12.878 v _129871_/Y (sg13g2_nand3_1)
+  0.562   13.441 v u_core.u_spectral.csm2_addr[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+
+These lines are the project's own reading on the flow's extraction, which
+gave -3.13 ns; sign-off's extraction gives -4.06 ns and a slew of 6.96 ns at
+the register. 162 endpoints miss in
+func, mostly the address registers of the CSM macros and the BIST fail
+flags, all fed from the south band across a column. The repair on
+global-route parasitics had met setup (+0.004 ns), so the detailed route
+lengthened these nets beyond the global route's estimate, and the stage has
+no repair after it. Sign-off also finds 663 pins over the slew limit, 115
+over capacitance, fanout 16 at two clock root buffers and clock-pin slew of
+448 ps at six registers of ``csm3`` (typical corner). The antenna check
+passes, and its pending row was removed.
+
+``make eco`` then ran on the routed database. The hold repair in each mode
+gave (the project's own extraction for the first mode, placement estimates
+for the nets that earlier modes changed)::
+
+  before   shift   setup    7.997 ns  hold   -2.247 ns  hold TNS   -23.451 ns
+  after    shift   setup    7.997 ns  hold    0.080 ns  hold TNS     0.000 ns
+  before   capture setup   -2.533 ns  hold   -0.108 ns  hold TNS    -0.201 ns
+  after    capture setup   -1.907 ns  hold    0.080 ns  hold TNS     0.000 ns
+  before   bist    setup   -1.784 ns  hold   -0.814 ns  hold TNS    -7.071 ns
+  after    bist    setup   -0.942 ns  hold    0.076 ns  hold TNS     0.000 ns
+  before   func    setup   -0.873 ns  hold   -0.689 ns  hold TNS   -16.930 ns
+  after    func    setup   -0.873 ns  hold    0.081 ns  hold TNS     0.000 ns
+
+with 1,214, 214, 504 and 465 changed nets. Routing the changed nets and the
+nets of every macro pin then stopped twice on wires that the detailed router
+read back as non-orthogonal (``DRT-1010``), first on the ``pdm_clk`` pad net
+and, with the pads' nets routed again too, on a leaf clock net at a pin of
+``bin_lo``, where the first iteration stood at 207,856 violations halfway.
+``flow/eco_route.tcl`` now routes every signal and clock net of the repaired
+database again, with the antenna repair of the routing stage. That run was
+still in its global route when this record was written, so no routed ECO
+database has been judged, and DRC has not been run on run 26.

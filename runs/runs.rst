@@ -33,6 +33,10 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 20   3aa0f54  global route, stopped                                   507                          2026-12-21-capacity.rst
 21   a11d394  global route, stopped                                   133                          2026-12-21-capacity.rst
 22   2dc337a  global route, stopped                                   477                          2026-12-21-capacity.rst
+23   2ade759  global route, stopped    -1.281              -0.165     133                          2026-12-21-mouths.rst
+24   d21e778  global route, stopped    -1.347              +0.082     94                           2026-12-21-mouths.rst
+25   0953e81  global route, stopped                                   0                            2026-12-21-mouths.rst
+26   0953e81  detailed route, GDS      -4.057    -122.6    -0.030     0         0                  2026-12-21-mouths.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -70,7 +74,15 @@ buffer, which change no buffer. Runs 20 and 22 are given after the first pass
 of exits, and run 21, which routes globally up to TopMetal1, after the second
 (66 units after its first route). Runs 15 to 19 were stopped during the antenna
 repair or the repairs of the global-route stage, and their TNS on
-global-route parasitics is not given. The power and IR
+global-route parasitics is not given. Runs 23 to 25 give
+the repair's own slack on global-route parasitics with the flow's
+constraints, and the overflow after the repair of slew and capacitance. Run
+26 gives sign-off's slack on its routed database before the hold ECO (hold
+at the slow corner; the shift mode misses by -2.31 ns) and the detailed
+router's final count in the DRC column; run
+25 ran the routing settings of commit 0953e81 with the earlier exit script,
+which stopped it after its first route for want of a report, and run 26 routes run 24's placement
+and tree. The power and IR
 figures of run 8 on simulated activity are in
 ``2026-12-21-power.rst``, and its memory BIST on the routed netlist in
 ``2026-12-21-bist-sim.rst``.

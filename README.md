@@ -9,28 +9,25 @@ per band, which it sends over an 8-bit host link. The core runs at 115.2 MHz.
 The chip holds 12 SRAMs, a 69-pad ring, eight scan chains entered through a
 JTAG TAP and a March C- BIST of all twelve memories.
 
-The chip is not signed off. It has been taken once through the whole flow to
-a GDS with seal ring and fill (run 8 of `runs/runs.rst`, commit 848461c, flow
-variant `route8`), and the sign-off command has judged that layout in every
-mode and corner; its detailed route stopped with 17,627 violations, so
-routing, DRC, LVS, antennas and the routed timing are open. The second pass
-(runs 9 to 11) moved both SRAM columns 40.32 um off the core edges, holds
-every macro's interface registers at its pin edge, blocks the pad ring and
-the band outside it for signal routes, and adds a hold repair in each
-sign-off mode on the routed database. Runs 12 to 22 blocked the north
-channel over the columns, cut the rows clear of the macros, gave the routing
-stage more vertical capacity across the SRAM field, let the global router see
-Metal5 over the macros and added buffers at the channel ends for nets that
-it still runs over a macro. The global route is still the open step: run 21
-ended its first route at 66 units of overflow, from 3,877 in run 15, and
-stood at 133 after the repair of slew and capacitance and the second pass of
-exits. No run of this floorplan has yet reached the end of the routing
-stage's repairs at these settings or been routed in detail. The figures below are those of run 8 unless a row names
-another run. The RTL is frozen (specification, section 1.3).
+The chip is not signed off. Run 26 (flow variant `route26`, the flow of
+commit 0953e81) is the first clean route of the second floorplan: its global
+route ends without overflow, the detailed router reaches zero violations in
+seven iterations, and the router's antenna check finds none after repair.
+The layout picture and its record are `runs/2026-12-21-mouths.rst`. Routed
+timing still misses: before the hold ECO, sign-off reads func setup at
+-4.06 ns at the slow corner, on read-address and BIST-flag paths that cross
+a column, and shift hold at -2.31 ns. The hold ECO of `make eco` repaired hold in all
+four modes, but routing its changed nets incrementally failed, and the
+ECO now routes the whole repaired database again; that form had not ended
+when these figures were taken. DRC and the full `make signoff` have not been
+run on run 26. Run 8 (commit 848461c, flow variant `route8`) is the only
+layout that the sign-off command has judged in every check; rows below name
+their run.
 
-![Routed chip, run 8](runs/2026-12-20-layout/routed.png)
+![Routed chip, run 26](runs/2026-12-21-mouths/routed.png)
 
-The picture shows the routed chip: two SRAM columns with their pin channels,
+The picture shows the routing of run 26: two SRAM columns with their pin
+channels, the crossbar running east and west on Metal5 over both columns,
 the corridor of multiply-accumulate lanes between them, the south band of
 capture, decimator, frame unit, BIST and host link above `comb_ram` and
 `work_ram`, and the pad ring.
@@ -52,10 +49,11 @@ its figure.
 | Clock-domain crossings | every one listed and built | 17 of 17 | signoff crossings, run 8 |
 | Coverage of lines and branches | 90% | passes (13 of 13 items) | signoff coverage, run 8 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, bench of commit 23b9cf4 (`runs/2026-12-21-mutants.rst`) |
-| Setup, every mode, slow corner, routed | 0 ns | -6.11 ns (func), open | signoff slack, run 8 |
-| Hold, every mode, slow and fast, routed | 0 ns | -1.31 ns (func, host inputs), -2.43 ns (shift), open | signoff slack, run 8 |
+| Setup, every mode, slow corner, routed | 0 ns | -4.06 ns in func, bist and capture (162 endpoints in func), before the hold ECO; +1.55 ns at the typical corner | signoff slack, run 26 |
+| Hold, every mode, slow and fast, routed | 0 ns | -0.16 ns (func, fast), -2.31 ns (shift, slow), before the hold ECO | signoff slack, run 26 |
 | Routing, DRC, LVS, antennas | clean | 17,627 violations left by the router (14,671 markers in sign-off's own check), 257 antenna nets; DRC and LVS see the record | run 8 |
-| Global-route overflow, second floorplan | 0 | 66 units after the first route, 133 after the slew repair and the second pass of exits (run 21, commit a11d394 settings, stopped in the timing repair) | `runs/2026-12-21-capacity.rst` |
+| Global-route overflow, second floorplan | 0 | 0 after the first route and after every repair of the stage | flow log, run 26 (`runs/2026-12-21-mouths.rst`) |
+| Detailed route and antennas, second floorplan | clean | 0 violations after 7 iterations; 0 antenna nets after 566 diodes at global route and 89 after the detailed route (router's own checks, before the hold ECO) | flow log, run 26 |
 | Static IR drop at the workload's power (96.0 mW) | 1.6% | 0.76% | signoff ir, run 8 |
 | Static IR drop at 1.25 x peak power (map window of imaging, 178 mW) | 2% per rail | VDD 1.59%, VSS 1.77% with 2.2 um straps (estimate: typical corner, SRAM power from the typical Liberty) | `scripts/ir_drop.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
 | Idle standard-cell power | 15% of full load | 5.51% (5.19 mW of 94.25 mW, typical corner) | `scripts/idle_power.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
@@ -80,31 +78,29 @@ documents; the bit-accurate model and its test; the frozen RTL; the
 self-checking testbench with 99% line and 98% branch coverage and 27 of 30
 mutants caught; the four mode constraints; the flow from synthesis to GDS
 with the designed floorplan, pad ring, power grid, scan stitching, clock root
-cluster and branch balancing; the hold repair in each sign-off mode on the
-routed database (`make eco`); the hand-off views with their read-back
-(`make views`) and the BIST simulation on the final netlist
-(`make bist-sim`), both tried on run 8's database; the project's own scan,
-power-up, power, IR, insertion, hold-buffer and utilization checks; the
-sign-off command's function, logic, placement, grid, power and IR checks on
-run 8's layout.
+cluster and branch balancing; a global route without overflow, a detailed
+route without violations and an antenna repair that sign-off's antenna check
+passes (run 26); the hand-off views with their read-back (`make views`) and
+the BIST simulation on the final netlist (`make bist-sim`), both tried on run
+8's database; the project's own scan, power-up, power, IR, insertion,
+hold-buffer and utilization checks; the sign-off command's function, logic,
+power and IR checks on run 8's layout, and its placement, grid, antenna,
+corners, parasitics, constraints, exceptions and SDC checks on run 26.
 
 Open, with the cause in the records and each figure in `signoff/pending`:
-the global route of the second floorplan still overflows (133 units in run
-21 after the slew repair and the second exit pass), so the detailed route,
-antennas, DRC,
-LVS and the routed timing, slew and clock-slew figures are still those of
-run 8's unfinished route; the branch
-balance by delay chains (finding L8); one `make signoff` from a clean
+routed setup (-4.06 ns), hold (-2.31 ns in shift), slew, capacitance and
+clock-pin slew on run 26, where the detailed route lengthened the nets that
+cross a column beyond the global route's estimate and no repair follows it;
+the hold ECO's routing, which now routes the repaired database again and
+has not yet ended on run 26; DRC on run 26 (run 8's figures stand); the
+branch balance by delay chains (finding L8); one `make signoff` from a clean
 checkout, timed end to end; and release 1.0, which waits for a routed
-database that closure signs off. A sign-off DRC of the full chip took
-409 minutes on run 8's GDS, and on this floorplan the flow took 18 minutes
-from synthesis to the clock tree (run 15) and 87 minutes for the global-route
-stage up to its antenna repair (run 19). With overflow left, the reroutes of
-that repair ran for an hour in run 16 without ending. With detailed routing still to come, a
+database that closure signs off. On run 26 the routing stage took 34 minutes
+for the global route and its repairs and 53 minutes for the detailed route
+and its antenna repair, and run 8's sign-off DRC took 409 minutes, so a
 clean-checkout `make signoff` with the decks runs longer than one working
-session. The design review keeps the
-layout findings L1 to L10, the review of the column inset and the review of
-the channel changes.
+session. The design review keeps the layout findings L1 to L10, the review
+of the column inset and the review of the channel changes.
 
 ## Building and testing
 
@@ -119,7 +115,7 @@ seconds on a clean clone of commit 1633680 with an empty HOME.
 |---|---|
 | `make ci` | the CI run described above |
 | `make layout` | synthesis to the routed, filled GDS in `build/flow` |
-| `make eco` | hold repair on the routed database in each sign-off mode, routing of the changed nets, final report and stream, in the flow variant `<variant>_eco` |
+| `make eco` | hold repair on the routed database in each sign-off mode, routing of the repaired database, final report and stream, in the flow variant `<variant>_eco` |
 | `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record`, and the project's own checks |
 | `make checks` | the project's own checks on the repaired database, the BIST simulation among them |
 | `make bist-sim` | the memory BIST on the final netlist through the TAP, with and without a planted `auto_ram` fault |
