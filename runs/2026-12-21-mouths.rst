@@ -210,7 +210,17 @@ lengthened these nets beyond the global route's estimate, and the stage has
 no repair after it. Sign-off also finds 663 pins over the slew limit, 115
 over capacitance, fanout 16 at two clock root buffers and clock-pin slew of
 448 ps at six registers of ``csm3`` (typical corner). The antenna check
-passes, and its pending row was removed.
+passes, and its pending row was removed. The routing check passes 5 of its
+6 items; the one that fails counts 49 nets above Metal5, the signal pad
+nets, whose port pins and wires lie on TopMetal2 at the bond pads that
+``flow/pad_ring.tcl`` places::
+
+  fail top_layer: 49 nets above Metal5: clk on TopMetal2 at 1552.000 2692.000 um, ...
+
+Placement, grid and macros pass. LVS on the finished GDS of run 26 (seal
+ring and fill added by ``scripts/finish_gds.py`` in 395 s) passes all 28
+items in 56 minutes, the macros and I/O cells being the kit's black boxes;
+its pending row was removed too. Run 8's LVS had found 49 shorts.
 
 ``make eco`` then ran on the routed database. The hold repair in each mode
 gave (the project's own extraction for the first mode, placement estimates

@@ -13,7 +13,7 @@ The chip is not signed off. Run 26 (flow variant `route26`, the flow of
 commit 0953e81) is the first clean route of the second floorplan: its global
 route ends without overflow, the detailed router reaches zero violations in
 seven iterations, and the router's antenna check finds none after repair.
-The layout picture and its record are `runs/2026-12-21-mouths.rst`. Routed
+Sign-off's LVS and antenna checks pass on it. The layout picture and its record are `runs/2026-12-21-mouths.rst`. Routed
 timing still misses: before the hold ECO, sign-off reads func setup at
 -4.06 ns at the slow corner, on read-address and BIST-flag paths that cross
 a column, and shift hold at -2.31 ns. The hold ECO of `make eco` repaired hold in all
@@ -51,7 +51,9 @@ its figure.
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, bench of commit 23b9cf4 (`runs/2026-12-21-mutants.rst`) |
 | Setup, every mode, slow corner, routed | 0 ns | -4.06 ns in func, bist and capture (162 endpoints in func), before the hold ECO; +1.55 ns at the typical corner | signoff slack, run 26 |
 | Hold, every mode, slow and fast, routed | 0 ns | -0.16 ns (func, fast), -2.31 ns (shift, slow), before the hold ECO | signoff slack, run 26 |
-| Routing, DRC, LVS, antennas | clean | 17,627 violations left by the router (14,671 markers in sign-off's own check), 257 antenna nets; DRC and LVS see the record | run 8 |
+| Routing and antennas, sign-off | clean | routing 5 of 6 items (top_layer: the 49 signal pad nets lie on TopMetal2 at their bond pads); antenna passes | signoff routing and antenna, run 26 before the hold ECO |
+| LVS | clean | passes, 28 of 28 items (56 min; macros and I/O cells as the kit's black boxes) | signoff lvs, run 26 before the hold ECO |
+| DRC | clean | not run on run 26; run 8: 3 of 20 items | signoff drc, run 8 |
 | Global-route overflow, second floorplan | 0 | 0 after the first route and after every repair of the stage | flow log, run 26 (`runs/2026-12-21-mouths.rst`) |
 | Detailed route and antennas, second floorplan | clean | 0 violations after 7 iterations; 0 antenna nets after 566 diodes at global route and 89 after the detailed route (router's own checks, before the hold ECO) | flow log, run 26 |
 | Static IR drop at the workload's power (96.0 mW) | 1.6% | 0.76% | signoff ir, run 8 |
@@ -84,8 +86,8 @@ passes (run 26); the hand-off views with their read-back (`make views`) and
 the BIST simulation on the final netlist (`make bist-sim`), both tried on run
 8's database; the project's own scan, power-up, power, IR, insertion,
 hold-buffer and utilization checks; the sign-off command's function, logic,
-power and IR checks on run 8's layout, and its placement, grid, antenna,
-corners, parasitics, constraints, exceptions and SDC checks on run 26.
+power and IR checks on run 8's layout, and its LVS, placement, grid,
+macros, antenna, corners, parasitics, constraints, exceptions and SDC checks on run 26.
 
 Open, with the cause in the records and each figure in `signoff/pending`:
 routed setup (-4.06 ns), hold (-2.31 ns in shift), slew, capacitance and
