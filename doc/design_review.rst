@@ -314,21 +314,21 @@ table with the run that closes it, or with the reason it does not hold.
        their tracks, and the overflow spilled into the I/O cells
      - The columns stand 40.32 um inside the core edges, with a 75 um
        routing strip outside each (section 10.5)
-     - Run 9, global route
-     - Reading corrected, see the text below
+     - Run 26, global route without overflow
+     - Closed, see the text below
    * - L2
      - Only Metal4 was blocked over the SRAMs, and the router used Metal3
        over them
      - Metal2 and Metal4 are blocked over every macro but 1 um at its pin
        edge. Metal1 and Metal3 are blocked whole by the abstracts
-     - Run 9, detailed route
-     - Fixed
+     - Run 26, detailed route at zero violations
+     - Closed
    * - L3
      - Overflow at pins in global-route cells of no capacity points at a
        wrong model of pin access or blockage edges
      - The overflow cells were traced to their nets (text below)
-     - Run 9, global route
-     - See the text below
+     - Run 26, global route without overflow
+     - Closed, see the text below
    * - L4
      - The placer pulled the read registers of ``csm2`` and ``csm3`` out of
        their channels
@@ -378,8 +378,8 @@ table with the run that closes it, or with the reason it does not hold.
      - The fill script names its tile count, so the last partial row and
        column of tiles are filled. The decks run in the background as soon as
        a routed GDS exists
-     - Run 9, sign-off drc and lvs
-     - Fixed in the fill script
+     - Run 26, sign-off lvs (passes); drc not yet run on run 26
+     - LVS closed, DRC open
 
 The overflow of run 8 was read cell by cell from its congestion report. Of the
 12,190 units, 4,483 lay in the I/O ring, 6,051 over the macros and 275 in the
@@ -391,6 +391,16 @@ round the column, and the global router, with overflow allowed, went through
 the macros and the I/O cells instead. The margins themselves were not over
 capacity, so L1 and L3 have one cause: logic shared by several macros placed in
 the pin channels (L4). The inset strips and the blocked channels remove it.
+
+In the second floorplan the last cells of zero capacity with overflow lay at
+the macro edges beside the channel mouths. Every net that leaves a pin
+channel must pass one of its mouths, and at Metal3's reduction of 0.5 the
+mouths had about 230 horizontal tracks for up to 446 nets, so the router ran
+the rest over the macro edge and stepped into the channel where no vertical
+track exists. With Metal3 at 0.3 in the routing stage and repair cells
+lifted off the macros before each legalization, run 26 routed globally
+without overflow and in detail without violations
+(``runs/2026-12-21-mouths.rst``).
 
 
 =================================
