@@ -205,9 +205,10 @@ gave -3.13 ns; sign-off's extraction gives -4.06 ns and a slew of 6.96 ns at
 the register. 162 endpoints miss in
 func, mostly the address registers of the CSM macros and the BIST fail
 flags, all fed from the south band across a column. The repair on
-global-route parasitics had met setup (+0.004 ns), so the detailed route
-lengthened these nets beyond the global route's estimate, and the stage has
-no repair after it. Sign-off also finds 663 pins over the slew limit, 115
+global-route parasitics had met setup (+0.004 ns), so these routed nets are
+slower than the global route's estimate of them; whether through longer
+routes or layers of higher resistance was not analysed. The flow has no
+setup repair after the detailed route. Sign-off also finds 663 pins over the slew limit, 115
 over capacitance, fanout 16 at two clock root buffers and clock-pin slew of
 448 ps at six registers of ``csm3`` (typical corner). The antenna check
 passes, and its pending row was removed. The routing check passes 5 of its
