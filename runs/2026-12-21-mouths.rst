@@ -206,9 +206,17 @@ the register. 162 endpoints miss in
 func, mostly the address registers of the CSM macros and the BIST fail
 flags, all fed from the south band across a column. The repair on
 global-route parasitics had met setup (+0.004 ns), so these routed nets are
-slower than the global route's estimate of them; whether through longer
-routes or layers of higher resistance was not analysed. The flow has no
-setup repair after the detailed route. Sign-off also finds 663 pins over the slew limit, 115
+slower than the global route's estimate of them; the flow has no setup repair after
+the detailed route. The global-route database of run 26, read back with
+its guides, already shows the path at -1.64 ns, with the flow's
+constraints and with those of func alike, and 0.334 pF on the NAND3's
+output::
+
+  0.334    4.526    3.305   12.094 v _129871_/Y (sg13g2_nand3_1)
+
+So the net changed after the stage's timing repair, in the incremental
+routes, the lift before each legalization or the antenna repair's diodes
+and jumpers; these were not told apart. Sign-off also finds 663 pins over the slew limit, 115
 over capacitance, fanout 16 at two clock root buffers and clock-pin slew of
 448 ps at six registers of ``csm3`` (typical corner). The antenna check
 passes, and its pending row was removed. The routing check passes 5 of its

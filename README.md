@@ -91,8 +91,9 @@ macros, antenna, corners, parasitics, constraints, exceptions and SDC checks on 
 
 Open, with the cause in the records and each figure in `signoff/pending`:
 routed setup (-4.06 ns), hold (-2.31 ns in shift), slew, capacitance and
-clock-pin slew on run 26, whose routed nets across a column are slower than
-the global route's estimate, with no setup repair after the detailed route;
+clock-pin slew on run 26, where nets that cross a column changed after the
+global-route stage's timing repair and no setup repair follows the detailed
+route;
 the hold ECO's routing, which now routes the repaired database again and
 has not yet ended on run 26; DRC on run 26 (run 8's figures stand); the
 branch balance by delay chains (finding L8); one `make signoff` from a clean
