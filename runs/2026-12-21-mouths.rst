@@ -250,6 +250,30 @@ read back as non-orthogonal (``DRT-1010``), first on the ``pdm_clk`` pad net
 and, with the pads' nets routed again too, on a leaf clock net at a pin of
 ``bin_lo``, where the first iteration stood at 207,856 violations halfway.
 ``flow/eco_route.tcl`` now routes every signal and clock net of the repaired
-database again, with the antenna repair of the routing stage. That run was
-still in its global route when this record was written, so no routed ECO
-database has been judged, and DRC has not been run on run 26.
+database again, with the antenna repair of the routing stage. On run 26's
+repaired database (flow variant ``route26_eco``) its global route ended
+without overflow, the detailed route reached zero violations in 16
+iterations (25,073, 8,513, 7,582, 163, then below 20), and two rounds of
+antenna repair (228 nets and 510 diodes, then 16 nets and 47 diodes) left
+none. It took 65 minutes at 12 threads. DRC has not been run on run 26.
+
+Sign-off then judged the rerouted database (``-D variant=route26_eco -D
+stage=6_1_fill``, timing, routing and antenna). The antenna check passes,
+but timing is worse than before the ECO::
+
+  fail setup/func/slow_1p08V_125C: -5.5133 ns (at least 0), u_core.u_clock_control.bist_running$_DFF_PN0_/Q
+       to u_core.u_ring1.read_pending$_DFF_PN0_/D; 371 of 18994 endpoints miss, by 260.7 ns in all
+  fail hold/func/fast_1p32V_m40C: -0.81734 ns (at least 0), host_din[0] to
+       u_core.u_host_link.u_command_fifo.storage[8][0]$_DFFE_PP_/D; 228 of 18898 endpoints miss
+  fail recovery/func/slow_1p08V_125C: -0.98178 ns (at least 0), u_core.u_core_reset.stage2$_DFF_PN0_/Q
+       to u_core.u_csm3.read_pending$_DFF_PN0_/RESET_B; 20 of 4492 endpoints miss
+
+Hold in shift fell from -2.31 to -0.55 ns at the slow corner, but the host
+inputs now miss hold in every mode (-0.55 ns slow, -0.82 ns fast), and slew
+reaches 8.59 ns at ``csm2_addr[3]``. Routing every net again, the clock nets
+among them, undoes the balance that the repair was made against, and the
+repair's own setup figures had rested on placement estimates. A routed ECO
+therefore needs a repair on extracted parasitics after its route, setup
+included, or a route of the changed nets alone that the router can read
+back. Neither was done in this session, and run 26's database before the
+ECO remains the best routed one.

@@ -18,8 +18,9 @@ timing still misses: before the hold ECO, sign-off reads func setup at
 -4.06 ns at the slow corner, on read-address and BIST-flag paths that cross
 a column, and shift hold at -2.31 ns. The hold ECO of `make eco` repaired hold in all
 four modes, but routing its changed nets incrementally failed, and the
-ECO now routes the whole repaired database again; that form had not ended
-when these figures were taken. DRC and the full `make signoff` have not been
+ECO now routes the whole repaired database again, which routes clean but
+leaves setup at -5.51 ns and host-input hold at -0.82 ns, so run 26 before
+the ECO stays the best routed database. DRC and the full `make signoff` have not been
 run on run 26. Run 8 (commit 848461c, flow variant `route8`) is the only
 layout that the sign-off command has judged in every check; rows below name
 their run.
@@ -94,8 +95,8 @@ routed setup (-4.06 ns), hold (-2.31 ns in shift), slew, capacitance and
 clock-pin slew on run 26, where nets that cross a column changed after the
 global-route stage's timing repair and no setup repair follows the detailed
 route;
-the hold ECO's routing, which now routes the repaired database again and
-has not yet ended on run 26; DRC on run 26 (run 8's figures stand); the
+a routed ECO that keeps its repair (the full reroute of the ECO undoes
+it); DRC on run 26 (run 8's figures stand); the
 branch balance by delay chains (finding L8); one `make signoff` from a clean
 checkout, timed end to end; and release 1.0, which waits for a routed
 database that closure signs off. On run 26 the routing stage took 34 minutes
