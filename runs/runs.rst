@@ -37,6 +37,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 24   d21e778  global route, stopped    -1.347              +0.082     94                           2026-12-21-mouths.rst
 25   0953e81  global route, stopped                                   0                            2026-12-21-mouths.rst
 26   0953e81  detailed route, GDS      -4.057    -122.6    -0.030     0         0                  2026-12-21-mouths.rst
+27   258826f  hold ECO, rerouted       -5.513    -260.7    -0.548     0         0                  2026-12-21-mouths.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -79,7 +80,8 @@ the repair's own slack on global-route parasitics with the flow's
 constraints, and the overflow after the repair of slew and capacitance. Run
 26 gives sign-off's slack on its routed database before the hold ECO (hold
 at the slow corner; the shift mode misses by -2.31 ns) and the detailed
-router's final count in the DRC column; run
+router's final count in the DRC column, and run 27 (flow variant
+``route26_eco``) is its hold ECO with every net routed again; run
 25 ran the routing settings of commit 0953e81 with the earlier exit script,
 which stopped it after its first route for want of a report, and run 26 routes run 24's placement
 and tree. The power and IR
