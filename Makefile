@@ -103,23 +103,38 @@ ORFS_ECO     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS)
 OPENROAD_SCRIPT = openroad -exit -no_init -threads $(THREADS)
 
-# Hold repair in each sign-off mode on the routed database, then the final
-# report and stream of the repaired layout, and the net names
-HOLD_MODES = shift capture bist func
+# Each pass repairs the routed database in every sign-off mode in turn, each
+# mode in a session of its own on the parasitics extracted from the database
+# before it, and then routes the nets that changed. The second pass starts
+# from the extraction of the first one's route. Then the final report and
+# stream of the repaired layout, and the net names.
+ECO_MODES  = func shift capture bist
+ECO_PASSES = 1 2
+ECO_LOGS   = $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(ECO_VARIANT)
 
 eco: layout
 	mkdir -p $(RESULTS)
 	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_2_yosys.v $(RESULTS)/
 	input=$(FLOW_RESULTS)/6_final.odb; \
-	for mode in $(HOLD_MODES); do \
-	  MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/hold_$$mode.odb \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=hold_eco_$$mode \
-	    > /dev/null || exit 1; \
-	  grep -h "^before\|^after\|^Nets" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(ECO_VARIANT)/hold_eco_$$mode.log; \
-	  input=$(RESULTS)/hold_$$mode.odb; \
+	for pass in $(ECO_PASSES); do \
+	  for mode in $(ECO_MODES); do \
+	    stem=$(RESULTS)/pass$${pass}_$$mode; \
+	    ECO_INPUT=$$input SPEF_STEM=$$stem \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$${pass}_$$mode \
+	      > /dev/null || exit 1; \
+	    MODE=$$mode ECO_INPUT=$$input SPEF_STEM=$$stem ECO_OUTPUT=$$stem.odb \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$${pass}_$$mode \
+	      > /dev/null || { tail -20 $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; exit 1; }; \
+	    grep -h "^before\|^repaired\|^Long\|^Cells\|^Nets changed" $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; \
+	    input=$$stem.odb; \
+	  done; \
+	  ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/pass$${pass}_routed.odb \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$pass \
+	    > /dev/null || { tail -20 $(ECO_LOGS)/eco_route_$$pass.log; exit 1; }; \
+	  grep -h "^Nets to route\|Number of violations\|net violations" $(ECO_LOGS)/eco_route_$$pass.log | tail -4; \
+	  input=$(RESULTS)/pass$${pass}_routed.odb; \
 	done; \
-	ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null || exit 1
+	cp $$input $(RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO) do-6_report do-gds
 	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(RESULTS)/6_final_eco.odb \

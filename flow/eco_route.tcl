@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_route.tcl: routing of the repaired database
+# eco_route.tcl: routing of the nets that the ECO changed
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,33 +12,25 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_capacity.tcl]
 set block [ord::get_db_block]
 
-# Routing only the changed nets failed on run 26: the detailed router read
-# back its own jogs into SRAM, pad and clock pins as non-orthogonal wires
-# (DRT-1010) and stopped, and with the old wires held the first iteration
-# stood at 207,856 violations halfway. Every signal and clock net is
-# therefore routed again from its global route, as in the routing stage,
-# which took the first route of run 26 to zero violations in 27 minutes.
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[$net getITermCount] + [$net getBTermCount] > 1} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [$net getITermCount] + [$net getBTermCount] > 1} {
     incr unrouted
   }
 }
 puts "Nets to route: $unrouted"
 
+# The incremental router rebuilds its routes from the wires with some pins
+# unreached, and the repair's netlist edits then stop it (GRT-0703). Every
+# net is therefore routed globally again, which writes guides only, and the
+# detailed router keeps the wires of the nets that did not change.
 global_route -allow_congestion -congestion_iterations 30 -verbose
 source [file join [file dirname [info script]] route_layers.tcl]
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route.drc.rpt -verbose 1 \
   {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]]
 detailed_route {*}$route_args
-
-# Antenna repair as in the routing stage
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args

@@ -244,3 +244,12 @@ reason = "a March C- read of the fault-free macro model always returns the writt
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench:run/test=bist_idle"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules are left out as at a release, which leaves them out on
+# a die of over 10,000 cells; with them run 8's decks took 409 minutes
+[decks]
+extra_rules = false

@@ -1,0 +1,139 @@
+# ==============================================================================
+# eco_clock.tcl: clock fanout and sink slew on the routed tree
+# ==============================================================================
+
+set clock_fanout_limit 8
+set clock_sink_slew    [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.2}]
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc new_clock_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc load_centre {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $loads]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# ------------------------------------------------------------------------------
+# Fanout of the gated branch roots
+# ------------------------------------------------------------------------------
+
+# The tree builder gives the root buffer of the auto and bins register
+# branches 16 loads, twice the Liberty fanout limit. Such a buffer gets a twin
+# of the same size on the same input net, and the loads east of their median
+# move to the twin, so both halves keep one buffer level.
+set block [ord::get_db_block]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [clock_loads $net]
+  if {[llength $loads] <= $clock_fanout_limit} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input  [[$buffer findITerm A] getNet]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {
+    list [lindex [[$iterm getInst] getLocation] 0] $iterm
+  }]]
+  set moved [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $pair 1}]
+  lassign [load_centre $moved] x y
+  set twin [new_clock_buffer $block [$buffer getMaster] [$buffer getName]_twin $x $y]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $twin_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  puts "Clock buffer [$buffer getName]: [llength $moved] of [llength $loads] loads moved to its twin"
+  incr split
+}
+puts "Clock buffers split: $split"
+
+# ------------------------------------------------------------------------------
+# Register clock pins on trunk nets
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves some registers on a net that also feeds the next
+# level of buffers, so their clock pin sees the whole trunk wire (448 ps of
+# slew at a csm3 read register, run 26). The slow ones of each such net get a
+# buffer of the net's own leaf size at their centre, which puts them one
+# level down, as their neighbours are.
+set buffered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_master ""
+  set slow {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set leaf_master [$inst getMaster]
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $clock_sink_slew} {
+      lappend slow $iterm
+    }
+  }
+  if {$leaf_master eq "" || [llength $slow] == 0} {
+    continue
+  }
+  lassign [load_centre $slow] x y
+  set name clkbuf_eco_$buffered
+  set buffer [new_clock_buffer $block $leaf_master $name $x $y]
+  set leaf_net [odb::dbNet_create $block clknet_eco_$buffered]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  foreach iterm $slow {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  puts "Clock net [$net getName]: [llength $slow] register clock pins moved below $name"
+  incr buffered
+}
+puts "Clock buffers added under trunk nets: $buffered"

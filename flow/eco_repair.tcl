@@ -1,0 +1,299 @@
+# ==============================================================================
+# eco_repair.tcl: repair of the routed chip in one sign-off mode
+# ==============================================================================
+
+# The flow repairs against flow.sdc on global-route parasitics. Each sign-off
+# mode is loaded here in a session of its own, with the extracted parasitics
+# of every routed net. Slew, capacitance, setup and hold are repaired, the new
+# and resized cells are legalized around the fixed rest, and the wires of the
+# changed nets are removed for eco_route.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set mode $::env(MODE)
+read_db $::env(ECO_INPUT)
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] lift_cells.tcl]
+
+set block [ord::get_db_block]
+
+# The extracted parasitics are read for every routed net, and the nets that
+# this repair changes are estimated from their placement, which the resizer's
+# rebuffering needs as well (RSZ-0075 with no source). Nets that an earlier
+# mode of the pass changed have no wires yet and are timed without wire load:
+# the estimator stops on them (EST-0104 after estimate_parasitics, a crash in
+# est::estimate_parasitic_net without it). That makes them fast, which the
+# hold repair of the later modes meets with margin, and setup is read again
+# on the extraction of the pass's route.
+set stem  $::env(SPEF_STEM)
+read_spef -corner slow $stem.slow.spef
+read_spef -corner fast $stem.fast.spef
+est::set_parasitics_src placement
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unwired
+  }
+}
+puts "Nets without wires, timed without wire load: $unwired"
+
+proc slack_line {label} {
+  puts [format "%-7s %-7s setup %8.3f ns  TNS %9.3f ns  hold %8.3f ns  TNS %9.3f ns" $label $::mode \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+slack_line before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_$mode.electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/eco_$mode.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/eco_$mode.hold.rpt
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Masters, places and pins before the repair, to find the nets that must be
+# routed again. A buffer that the repair removes can leave a net with as many
+# pins as before but one of them new, and the detailed router stops on such a
+# net's old wires (DRT-0206).
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [net_pins $net]
+}
+
+remove_fillers
+
+source [file join [file dirname [info script]] eco_clock.tcl]
+
+# A net that detours round a macro column is several times longer than its
+# placement estimate (0.51 pF behind the NAND3 that drives csm2_addr[3], whose
+# pins lie 400 um apart), and repair_design and rebuffering plan from the
+# estimate, so they leave such a net alone. Each driver whose extracted
+# output slew is over 2 ns gets a sg13g2_buf_16 at its pin first.
+set long_wire_buffer [lindex [get_lib_cells */sg13g2_buf_16] 0]
+set long_wires {}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {[get_property $pin slew_max] <= 2.0} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match clkbuf* [get_full_name $cell]] || [string match sg13g2_IOPad* $master] ||
+      [string match RM_IHPSG13* $master]} {
+    continue
+  }
+  lappend long_wires [get_nets -of_objects $pin]
+}
+set count 0
+foreach net $long_wires {
+  insert_buffer -buffer_cell $long_wire_buffer -net $net \
+    -buffer_name long_wire_${mode}_$count -net_name long_wire_${mode}_${count}_net
+  incr count
+}
+puts "Long wires given a buffer at their driver: [llength $long_wires]"
+
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Buffer removal merged loads onto one driver up to a fanout of 19 in the
+# first round, so the setup repair keeps every buffer. It also strings
+# sg13g2_buf_1 rebuffers in series, up to 20 of them on a setup path of
+# csm2_addr[7], and chains of four or more are removed again.
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -verbose
+set chained_rebuffers {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set chain [list $inst]
+  set current $inst
+  while {1} {
+    set output_pin [$current findITerm X]
+    if {$output_pin eq "NULL"} {
+      break
+    }
+    set output [$output_pin getNet]
+    if {$output eq "NULL" || [$output getITermCount] != 2} {
+      break
+    }
+    set next ""
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "" || $next in $chain} {
+      break
+    }
+    lappend chain $next
+    set current $next
+  }
+  if {[llength $chain] >= 4} {
+    lappend chained_rebuffers {*}[lmap member $chain {$member getName}]
+  }
+}
+set chained_rebuffers [lsort -unique $chained_rebuffers]
+puts "Rebuffers in chains of four or more: [llength $chained_rebuffers]"
+if {[llength $chained_rebuffers] > 0} {
+  remove_buffers {*}$chained_rebuffers
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 \
+  -max_buffer_percent 20 -verbose
+
+# The resizer stops on inputs that need more than about 1.5 ns, such as the
+# scan inputs against the tester's zero minimum delay at the pin edge, where
+# it inserts and removes buffers in turn (RSZ-0064). Each such endpoint gets
+# delay cells in series at its pin until it meets the margin.
+set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+set chained 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [get_property $path_end endpoint]
+  set slack [get_property $path_end slack]
+  for {set stage 0} {$stage < 12 && $slack < $::env(HOLD_SLACK_MARGIN)} {incr stage} {
+    if {[catch {set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]}]} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list \
+      [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name eco_${mode}_$chained -net_name eco_${mode}_${chained}_net
+    incr chained
+    set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+  }
+}
+puts "Delay cells in series at endpoints: $chained"
+
+# ------------------------------------------------------------------------------
+# Legalization of the changed cells
+# ------------------------------------------------------------------------------
+
+# Cells that the repair left alone are locked, so that the legalizer moves
+# only new and resized cells and the wires of every other net stay valid. The
+# legalizer leaves a cell that was resized in place over a locked neighbour
+# (six in the first trial), so such neighbours are freed and it runs again.
+proc overlapped_locked {block} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master isCover]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    set reach -1
+    set reach_inst ""
+    foreach cell $cells {
+      lassign $cell x0 x1 inst
+      if {$x0 < $reach} {
+        foreach pair [list [list $inst $reach_inst] [list $reach_inst $inst]] {
+          lassign $pair mover other
+          if {[$mover getPlacementStatus] eq "PLACED" && [$other getPlacementStatus] in {LOCKED FIRM}} {
+            lappend found $other
+          }
+        }
+      }
+      if {$x1 > $reach} {
+        set reach $x1
+        set reach_inst $inst
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# The interface registers that the flow placed at their macro pins are FIRM,
+# which the legalizer does not move, so those that were resized are freed
+# for it too and set FIRM again afterwards.
+set locked {}
+set firm {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set same [expr {[dict exists $before $name] &&
+    [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]}]
+  if {$same && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {!$same && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
+puts "Resized interface registers freed for legalization: [llength $firm]"
+for {set pass 0} {$pass < 4} {incr pass} {
+  detailed_placement
+  set freed [overlapped_locked $block]
+  puts "Legalization pass $pass: [llength $freed] locked cells overlapped"
+  if {[llength $freed] == 0} {
+    break
+  }
+  foreach inst $freed {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      lappend firm $inst
+    }
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+
+set changed {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+        lappend changed $net
+      }
+    }
+  }
+}
+set swapped 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] &&
+      (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
+    lappend changed $net
+    if {[dict exists $pins $name] && [llength [dict get $pins $name]] == [$net getITermCount]} {
+      incr swapped
+    }
+  }
+}
+puts "Nets with as many pins as before but other ones: $swapped"
+set changed [lsort -unique $changed]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Cells new, resized or moved in $mode: $moved"
+puts "Nets changed in $mode: [llength $changed]"
+slack_line repaired
+
+write_db $::env(ECO_OUTPUT)
