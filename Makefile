@@ -105,11 +105,12 @@ OPENROAD_SCRIPT = openroad -exit -no_init -threads $(THREADS)
 
 # Each pass repairs the routed database in every sign-off mode in turn, each
 # mode in a session of its own on the parasitics extracted from the database
-# before it, and then routes the nets that changed. The second pass starts
-# from the extraction of the first one's route. Then the final report and
-# stream of the repaired layout, and the net names.
+# before it, and then routes the nets that changed. A pass times the nets
+# that its earlier modes changed without wire load, so the next pass repairs
+# them on their extraction. Then the final report and stream of the repaired
+# layout, and the net names.
 ECO_MODES  = func shift capture bist
-ECO_PASSES = 1 2
+ECO_PASSES = 1 2 3
 ECO_LOGS   = $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(ECO_VARIANT)
 
 eco: layout

@@ -5,14 +5,37 @@
 set clock_fanout_limit 8
 set clock_sink_slew    [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.2}]
 
+# Antenna diodes on a clock net are no loads of its driver
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
       lappend loads $iterm
     }
   }
   return $loads
+}
+
+proc register_clock_pin {iterm} {
+  set inst [$iterm getInst]
+  set pin [get_pins -quiet [string cat [$inst getName] / [[$iterm getMTerm] getName]]]
+  return [expr {$pin ne "" && [get_property $pin is_register_clock]}]
+}
+
+# A buffer of this script is taken out again when it drives anything but
+# register clock pins. The first form took the diodes for loads and the
+# free branch's delay chain for a register, and added 0.43 ns to that branch.
+proc remove_clock_buffer {block buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
 proc clock_driver {net} {
@@ -43,6 +66,26 @@ proc load_centre {loads} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_eco_* $name] && ![string match clkbuf_*_twin $name]} {
+    continue
+  }
+  set loads [clock_loads [[$inst findITerm X] getNet]]
+  set registers [llength [lmap iterm $loads {expr {[register_clock_pin $iterm] ? 1 : [continue]}}]]
+  if {[string match clkbuf_eco_* $name] && $registers == [llength $loads] && $registers > 0} {
+    continue
+  }
+  if {[string match *_twin $name] && [llength $loads] > 0} {
+    continue
+  }
+  remove_clock_buffer $block $inst
+  incr removed
+}
+puts "Clock buffers of an earlier form removed: $removed"
+
 # ------------------------------------------------------------------------------
 # Fanout of the gated branch roots
 # ------------------------------------------------------------------------------
@@ -51,7 +94,6 @@ proc load_centre {loads} {
 # branches 16 loads, twice the Liberty fanout limit. Such a buffer gets a twin
 # of the same size on the same input net, and the loads east of their median
 # move to the twin, so both halves keep one buffer level.
-set block [ord::get_db_block]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -108,13 +150,10 @@ foreach net [$block getNets] {
       set leaf_master [$inst getMaster]
       continue
     }
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || ![register_clock_pin $iterm]} {
       continue
     }
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} {
-      continue
-    }
+    set pin [get_pins -quiet [string cat [$inst getName] / [[$iterm getMTerm] getName]]]
     if {[get_property $pin slew_max] > $clock_sink_slew} {
       lappend slow $iterm
     }
