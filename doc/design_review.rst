@@ -340,24 +340,28 @@ table with the run that closes it, or with the reason it does not hold.
    * - L5
      - Hold is repaired only against ``flow.sdc``, in which shift does not
        exist
-     - A scripted stage on the routed database repairs hold in each
-       sign-off mode in turn and routes the changed nets. ``rst_n`` is held
-       high by the tester in shift and is constant in that mode
-     - Run 9, sign-off timing
-     - Fixed in the flow
+     - The ECO repairs each sign-off mode in turn on the routed database
+       with extracted parasitics and routes only the changed nets.
+       ``rst_n`` is held high by the tester in shift and is constant in
+       that mode
+     - Run 28, sign-off timing (``runs/2026-12-22-eco.rst``)
+     - See the run record
    * - L6
      - No repair on routed parasitics
      - Repair on global-route parasitics and antenna repair are turned on,
-       and the hold stage repairs on extracted parasitics
-     - Run 9, sign-off electrical
-     - Fixed in the flow
+       and the ECO repairs slew, capacitance and setup on extracted
+       parasitics, with strong buffers at drivers of detoured nets, which
+       the placement estimate does not show
+     - Run 28, sign-off electrical and slack
+     - See the run record
    * - L7
      - Clock-pin slew up to 374 ps at the typical corner
      - The clock paths get a slew limit of 0.22 ns at the slow corner in the
        flow constraints, and the read registers of ``bin_hi`` now stand at
-       their macro instead of far along channel B
-     - Run 9, sign-off clocks
-     - Fixed in the flow
+       their macro instead of far along channel B. The ECO buffers registers
+       left on trunk nets and splits clock buffers over fanout 8
+     - Run 28, sign-off clocks
+     - See the run record
    * - L8
      - Short branches are balanced by chains of up to ten ``sg13g2_buf_4``
        at their tops, which OCV derates as skew
@@ -378,8 +382,9 @@ table with the run that closes it, or with the reason it does not hold.
      - The fill script names its tile count, so the last partial row and
        column of tiles are filled. The decks run in the background as soon as
        a routed GDS exists
-     - Run 26, sign-off lvs (passes); drc not yet run on run 26
-     - LVS closed, DRC open
+     - Runs 26 and 28, sign-off lvs and drc (both pass; the kit's extra
+       rules are left out, as at a release)
+     - Closed
 
 The overflow of run 8 was read cell by cell from its congestion report. Of the
 12,190 units, 4,483 lay in the I/O ring, 6,051 over the macros and 275 in the
