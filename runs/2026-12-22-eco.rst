@@ -243,3 +243,29 @@ nets). Only the timing group of the sign-off command ran on it (stage
 on six address pins of ``ring0`` (TNS -0.04 ns), which the free branch's
 earlier clock moved. Slew is over its limit on 52 pins, capacitance on 17
 (func) and 19 (shift). LVS and DRC did not run on run 29.
+
+Run 30
+======
+
+Pass 5 repaired func and bist on run 29's route: hold on the ``ring0``
+address pins (37 cells and 70 nets in func, four more long-wire buffers,
+nothing in bist), and its route of 70 nets converged (632 violations, then
+none) with one antenna round (3 nets). The timing group of the sign-off
+command on it (stage ``p5_routed``) passes every slack item; its only
+failure is the pending row that no longer fails.
+
+=======  ============  ============  ============  ============
+Mode     Setup, slow   Hold, slow    Hold, typ     Hold, fast
+=======  ============  ============  ============  ============
+func     +0.026        +0.245        +0.149        +0.059
+bist     +0.026        +0.245        +0.149        +0.059
+shift    +7.642        +0.260        +0.156        +0.069
+capture  +0.026        +0.260        +0.156        +0.078
+=======  ============  ============  ============  ============
+
+Slew stays over the limit on 40 pins at the slow corner, nearly all at the
+SRAMs' BIST pins (``A_BIST_WEN`` of ``csm3`` 1.89 ns, ``A_BIST_CLK`` of
+``ring1`` 1.77 ns, against the macro's 0.595 ns), and capacitance on 15
+(370 fF at most). LVS, DRC and the other checks did not run on run 30, and
+``make eco`` as committed runs three passes of the final scripts, which
+were not run from run 26 in one go.

@@ -40,6 +40,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 27   258826f  hold ECO, rerouted       -5.513    -260.7    -0.548     0         0                  2026-12-21-mouths.rst
 28   6fd68a0  ECO, 3 passes, GDS       -0.250    -0.72     +0.063     0         0       1.22 mm2   2026-12-22-eco.rst
 29   3af8f2a  ECO, 4th pass, routed    +0.025    0         -0.013     0         0                  2026-12-22-eco.rst
+30   3af8f2a  ECO, 5th pass, routed    +0.026    0         +0.059     0         0                  2026-12-22-eco.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -86,9 +87,9 @@ router's final count in the DRC column, and run 27 (flow variant
 ``route26_eco``) is its hold ECO with every net routed again. Runs 28 and 29
 (flow variant ``route26_eco`` again) are the ECO on extracted parasitics of
 run 26: run 28 gives the full sign-off run after three passes (hold at the
-fast corner, where it is worst; DRC from the sign-off decks), run 29 the
-sign-off timing group after a fourth pass, whose DRC column is the router's
-count; run
+fast corner, where it is worst; DRC from the sign-off decks), runs 29 and
+30 the sign-off timing group after a fourth and a fifth pass, whose DRC
+column is the router's count; run
 25 ran the routing settings of commit 0953e81 with the earlier exit script,
 which stopped it after its first route for want of a report, and run 26 routes run 24's placement
 and tree. The power and IR

@@ -20,10 +20,12 @@ endpoints in func and bist and by 0.22 ns on two in capture. Slew and
 capacitance still miss on the BIST nets at the macro pins, the routing check
 counts the 49 pad nets on TopMetal2 at their bond pads, and the crossings
 check fails on the scan chain ends of the present stitch. LVS passes and
-the DRC deck with density finds no marker. A fourth pass (run 29, sign-off
-timing only) takes out a clock buffer that an early form of the ECO had put
-on the free branch of the clock tree: setup is then met in every mode, and
-hold misses by 0.013 ns on six SRAM address pins at the fast corner.
+the DRC deck with density finds no marker. A fourth pass (run 29) takes out a
+clock buffer that an early form of the ECO had put on the free branch of the
+clock tree, and a fifth (run 30) repairs the hold that this moved: on run 30
+the sign-off command's timing group meets setup (+0.026 ns) and hold
+(+0.059 ns) in every mode at every corner. LVS, DRC and the other checks
+have not run on runs 29 and 30.
 
 ![Routed chip, run 28](runs/2026-12-22-eco/routed.png)
 
@@ -50,8 +52,8 @@ its figure.
 | Clock-domain crossings | every one listed and built | 13 of 17: the listed scan chain ends are run 8's, and one chain runs from a synchronizer's first stage into a lockup latch (stitch of run 15's placement) | signoff crossings, run 28 |
 | Coverage of lines and branches | 90% | passes (13 of 13 items) | signoff coverage, run 28 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, bench of commit 23b9cf4 (`runs/2026-12-21-mutants.rst`) |
-| Setup, every mode, slow corner, routed | 0 ns | -0.250 ns in func and bist (4 endpoints, TNS -0.72 ns), -0.225 ns in capture (2 endpoints), +7.63 ns in shift; +3.37 ns at the typical corner. Run 29: met in every mode, worst +0.025 ns | signoff slack, run 28 |
-| Hold, every mode, slow and fast, routed | 0 ns | met in every mode at every corner; worst +0.063 ns (func and shift, fast). Run 29: -0.013 ns in func and bist, fast (6 endpoints) | signoff slack, run 28 and run 29 |
+| Setup, every mode, slow corner, routed | 0 ns | -0.250 ns in func and bist (4 endpoints, TNS -0.72 ns), -0.225 ns in capture (2 endpoints), +7.63 ns in shift; +3.37 ns at the typical corner. Run 30 (timing group only): met in every mode, worst +0.026 ns | signoff slack, runs 28 and 30 |
+| Hold, every mode, slow and fast, routed | 0 ns | met in every mode at every corner; worst +0.063 ns (func and shift, fast). Run 30: met, worst +0.059 ns | signoff slack, runs 28 and 30 |
 | Routing and antennas, sign-off | clean | routing 5 of 6 items (top_layer: the 49 signal pad nets lie on TopMetal2 at their bond pads); antenna passes | signoff routing and antenna, run 28 |
 | LVS | clean | passes, 28 of 28 items (macros and I/O cells as the kit's black boxes) | signoff lvs, run 28 |
 | DRC | clean | passes: no marker of the kit's deck or its density rules (extra rules left out, as at a release) | signoff drc, run 28 |
@@ -88,23 +90,23 @@ in every mode and routes only the changed nets (run 28); the hand-off views
 with their read-back (`make views`, 18 of 18) and the BIST simulation on the
 final netlist (`make bist-sim`), both on run 28; the project's own
 scan, power-up, power, IR, insertion, hold-buffer and utilization checks; and
-on run 28 the sign-off command's function, logic, hold, clock, power, IR,
-LVS, antenna, placement, grid, macro, corner, parasitics, constraint,
-exception and SDC checks.
+on run 28 the sign-off command's bench, gate-level, equivalence, coverage,
+mutant, hold, clock, power, IR, LVS, DRC, antenna, placement, grid, macro,
+corner, parasitics, constraint, exception and SDC checks.
 
 Open, with the cause in the records and each figure in `signoff/pending`:
-setup on run 28 (-0.25 ns on four endpoints, met in run 29, which misses
-hold by 0.013 ns on six and has not been through LVS and DRC); slew and
+setup on run 28 (-0.25 ns on four endpoints; met with hold in run 30,
+which has been through the timing checks alone); slew and
 capacitance at the SRAMs' BIST pins and on scan-enable fanout buffers; the
 routing check's count of the pad nets at the bond pads on TopMetal2; the
 crossings check on the scan chain ends and the synchronizer stage of the
 present stitch; the branch balance by delay chains (finding L8); one
 `make signoff` from a clean checkout, timed end to end; and release 1.0,
 which waits for a routed database that closure signs off. On run 28 each
-ECO pass took 10 to 50 minutes and the full sign-off run 67
-minutes with 10 jobs, the decks included; the whole `make signoff` from a
-clean checkout has not been timed. The sign-off decks leave out the kit's extra rules, as a
-release does on a die of over 10,000 cells. The design review keeps the
+ECO pass took 10 to 50 minutes and the full sign-off run 67 minutes
+with 10 jobs, the decks included; the whole `make signoff` from a
+clean checkout has not been timed. The sign-off decks leave out the kit's
+extra rules, as a release does on a die of over 10,000 cells. The design review keeps the
 layout findings L1 to L10, the review of the column inset and the review of
 the channel changes.
 
