@@ -14,7 +14,7 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds chains scan-shift power-up bist-sim activity \
+.PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds eco-database final-gds-file chains scan-shift power-up bist-sim activity \
         physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
         ci ci-sim ci-model ci-early vectors roms
 
@@ -153,11 +153,18 @@ final-gds: eco
 	  > $(FINAL)/finish_gds.log 2>&1 || (tail -20 $(FINAL)/finish_gds.log; exit 1)
 	tail -3 $(FINAL)/finish_gds.log
 
-chains: eco
+# The checks and views read the ECO's results and never start the ECO again
+eco-database:
+	@test -f $(RESULTS)/6_final_eco.odb || { echo "$(RESULTS)/6_final_eco.odb does not exist: run make eco"; exit 1; }
+
+final-gds-file:
+	@test -f $(FINAL)/magdalena.gds || { echo "$(FINAL)/magdalena.gds does not exist: run make final-gds"; exit 1; }
+
+chains: eco-database
 	mkdir -p $(CHECKS)
 	DATABASE=$(RESULTS)/6_final_eco.odb CHAINS=$(CHECKS)/chains.txt \
 	  $(OPENROAD_SCRIPT) scripts/check_chains.tcl > $(CHECKS)/chains.log 2>&1 || (tail -30 $(CHECKS)/chains.log; exit 1)
-	grep -A12 "^Chain " $(CHECKS)/chains.log | head -14; grep RESULT $(CHECKS)/chains.log
+	grep -A18 "^chain " $(CHECKS)/chains.log; grep RESULT $(CHECKS)/chains.log
 
 scan-shift: chains
 	python3 scripts/scan_shift_sim.py --database $(RESULTS)/6_final_eco.odb --netlist $(RESULTS)/6_final_eco.v \
@@ -175,14 +182,14 @@ bist-sim:
 # window of activity: idle, a hop of imaging, a hop of the map and BIST
 ACTIVITY ?= $(CHECKS)/activity
 
-activity: eco
+activity: eco-database
 	mkdir -p $(ACTIVITY)
 	python3 scripts/activity_sim.py --netlist $(RESULTS)/6_final_eco.v --work $(ACTIVITY) --jobs 4 \
 	  > $(ACTIVITY)/activity_sim.log 2>&1 || (tail -20 $(ACTIVITY)/activity_sim.log; exit 1)
 	tail -5 $(ACTIVITY)/activity_sim.log
 
 # The idle and peak powers come first, since the drop is solved at the peak
-physical-checks: eco activity
+physical-checks: eco-database activity
 	mkdir -p $(CHECKS)
 	status=0; \
 	DATABASE=$(RESULTS)/6_final_eco.odb SYNTH_DATABASE=$(RESULTS)/1_synth.odb REPORT=$(CHECKS)/utilization.rpt \
@@ -230,7 +237,7 @@ STA_SESSION   = timeout 30m sta -no_init -exit -threads 1
 # model takes the slow clock-to-output delays. The sessions of a step run side
 # by side with one thread each, and a session that fails leaves its log name
 # in failed.
-views: final-gds
+views: final-gds-file
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEW_LOGS)
 	for corner in $(VIEW_CORNERS); do \
