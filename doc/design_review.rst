@@ -366,7 +366,9 @@ table with the run that closes it, or with the reason it does not hold.
      - Short branches are balanced by chains of up to ten ``sg13g2_buf_4``
        at their tops, which OCV derates as skew
      - Shorten the latest branch rather than delay the others
-     - Not yet run
+     - Not yet done. Run 32 records the branch means and chain lengths
+       (``runs/2026-12-22-signoff.rst``): pair's latest register lies
+       0.64 ns behind its mean, and the free branch takes 18 stages
      - Open
    * - L9
      - IR drop of 2.24% at 1.25 times the peak

@@ -352,7 +352,7 @@ east edge. The chain stitch cuts the flops of ``clk`` into eight bands by
 height. Chain k takes the k-th band from the south and runs through it from
 west to east, walking south to north and back in columns 40 um wide. The
 flops of ``host_clk`` and ``tck`` join the end of the chain whose band lies
-nearest them, behind a lockup latch. The chains of run 8 are listed in the
+nearest them, behind a lockup latch. The chains of run 32 are listed in the
 following table.
 
 =====  ================  ==================  ======  ======  ==================
@@ -363,8 +363,8 @@ Chain  Scan-in           Scan-out            Flops   Shift   Clock trees
 1      ``pdm_dat[1]``    ``host_dout[1]``    1,061   1,061   ``clk``
 2      ``pdm_dat[2]``    ``host_dout[2]``    1,061   1,061   ``clk``, ``host_clk``
 3      ``pdm_dat[3]``    ``host_dout[3]``    1,061   1,061   ``clk``
-4      ``pdm_dat[4]``    ``host_dout[4]``    1,061   1,060   ``clk``, ``tck``
-5      ``pdm_dat[5]``    ``host_dout[5]``    1,061   1,061   ``clk``
+4      ``pdm_dat[4]``    ``host_dout[4]``    1,061   1,061   ``clk``
+5      ``pdm_dat[5]``    ``host_dout[5]``    1,061   1,060   ``clk``, ``tck``
 6      ``pdm_dat[6]``    ``host_dout[6]``    1,060   1,060   ``clk``
 7      ``pdm_dat[7]``    ``host_dout[7]``    1,060   1,060   ``clk``
 =====  ================  ==================  ======  ======  ==================
@@ -372,8 +372,8 @@ Chain  Scan-in           Scan-out            Flops   Shift   Clock trees
 Positions are counted from the scan-in pad, from 0 for the element that the
 pad drives, and a lockup latch takes a position of its own. The ``clk`` tree
 includes every gated branch, all of which are open in test mode. Chains 0, 1, 3
-and 5 hold 1,061 flops of ``clk`` at positions 0 to 1,060, and chains 6 and 7
-hold 1,060 at positions 0 to 1,059. The segments of chains 2 and 4 are given in
+and 4 hold 1,061 flops of ``clk`` at positions 0 to 1,060, and chains 6 and 7
+hold 1,060 at positions 0 to 1,059. The segments of chains 2 and 5 are given in
 the following table.
 
 .. list-table::
@@ -387,7 +387,8 @@ the following table.
    * - 2
      - 0 to 879
      - ``clk``
-     - 880 flops, the last ``u_core.u_host_link.u_command_fifo.read_binary[0]``
+     - 880 flops, the last
+       ``u_core.u_spectral.u_pair_engine.u_float_accumulate.align_sum_im[26]``
    * - 2
      - 880
      - ``clk``, transparent while low
@@ -395,34 +396,34 @@ the following table.
    * - 2
      - 881 to 1,061
      - ``host_clk``
-     - 181 flops, the first ``u_core.u_host_reset.stage2``
-   * - 4
+     - 181 flops, the first ``u_core.u_host_reset.stage1``
+   * - 5
      - 0 to 1,023
      - ``clk``
      - 1,024 flops, the last
-       ``u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_e[1]``
-   * - 4
+       ``u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_e[7]``
+   * - 5
      - 1,024
      - ``clk``, transparent while low
-     - Lockup latch ``scan_lockup_4_1``
-   * - 4
+     - Lockup latch ``scan_lockup_5_1``
+   * - 5
      - 1,025 to 1,059
      - ``tck``
-     - 35 TAP flops, the first ``u_core.u_tap.data_shift[0]``
-   * - 4
+     - 35 TAP flops, the first ``u_core.u_tap.data_shift[1]``
+   * - 5
      - 1,060
      - ``tck``, falling edge
      - ``u_core.u_tap.tdo``
-   * - 4
+   * - 5
      - 1,061
      - ``tck``
-     - ``u_core.u_tap.data_shift[22]``
+     - ``u_core.u_tap.data_shift[9]``
 
 Each lockup latch has its reset tied high (``sg13g2_tiehi``) and takes its
-enable from the ``clk`` branch of the flop before it, the ungated register
-branch in chain 2 and the gated branch of the pair engine in chain 4. It holds
-the launched bit while that clock is high, which gives the first flop of the
-next tree half a period of hold margin, and it adds no shift cycle.
+enable from the ``clk`` branch of the flop before it, which in both chains of
+run 32 is a flop of the pair engine. It holds the launched bit while that
+clock is high, which gives the first flop of the next tree half a period of
+hold margin, and it adds no shift cycle.
 
 The first and last element of each chain, by their names in the final
 netlist, are given in the following table. The last element drives the
@@ -436,29 +437,29 @@ scan-out select.
      - Position 0
      - Last position
    * - 0
-     - ``u_core.u_capture.ring[118]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_output_fifo.storage[2][6]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[500]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_output_fifo.storage[7][5]$_DFFE_PP_``
    * - 1
-     - ``u_core.g_pdm_sync[1].u_sync.stage1$_DFF_PN0_``
-     - ``u_core.u_host_link.u_output_fifo.write_binary[4]$_DFF_PN0_``
+     - ``u_core.u_capture.ring[697]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_output_fifo.storage[2][6]$_DFFE_PP_``
    * - 2
-     - ``u_core.u_capture.ring[471]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[15][0]$_DFFE_PP_``
-   * - 3
      - ``u_core.u_capture.ring[577]$_DFF_PN0_``
-     - ``u_core.u_spectral.u_pair_engine.u_float_accumulate.measure_im[28]$_DFFE_PP_``
+     - ``u_core.u_host_link.u_command_fifo.storage[15][2]$_DFFE_PP_``
+   * - 3
+     - ``u_core.u_frame_unit.u_butterfly.low0[1]$_DFF_PN0_``
+     - ``u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_im[28]$_DFFE_PP_``
    * - 4
-     - ``u_core.u_frame_unit.u_butterfly.factor_re[2]$_DFFE_PN0P_``
-     - ``u_core.u_tap.data_shift[22]$_DFFE_PN0P_``
+     - ``u_core.u_capture.ring[560]$_DFF_PN0_``
+     - ``u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_im[21]$_DFFE_PP_``
    * - 5
-     - ``u_core.u_ring0.rdata[0]$_DFFE_PP_``
-     - ``u_core.u_csm3.rdata[61]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[675]$_DFF_PN0_``
+     - ``u_core.u_tap.data_shift[9]$_DFFE_PN0P_``
    * - 6
-     - ``u_core.u_ring1.rdata[3]$_DFFE_PP_``
-     - ``u_core.u_csm3.rdata[54]$_DFFE_PP_``
+     - ``u_core.u_spectral.lane[0].u_mac_lane.left[11]$_DFFE_PP_``
+     - ``u_core.u_spectral.csm1_wdata[62]$_DFF_P_``
    * - 7
-     - ``u_core.u_bin_hi.rdata[4]$_DFFE_PP_``
-     - ``u_core.u_spectral.csm_corridor[111]$_DFF_P_``
+     - ``u_core.u_spectral.bin_corridor[12]$_DFF_P_``
+     - ``u_core.u_spectral.bin_lo_addr[8]$_DFF_PN0_``
 
 4.4 Chain listing
 =================
@@ -466,9 +467,11 @@ scan-out select.
 The order of every element of every chain is given in ``scan_chains.txt``, a
 generated file that ``make views`` writes from the final database together
 with the other hand-off views. The chains are stitched again in each layout,
-so their lengths, segments and positions change from run to run. The figures
-of this section are those of run 8, and patterns are generated from the
-listing of the database that is delivered.
+so their lengths, segments and positions change from run to run, and two
+builds of the same scripts on different machines (runs 31 and 32) placed
+and stitched differently. The figures of this section are those of run 32,
+and patterns are generated from the listing of the database that is
+delivered.
 
 
 ==============
@@ -540,8 +543,9 @@ table.
    * - Testbench ``bist_idle`` on the final netlist of run 8, functional cell
        models, four runs
      - 5,129 in each
-   * - Netlist BIST simulation (``make bist-sim``)
-     - In the run record of the netlist BIST simulation (2026-12-21)
+   * - Netlist BIST simulation (``make bist-sim``) on the final netlist of
+       run 32
+     - 5,129 (request to done seen after 5,266)
 
 
 ======================
@@ -549,7 +553,7 @@ table.
 ======================
 
 The test structures have been checked as the following table lists. Every
-entry comes from the checks of run 8.
+entry comes from the checks of run 32.
 
 .. list-table::
    :header-rows: 1
@@ -572,8 +576,9 @@ entry comes from the checks of run 8.
        final netlist
      - Pass. 5,129 cycles, result read through the TAP
    * - Shift and capture timing of the routed layout
-     - Not met. Capture misses setup as the func mode does, and shift misses
-       hold at its inputs (Magdalena-BF Integration Notes, section 7)
+     - Met. Setup and hold in shift and capture at the slow, typical and
+       fast corners with 5% OCV (worst hold +0.068 ns in shift and
+       +0.084 ns in capture, sign-off slack item)
 
 No pattern generator exists in the project, so neither capture simulation nor
 fault coverage has been run, and no at-speed patterns are defined.

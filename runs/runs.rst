@@ -42,6 +42,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 29   3af8f2a  ECO, 4th pass, routed    +0.025    0         -0.013     0         0                  2026-12-22-eco.rst
 30   3af8f2a  ECO, 5th pass, routed    +0.026    0         +0.059     0         0                  2026-12-22-eco.rst
 31   6e4cde9  ECO, 1st pass, routed    -0.273    -1.42     -0.211     0         0                  2026-12-22-clean-build.rst
+32   c1c25f9  make signoff, sign-off   +0.002    0         +0.045     0         0       1.24 mm2   2026-12-22-signoff.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -100,3 +101,7 @@ figures of run 8 on simulated activity are in
 Run 31 is the build from a clean checkout (flow variant ``base``): its
 overflow and DRC are the flow's and the router's, its slack the sign-off
 command's slack item after the first ECO pass (hold at the fast corner).
+Run 32 is ``make signoff`` from a clean checkout on a second machine
+(scripts of commit db155a0 with the ``Makefile`` and chain-end list of
+commit c1c25f9): its slack and hold are the sign-off command's (hold at
+the fast corner), its DRC the sign-off decks'.

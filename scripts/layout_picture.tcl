@@ -14,6 +14,8 @@ set view {
   gui::set_display_controls "Layers/TopVia1" visible false
   gui::set_display_controls "Layers/TopVia2" visible false
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
 }

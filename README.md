@@ -9,33 +9,25 @@ per band, which it sends over an 8-bit host link. The core runs at 115.2 MHz.
 The chip holds 12 SRAMs, a 69-pad ring, eight scan chains entered through a
 JTAG TAP and a March C- BIST of all twelve memories.
 
-The chip is not signed off. Run 28 (flow variant `route26_eco`, stage
-`6_final_eco`, scripts of commit 6fd68a0) repairs run 26's clean route on
-extracted parasitics, one sign-off mode at a time, and routes only the nets
-that the repair changed (`make eco`, record `runs/2026-12-22-eco.rst`). The
-full sign-off run on it meets hold in every mode at the slow, typical and
-fast corners and meets recovery, clock slew and skew, IR, power, the bench
-on the final netlist and equivalence. Setup misses by 0.25 ns on four
-endpoints in func and bist and by 0.22 ns on two in capture. Slew and
-capacitance still miss on the BIST nets at the macro pins, the routing check
-counts the 49 pad nets on TopMetal2 at their bond pads, and the crossings
-check fails on the scan chain ends of the present stitch. LVS passes and
-the DRC deck with density finds no marker. A fourth pass (run 29) takes out a
-clock buffer that an early form of the ECO had put on the free branch of the
-clock tree, and a fifth (run 30) repairs the hold that this moved: on run 30
-the sign-off command's timing group meets setup (+0.026 ns) and hold
-(+0.059 ns) in every mode at every corner. LVS, DRC and the other checks
-have not run on runs 29 and 30. Run 31 (`runs/2026-12-22-clean-build.rst`) rebuilt
-the chip from a clean checkout of commit 97c83b7 with `THREADS=14`: the
-layout took 30 minutes, with zero global-route overflow, zero antennas
-and zero detailed-route violations; after the first ECO pass (scripts of
-commit 6e4cde9) the sign-off slack item reads setup -0.273 ns and hold
--0.211 ns (fast corner). Passes 2 and 3 and the full sign-off run have not
-run on run 31, and the end-to-end time of `make signoff` is not measured.
+The chip is not signed off. Run 32 (`runs/2026-12-22-signoff.rst`) is
+`make signoff THREADS=14` from a clean checkout of commit db155a0, with the
+`Makefile` and the chain-end list of commit c1c25f9 put in before the run
+reached them. It took 5 hours 2 minutes from an empty build to the sign-off
+verdict. Its sign-off run meets setup and hold in every mode at the slow,
+typical and fast corners (worst setup +0.002 ns, worst hold +0.045 ns,
+both with 5% OCV on extracted parasitics), and passes crossings, IR,
+power, DRC with density, LVS, the bench on the final netlist,
+equivalence, coverage and mutants. It misses the clock-pin slew limit at
+four read registers of `bin_lo` (218.7 ps against 150 ps at the typical
+corner), slew and capacitance on one fanout net of the decimator and on the
+scan-enable fanout buffers, and the routing check counts the 49 pad nets,
+whose ports are their bond pads on TopMetal2. Release 1.0 has not been
+made: its run was stopped when the machine ran short of memory beside the
+sign-off run, and it cannot pass while items are open.
 
-![Routed chip, run 28](runs/2026-12-22-eco/routed.png)
+![Routed chip, run 32](runs/2026-12-22-signoff/routed.png)
 
-The picture shows the routing of run 28: two SRAM columns with their pin
+The picture shows the routing of run 32: two SRAM columns with their pin
 channels, the crossbar running east and west on Metal5 over both columns,
 the corridor of multiply-accumulate lanes between them, the south band of
 capture, decimator, frame unit, BIST and host link above `comb_ram` and
@@ -50,35 +42,38 @@ its figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | signoff bench, run 28 |
-| BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | signoff bench, run 28 |
-| BIST shown on the final netlist | required | passes (gatesim); `make bist-sim`: status 0x14093000 (5,129 cycles), and the planted `auto_ram` fault reported against that macro alone | signoff gatesim and `scripts/bist_sim.py`, run 28 |
-| Bench on the synthesized and final netlists | every run passes | 14 of 14 | signoff gatesim, run 28 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 | signoff equiv, run 28 |
-| Clock-domain crossings | every one listed and built | 13 of 17: the listed scan chain ends are run 8's, and one chain runs from a synchronizer's first stage into a lockup latch (stitch of run 15's placement) | signoff crossings, run 28 |
-| Coverage of lines and branches | 90% | passes (13 of 13 items) | signoff coverage, run 28 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, bench of commit 23b9cf4 (`runs/2026-12-21-mutants.rst`) |
-| Setup, every mode, slow corner, routed | 0 ns | -0.250 ns in func and bist (4 endpoints, TNS -0.72 ns), -0.225 ns in capture (2 endpoints), +7.63 ns in shift; +3.37 ns at the typical corner. Run 30 (timing group only): met in every mode, worst +0.026 ns | signoff slack, runs 28 and 30 |
-| Hold, every mode, slow and fast, routed | 0 ns | met in every mode at every corner; worst +0.063 ns (func and shift, fast). Run 30: met, worst +0.059 ns | signoff slack, runs 28 and 30 |
-| Routing and antennas, sign-off | clean | routing 5 of 6 items (top_layer: the 49 signal pad nets lie on TopMetal2 at their bond pads); antenna passes | signoff routing and antenna, run 28 |
-| LVS | clean | passes, 28 of 28 items (macros and I/O cells as the kit's black boxes) | signoff lvs, run 28 |
-| DRC | clean | passes: no marker of the kit's deck or its density rules (extra rules left out, as at a release) | signoff drc, run 28 |
-| Global-route overflow, second floorplan | 0 | 0 after the first route and after every repair of the stage | flow log, run 26 (`runs/2026-12-21-mouths.rst`) |
-| Detailed route and antennas, second floorplan | clean | 0 violations after 7 iterations; 0 antenna nets after 566 diodes at global route and 89 after the detailed route (router's own checks, before the hold ECO) | flow log, run 26 |
-| Static IR drop at the workload's power | 1.6% | 0.64% (VDD), 0.51% (VSS) | signoff ir, run 28 |
-| Static IR drop at 1.25 x peak power (map window of imaging, 178 mW) | 2% per rail | VDD 1.59%, VSS 1.77% with 2.2 um straps (estimate: typical corner, SRAM power from the typical Liberty) | `scripts/ir_drop.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
-| Idle standard-cell power | 15% of full load | 5.51% (5.19 mW of 94.25 mW, typical corner) | `scripts/idle_power.tcl` on simulated activity, run 8 (`runs/2026-12-21-power.rst`) |
-| Core insertion delay from the `clk` pad | 3.5 ns | 3.153 ns (slow, with OCV, extracted; earliest sink 2.114 ns) | `scripts/insertion_delay.tcl`, run 28 |
-| Hold buffers | 8% of cell area | 2.09% (1,565 delay cells) | `scripts/hold_buffers.tcl`, run 28 |
-| Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl`, run 28 |
-| Scan shift through every chain, no macro enabled in test mode | required | passes | `scripts/scan_shift_sim.py`, run 8 |
+| Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | signoff bench, run 32 |
+| BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | signoff bench, run 32 |
+| BIST shown on the final netlist | required | passes (gatesim); `make bist-sim`: status 0x14093000 (5,129 cycles, request to done 5,266), and the planted `auto_ram` fault reported against that macro alone | signoff gatesim and `scripts/bist_sim.py`, run 32 |
+| Bench on the synthesized and final netlists | every run passes | 14 of 14 | signoff gatesim, run 32 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 | signoff equiv, run 32 |
+| Clock-domain crossings | every one listed and built | passes (the chain ends of run 32's stitch listed) | signoff crossings, run 32 |
+| Coverage of lines and branches | 90% | 99.96% of lines, 99.56% of branches | signoff coverage, run 32 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) in control logic | signoff mutants, run 32 |
+| Setup, every mode, slow corner, routed | 0 ns | +0.002 ns in func, bist and capture, +7.697 ns in shift; no negative endpoint at any corner | signoff slack, run 32 |
+| Hold, every mode, slow and fast, routed | 0 ns | +0.045 ns (func and bist, fast), +0.084 ns capture, +0.068 ns shift; +0.237 ns at the slow corner | signoff slack, run 32 |
+| Clock-pin slew | 150 ps (typical) | 218.7 ps at 4 of 8,513 pins (`bin_lo` read registers) | signoff clocks, run 32 |
+| Slew, capacitance and fanout | the Liberty's and 300 fF | 18 pins over slew (worst 3.138 ns against 2.507 ns), 2 to 4 pins over capacitance (worst 496.5 fF) | signoff electrical, run 32 |
+| Routing and antennas, sign-off | clean | routing 5 of 6 items (top_layer: the ports of the 49 signal pad nets are their bond pads on TopMetal2); 0 router violations; antenna passes | signoff routing and antenna, run 32 |
+| LVS | clean | passes, 28 of 28 items (macros and I/O cells as the kit's black boxes) | signoff lvs, run 32 |
+| DRC | clean | passes: no marker of the kit's deck or its density rules (extra rules left out, as at a release) | signoff drc, run 32 |
+| Global-route overflow | 0 | 0 after the first route and after every repair of the stage | flow log, run 32 |
+| Detailed route and antennas | clean | 0 violations after 24 iterations, 0 antenna nets; every ECO route 0 and 0 | flow and ECO logs, run 32 |
+| Static IR drop at the workload's power | 1.6% | 0.64% (7.7 mV) | signoff ir, run 32 |
+| Static IR drop at 1.25 x peak power (map window of imaging, 178.5 mW) | 2% per rail | VDD 1.856%, VSS 1.083% (estimate: typical corner, SRAM power from the typical Liberty) | `scripts/ir_drop.tcl` on simulated activity, run 32 |
+| Idle standard-cell power | 15% of full load | 5.78% (estimate, typical corner) | `scripts/idle_power.tcl` on simulated activity, run 32 |
+| Core insertion delay from the `clk` pad | 3.5 ns | 3.436 ns (slow, with OCV, extracted; earliest sink 2.049 ns) | `scripts/insertion_delay.tcl`, run 32 |
+| Hold buffers | 8% of cell area | 2.35% | `scripts/hold_buffers.tcl`, run 32 |
+| Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl`, run 32 |
+| Scan shift through every chain, no macro enabled in test mode | required | passes | `scripts/scan_shift_sim.py`, run 32 |
 | No control output unknown after reset (four-state) | required | passes; fails as it must with `trst_n` high | `scripts/power_up_sim.sh` |
-| Starting utilization | 53% | 52.4% (60.4% at the end) | `scripts/utilization.tcl`, run 8 |
-| Macro area | at least 1,443,000 um2 | 1,443,466 um2 | signoff placement, run 8 |
+| Starting utilization | 53% | 52.43% (61.54% at the end) | `scripts/utilization.tcl`, run 32 |
+| Die area | 7,824,000 um2 | 7,823,209 um2 (2,797 um square) | signoff figures, run 32 |
+| Macro area | at least 1,443,000 um2 | 1,443,466 um2 | signoff placement, run 32 |
 | Corridor cell density | 50% | 38 to 40% | `scripts/check_floorplan.tcl`, CI |
 
 The power figures take their activity from gate-level simulation of the
-bench on run 8's routed netlist, in windows of idle, imaging, map and BIST;
+bench on run 32's routed netlist, in windows of idle, imaging, map and BIST;
 figures that include SRAM power are estimates, since the macros have one
 energy per access in the typical Liberty only.
 
@@ -86,33 +81,34 @@ energy per access in the typical Liberty only.
 
 Closed: the specification, interface, review, integration and test
 documents; the bit-accurate model and its test; the frozen RTL; the
-self-checking testbench with 99% line and 98% branch coverage and 27 of 30
-mutants caught; the four mode constraints; the flow from synthesis to GDS
-with the designed floorplan, pad ring, power grid, scan stitching, clock root
-cluster and branch balancing; a global route without overflow, a detailed
-route without violations and an antenna repair that sign-off's antenna check
-passes (run 26); an ECO that repairs the routed chip on extracted parasitics
-in every mode and routes only the changed nets (run 28); the hand-off views
-with their read-back (`make views`, 18 of 18) and the BIST simulation on the
-final netlist (`make bist-sim`), both on run 28; the project's own
-scan, power-up, power, IR, insertion, hold-buffer and utilization checks; and
-on run 28 the sign-off command's bench, gate-level, equivalence, coverage,
-mutant, hold, clock, power, IR, LVS, DRC, antenna, placement, grid, macro,
-corner, parasitics, constraint, exception and SDC checks.
+self-checking testbench with 99% line and 98% branch coverage; the four mode
+constraints; the flow from synthesis to GDS with the designed floorplan, pad
+ring, power grid, scan stitching, clock root cluster and branch balancing; a
+global route without overflow, a detailed route without violations and an
+antenna repair that sign-off's antenna check passes; an ECO that repairs the
+routed chip on extracted parasitics in every mode and routes only the
+changed nets; the hand-off views with their read-back (`make views`, 18 of
+18) and the BIST simulation on the final netlist (`make bist-sim`), both on
+run 32; and on run 32 the sign-off command's setup, hold, crossing, bench,
+gate-level, equivalence, coverage, mutant, power, IR, DRC, LVS, antenna,
+placement, grid, macro, corner, parasitics, constraint, exception and SDC
+checks.
 
 Open, with the cause in the records and each figure in `signoff/pending`:
-setup on run 28 (-0.25 ns on four endpoints; met with hold in run 30,
-which has been through the timing checks alone); slew and
-capacitance at the SRAMs' BIST pins and on scan-enable fanout buffers; the
-routing check's count of the pad nets at the bond pads on TopMetal2; the
-crossings check on the scan chain ends and the synchronizer stage of the
-present stitch; the branch balance by delay chains (finding L8); one
-`make signoff` from a clean checkout, timed end to end; and release 1.0,
-which waits for a routed database that closure signs off. On run 28 each
-ECO pass took 10 to 50 minutes and the full sign-off run 67 minutes
-with 10 jobs, the decks included; the whole `make signoff` from a
-clean checkout has not been timed. The sign-off decks leave out the kit's
-extra rules, as a release does on a die of over 10,000 cells. The design review keeps the
+clock-pin slew at four read registers of `bin_lo`, whose clock leaf is
+driven from the root cluster about 500 um away; slew and capacitance on one
+fanout net of the decimator and on the scan-enable fanout buffers; the
+routing check's count of the pad nets, whose ports are their bond pads on
+TopMetal2 (kept, since a bond pad's port is its top-metal opening); the
+branch balance by delay chains (finding L8); and release 1.0. The stitch
+follows the placement, and runs 31 and 32 of the same scripts on two
+machines placed differently, so the crossing list of chain ends in
+`signoff/magdalena.toml` has to be renewed from the chain listing when a
+build places differently. The hand-off SPEF of `make views` times the
+slow corner 0.27 ns worse than the sign-off command's own extraction on
+one path (`csm0_addr[8]`, -0.269 ns against +0.028 ns); the cause has not
+been found. The sign-off decks leave out the kit's extra rules, as a
+release does on a die of over 10,000 cells. The design review keeps the
 layout findings L1 to L10, the review of the column inset and the review of
 the channel changes.
 
