@@ -118,8 +118,9 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
 mutant checks, the model's own test, and the flow from an empty build through
 global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 5 minutes 45
-seconds on a clean clone of commit 6e4cde9 with an empty HOME.
+and `signoff run --early` on the placed database. It took 10 minutes 54
+seconds on a clean clone of commit da53917 with an empty HOME, on the
+machine of run 32.
 
 | Command | Result |
 |---|---|
