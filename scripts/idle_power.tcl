@@ -34,8 +34,13 @@ if {[info exists ::env(LIMIT)]} {
 read_db $database
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The flow and the sign-off time the cells with the platform's copy of their
+# Liberty, an earlier revision than the kit's, whose delays differ by up to
+# 0.3 ns on a path
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

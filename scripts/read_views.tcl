@@ -7,6 +7,11 @@ set corner $::env(CORNER)
 set views  $::env(VIEWS)
 
 set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The flow and the sign-off time the cells with the platform's copy of their
+# Liberty, an earlier revision than the kit's, whose delays differ by up to
+# 0.3 ns on a path
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
            RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
@@ -41,17 +46,17 @@ proc read_view {command} {
 
 switch $corner {
   slow {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
     foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib }
   }
   typ {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
     foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib }
   }
   fast {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
     foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib }
   }

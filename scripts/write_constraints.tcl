@@ -7,6 +7,11 @@ set database $::env(DATABASE)
 set views    $::env(VIEWS)
 
 set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The flow and the sign-off time the cells with the platform's copy of their
+# Liberty, an earlier revision than the kit's, whose delays differ by up to
+# 0.3 ns on a path
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
            RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
@@ -14,7 +19,7 @@ set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # Design
 # ------------------------------------------------------------------------------
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib }
 
