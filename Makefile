@@ -109,29 +109,41 @@ OPENROAD_SCRIPT = openroad -exit -no_init -threads $(THREADS)
 # mode in a session of its own on the parasitics extracted from the database
 # before it, and then routes the nets that changed. A pass times the nets
 # that its earlier modes changed without wire load, so the next pass repairs
-# them on their extraction. Then the final report and stream of the repaired
-# layout, and the net names.
-ECO_MODES  = func shift capture bist
-ECO_PASSES = 1 2 3
-ECO_LOGS   = $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(ECO_VARIANT)
+# them on their extraction. The final pass adds no buffer sized from an
+# estimate. Then the final report and stream of the repaired layout, and the
+# net names. ECO_START=N starts again from the routed database of pass N-1.
+ECO_MODES      = func shift capture bist
+ECO_PASSES     = 1 2 3 4
+ECO_FINAL_PASS = 4
+ECO_START      = 1
+ECO_LOGS       = $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(ECO_VARIANT)
 
 eco: layout
 	mkdir -p $(RESULTS)
 	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_2_yosys.v $(RESULTS)/
-	ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/scan.odb \
-	  $(OPENROAD_SCRIPT) flow/eco_scan.tcl > $(RESULTS)/eco_scan.log 2>&1 || (tail -20 $(RESULTS)/eco_scan.log; exit 1)
+	if [ $(ECO_START) -le 1 ]; then \
+	  ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/scan.odb \
+	    $(OPENROAD_SCRIPT) flow/eco_scan.tcl > $(RESULTS)/eco_scan.log 2>&1 || { tail -20 $(RESULTS)/eco_scan.log; exit 1; }; \
+	fi
 	grep -h "moved\|^Nets changed" $(RESULTS)/eco_scan.log
 	input=$(RESULTS)/scan.odb; \
 	for pass in $(ECO_PASSES); do \
+	  if [ $$pass -lt $(ECO_START) ]; then \
+	    input=$(RESULTS)/pass$${pass}_routed.odb; \
+	    test -f $$input || { echo "$$input does not exist: start from an earlier pass"; exit 1; }; \
+	    continue; \
+	  fi; \
+	  final=$$([ $$pass = $(ECO_FINAL_PASS) ] && echo 1 || echo 0); \
 	  for mode in $(ECO_MODES); do \
 	    stem=$(RESULTS)/pass$${pass}_$$mode; \
 	    ECO_INPUT=$$input SPEF_STEM=$$stem \
 	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$${pass}_$$mode \
 	      > /dev/null || exit 1; \
-	    MODE=$$mode ECO_INPUT=$$input SPEF_STEM=$$stem ECO_OUTPUT=$$stem.odb \
+	    MODE=$$mode ECO_FINAL=$$final ECO_INPUT=$$input SPEF_STEM=$$stem ECO_OUTPUT=$$stem.odb \
 	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$${pass}_$$mode \
 	      > /dev/null || { tail -20 $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; exit 1; }; \
-	    grep -h "^before\|^repaired\|^Long\|^Cells\|^Nets changed" $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; \
+	    grep -h "^before\|^repaired\|^Long\|^Macro inputs\|^Clock net\|^Pins over\|^Cells\|^Nets changed" \
+	      $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; \
 	    input=$$stem.odb; \
 	  done; \
 	  ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/pass$${pass}_routed.odb \
@@ -215,11 +227,17 @@ checks:
 	exit $$status
 
 # Sign-off of the whole chip from the final layout, with its figures
-# recorded, and then the project's own checks
+# recorded, and the project's own checks beside it. The sign-off's longest
+# check (LVS, over an hour) sets the time, so it gets ten jobs and the checks
+# the other cores.
 signoff: final-gds
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) -D variant=$(ECO_VARIANT) -j 12 --record --out build/signoff/magdalena || status=1; \
+	$(SIGNOFF) -D variant=$(ECO_VARIANT) -j 10 --record --out build/signoff/magdalena \
+	  > build/signoff/magdalena.log 2>&1 & signoff=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	wait $$signoff || status=1; \
+	tail -40 build/signoff/magdalena.log; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set clock_fanout_limit 8
-set clock_sink_slew    [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.2}]
+set clock_sink_slew    [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.17}]
 
 # Antenna diodes on a clock net are no loads of its driver
 proc clock_loads {net} {
@@ -129,20 +129,32 @@ foreach net [$block getNets] {
 puts "Clock buffers split: $split"
 
 # ------------------------------------------------------------------------------
-# Register clock pins on trunk nets
+# Slow register clock pins
 # ------------------------------------------------------------------------------
 
 # The tree builder leaves some registers on a net that also feeds the next
 # level of buffers, so their clock pin sees the whole trunk wire (448 ps of
-# slew at a csm3 read register, run 26). The slow ones of each such net get a
-# buffer of the net's own leaf size at their centre, which puts them one
-# level down, as their neighbours are.
+# slew at a csm3 read register, run 26). It can also leave a leaf buffer at
+# the root cluster with a few of its registers 500 um away (219 ps at the
+# typical corner at bin_lo read registers, run 32). The slow pins of such a
+# net get a buffer at their centre, of the net's own leaf size on a trunk and
+# of the driver's size on a leaf, so that only the buffer's input sees the
+# long wire.
+proc free_name {block stem} {
+  for {set index 0} {[$block findInst $stem$index] ne "NULL" || [$block findNet clknet_eco_$index] ne "NULL"} {incr index} {}
+  return $stem$index
+}
+
 set buffered 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
+  set driver [clock_driver $net]
   set leaf_master ""
+  if {$driver ne "" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set leaf_master [[$driver getInst] getMaster]
+  }
   set slow {}
   foreach iterm [clock_loads $net] {
     set inst [$iterm getInst]
@@ -162,9 +174,9 @@ foreach net [$block getNets] {
     continue
   }
   lassign [load_centre $slow] x y
-  set name clkbuf_eco_$buffered
+  set name [free_name $block clkbuf_eco_]
   set buffer [new_clock_buffer $block $leaf_master $name $x $y]
-  set leaf_net [odb::dbNet_create $block clknet_eco_$buffered]
+  set leaf_net [odb::dbNet_create $block clknet_eco_[string range $name 11 end]]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $leaf_net
@@ -175,7 +187,7 @@ foreach net [$block getNets] {
   puts "Clock net [$net getName]: [llength $slow] register clock pins moved below $name"
   incr buffered
 }
-puts "Clock buffers added under trunk nets: $buffered"
+puts "Clock buffers added at slow register clock pins: $buffered"
 
 # ------------------------------------------------------------------------------
 # BIST clock pins of the macros

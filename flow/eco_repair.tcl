@@ -98,7 +98,7 @@ proc check_rows {check margin} {
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
       lappend rows [list $pin $limit $value]
-    } elseif {![regexp {^(|max slew|max capacitance|Pin\s.*|-+)$} $line]} {
+    } elseif {![regexp {^(|max slew|max capacitance|max fanout|Pin\s.*|-+)$} $line]} {
       error "unparsed line in $file: $line"
     }
   }
@@ -173,13 +173,49 @@ foreach name [check_rows -max_slew 0.9] {
 puts "Macro inputs given a buffer beside the pin: $count"
 
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# The buffers that repair_design and rebuffering add are sized from the
+# placement estimate, and a net of the last pass is never extracted before
+# sign-off. Run 32's last pass left a sg13g2_buf_1 fanout buffer on 497 fF of
+# wire round a ring column, and another on the scan-enable nets at 461 fF.
+# The final pass therefore fixes slew and capacitance only by the buffers
+# above, which are sized on the extraction, and repairs setup by sizing.
+#
+# The resizer counts antenna diodes as fanout, and sign-off does not. On the
+# final pass of run 33 a long-wire buffer with eight gates and eight diodes
+# was split by repair_design into three sg13g2_buf_1, one of them on 410 fF,
+# so the final pass only reports the pins over the Liberty's fanout limit of
+# 8 when the diodes are left out.
+set final_pass [expr {[info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL)}]
+if {$final_pass} {
+  set fanout_over 0
+  foreach name [check_rows -max_fanout 1.0] {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set loads [$net getBTermCount]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      puts "Fanout over the limit without diodes: $name ($loads)"
+      incr fanout_over
+    }
+  }
+  puts "Pins over the fanout limit without diodes: $fanout_over"
+} else {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 
 # Buffer removal merged loads onto one driver up to a fanout of 19 in the
 # first round, so the setup repair keeps every buffer. It also strings
 # sg13g2_buf_1 rebuffers in series, up to 20 of them on a setup path of
 # csm2_addr[7], and chains of four or more are removed again.
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -verbose
+if {$final_pass} {
+  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -skip_buffering \
+    -skip_gate_cloning -verbose
+} else {
+  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -verbose
+}
 set chained_rebuffers {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {

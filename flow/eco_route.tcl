@@ -30,9 +30,12 @@ source [file join [file dirname [info script]] route_layers.tcl]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route.drc.rpt -verbose 1 \
   {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]]
+# Each round of antenna repair costs a detailed route of the whole chip (5 to
+# 6 minutes), and run 32's ECO routes took three rounds to settle 5, 2 and 1
+# nets. The diodes are therefore sized with a 20% margin on the ratio.
 detailed_route {*}$route_args
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
 }
 check_antennas
