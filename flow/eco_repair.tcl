@@ -210,11 +210,16 @@ if {$final_pass} {
 # first round, so the setup repair keeps every buffer. It also strings
 # sg13g2_buf_1 rebuffers in series, up to 20 of them on a setup path of
 # csm2_addr[7], and chains of four or more are removed again.
+#
+# The final pass's route moves wires round the changed nets, and run 34's
+# sign-off found a lane path at -0.006 ns where this repair had met its zero
+# margin, so the final pass keeps 0.03 ns of setup.
+set setup_margin [expr {$final_pass ? 0.03 : 0.0}]
 if {$final_pass} {
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -skip_buffering \
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_buffering \
     -skip_gate_cloning -verbose
 } else {
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
 }
 set chained_rebuffers {}
 foreach inst [$block getInsts] {
@@ -253,7 +258,7 @@ puts "Rebuffers in chains of four or more: [llength $chained_rebuffers]"
 if {[llength $chained_rebuffers] > 0} {
   remove_buffers {*}$chained_rebuffers
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 \
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin \
   -max_buffer_percent 20 -verbose
 
 # The resizer stops on inputs that need more than about 1.5 ns, such as the
