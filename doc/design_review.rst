@@ -351,17 +351,19 @@ table with the run that closes it, or with the reason it does not hold.
      - Repair on global-route parasitics and antenna repair are turned on,
        and the ECO repairs slew, capacitance and setup on extracted
        parasitics, with strong buffers at drivers of detoured nets, which
-       the placement estimate does not show
-     - Run 28, sign-off electrical and slack
-     - See the run record
+       the placement estimate does not show. Its final pass adds no buffer
+       sized from an estimate
+     - Run 35, sign-off electrical and slack (``runs/2026-12-23-final-pass.rst``)
+     - Closed
    * - L7
      - Clock-pin slew up to 374 ps at the typical corner
      - The clock paths get a slew limit of 0.22 ns at the slow corner in the
        flow constraints, and the read registers of ``bin_hi`` now stand at
-       their macro instead of far along channel B. The ECO buffers registers
-       left on trunk nets and splits clock buffers over fanout 8
-     - Run 28, sign-off clocks
-     - See the run record
+       their macro instead of far along channel B. The ECO buffers slow
+       registers on trunk nets and on long leaves, and splits clock buffers
+       over fanout 8
+     - Run 35, sign-off clocks (96.6 ps at the worst pin)
+     - Closed
    * - L8
      - Short branches are balanced by chains of up to ten ``sg13g2_buf_4``
        at their tops, which OCV derates as skew

@@ -318,7 +318,7 @@ In shift ``trst_n`` and ``rst_n`` are static (section 5). The inputs are timed
 with the drive of an ``sg13g2_buf_4``. The host outputs and ``tdo`` are timed
 into 10 pF and the PDM clocks into 24 pF. These board loads lie above the
 pads' Liberty maximum capacitance, although inside their delay tables, and the
-sign-off configuration lists those pad pins with that reason. The routed timing of run 32 meets these budgets at every port in every
+sign-off configuration lists those pad pins with that reason. The routed timing of run 35 meets these budgets at every port in every
 mode, at the slow, typical and fast corners.
 
 
@@ -376,12 +376,10 @@ integration window.
 7. Open items
 =============
 
-The chip is not signed off. The views built so far are those of run 32,
-whose route is clean and whose timing meets every mode, but which misses
-the clock-pin slew limit at four registers and the slew and capacitance
-limits on two fanout nets, so they are not for tape-out. The hand-off SPEF
-times one path at the slow corner about 0.3 ns worse than the sign-off
-command's extraction, and the cause has not been found. Every
+The chip is not signed off. The views built so far are those of run 35,
+whose sign-off run passes every check but one item of routing, which
+counts the bond pads on TopMetal2 as signal ports above Metal5, so the
+chip has not been released. Every
 miss of the last sign-off run, with its figure and its cause, stands in the
 sign-off's list of open items, ``signoff/pending``, which is the record of
 what is open. No scan pattern generator exists in the project, so no patterns

@@ -470,6 +470,7 @@ with the other hand-off views. The chains are stitched again in each layout,
 so their lengths, segments and positions change from run to run, and two
 builds of the same scripts on different machines (runs 31 and 32) placed
 and stitched differently. The figures of this section are those of run 32,
+whose stitch run 35 keeps,
 and patterns are generated from the listing of the database that is
 delivered.
 
@@ -543,9 +544,9 @@ table.
    * - Testbench ``bist_idle`` on the final netlist of run 8, functional cell
        models, four runs
      - 5,129 in each
-   * - Netlist BIST simulation (``make bist-sim``) on the final netlist of
-       run 32
-     - 5,129 (request to done seen after 5,266)
+   * - Netlist BIST simulation (``make bist-sim``) on the final netlists of
+       runs 32 and 35
+     - 5,129 (request to done seen after 5,266) in each
 
 
 ======================
@@ -553,7 +554,8 @@ table.
 ======================
 
 The test structures have been checked as the following table lists. Every
-entry comes from the checks of run 32.
+entry comes from the checks of run 32, and run 35's checks gave the same
+results.
 
 .. list-table::
    :header-rows: 1

@@ -43,6 +43,9 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 30   3af8f2a  ECO, 5th pass, routed    +0.026    0         +0.059     0         0                  2026-12-22-eco.rst
 31   6e4cde9  ECO, 1st pass, routed    -0.273    -1.42     -0.211     0         0                  2026-12-22-clean-build.rst
 32   c1c25f9  make signoff, sign-off   +0.002    0         +0.045     0         0       1.24 mm2   2026-12-22-signoff.rst
+33   31696d4  final pass, routed       +0.002    0         +0.081     0         0                  2026-12-23-final-pass.rst
+34   31696d4  final pass, sign-off     -0.006    -0.006    +0.045     0         0       1.24 mm2   2026-12-23-final-pass.rst
+35   2410d21  final pass, sign-off     +0.051    0         +0.045     0         0       1.24 mm2   2026-12-23-final-pass.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -105,3 +108,8 @@ Run 32 is ``make signoff`` from a clean checkout on a second machine
 (scripts of commit db155a0 with the ``Makefile`` and chain-end list of
 commit c1c25f9): its slack and hold are the sign-off command's (hold at
 the fast corner), its DRC the sign-off decks'.
+Runs 33 to 35 run only the final ECO pass on the third pass's routed
+database of run 32. Run 33 gives the repair's own slack and the router's
+count (its final pass still called ``repair_design``, which commit 31696d4
+removed from that pass); runs 34 and 35 give the sign-off command's slack
+(hold at the fast corner) and the sign-off decks' DRC.

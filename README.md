@@ -9,25 +9,24 @@ per band, which it sends over an 8-bit host link. The core runs at 115.2 MHz.
 The chip holds 12 SRAMs, a 69-pad ring, eight scan chains entered through a
 JTAG TAP and a March C- BIST of all twelve memories.
 
-The chip is not signed off. Run 32 (`runs/2026-12-22-signoff.rst`) is
-`make signoff THREADS=14` from a clean checkout of commit db155a0, with the
-`Makefile` and the chain-end list of commit c1c25f9 put in before the run
-reached them. It took 5 hours 2 minutes from an empty build to the sign-off
-verdict. Its sign-off run meets setup and hold in every mode at the slow,
-typical and fast corners (worst setup +0.002 ns, worst hold +0.045 ns,
-both with 5% OCV on extracted parasitics), and passes crossings, IR,
-power, DRC with density, LVS, the bench on the final netlist,
-equivalence, coverage and mutants. It misses the clock-pin slew limit at
-four read registers of `bin_lo` (218.7 ps against 150 ps at the typical
-corner), slew and capacitance on one fanout net of the decimator and on the
-scan-enable fanout buffers, and the routing check counts the 49 pad nets,
-whose ports are their bond pads on TopMetal2. Release 1.0 has not been
-made: its run was stopped when the machine ran short of memory beside the
-sign-off run, and it cannot pass while items are open.
+The chip is not signed off, and one item is open. Run 35
+(`runs/2026-12-23-final-pass.rst`) is the layout of run 32, which was
+`make signoff THREADS=14` from a clean checkout of commit db155a0
+(`runs/2026-12-22-signoff.rst`), with the final ECO pass of commit 2410d21
+run on its third pass's routed database (`make eco ECO_START=4`), then the
+stream, seal ring, fill and `make signoff`. Its sign-off run gives SIGNOFF
+OPEN: every check passes but the routing check's `top_layer` item, which
+counts the 49 signal pad nets because their ports are their bond pads on
+TopMetal2. Setup and hold are met in every mode at the slow, typical and
+fast corners (worst setup +0.051 ns, worst hold +0.045 ns, both with 5% OCV
+on extracted parasitics), and clocks, electrical, crossings, IR, power, DRC
+with density, LVS, the bench on the final netlist, equivalence, coverage
+and mutants pass. A `make signoff` from a clean checkout of the current
+scripts has not been run yet, and release 1.0 has not been made.
 
-![Routed chip, run 32](runs/2026-12-22-signoff/routed.png)
+![Routed chip, run 35](runs/2026-12-23-final-pass/routed.png)
 
-The picture shows the routing of run 32: two SRAM columns with their pin
+The picture shows the routing of run 35: two SRAM columns with their pin
 channels, the crossbar running east and west on Metal5 over both columns,
 the corridor of multiply-accumulate lanes between them, the south band of
 capture, decimator, frame unit, BIST and host link above `comb_ram` and
@@ -42,38 +41,38 @@ its figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | signoff bench, run 32 |
-| BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | signoff bench, run 32 |
-| BIST shown on the final netlist | required | passes (gatesim); `make bist-sim`: status 0x14093000 (5,129 cycles, request to done 5,266), and the planted `auto_ram` fault reported against that macro alone | signoff gatesim and `scripts/bist_sim.py`, run 32 |
-| Bench on the synthesized and final netlists | every run passes | 14 of 14 | signoff gatesim, run 32 |
-| Equivalence, final netlist to synthesis | proved | 6 of 6 | signoff equiv, run 32 |
-| Clock-domain crossings | every one listed and built | passes (the chain ends of run 32's stitch listed) | signoff crossings, run 32 |
-| Coverage of lines and branches | 90% | 99.96% of lines, 99.56% of branches | signoff coverage, run 32 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) in control logic | signoff mutants, run 32 |
-| Setup, every mode, slow corner, routed | 0 ns | +0.002 ns in func, bist and capture, +7.697 ns in shift; no negative endpoint at any corner | signoff slack, run 32 |
-| Hold, every mode, slow and fast, routed | 0 ns | +0.045 ns (func and bist, fast), +0.084 ns capture, +0.068 ns shift; +0.237 ns at the slow corner | signoff slack, run 32 |
-| Clock-pin slew | 150 ps (typical) | 218.7 ps at 4 of 8,513 pins (`bin_lo` read registers) | signoff clocks, run 32 |
-| Slew, capacitance and fanout | the Liberty's and 300 fF | 18 pins over slew (worst 3.138 ns against 2.507 ns), 2 to 4 pins over capacitance (worst 496.5 fF) | signoff electrical, run 32 |
-| Routing and antennas, sign-off | clean | routing 5 of 6 items (top_layer: the ports of the 49 signal pad nets are their bond pads on TopMetal2); 0 router violations; antenna passes | signoff routing and antenna, run 32 |
-| LVS | clean | passes, 28 of 28 items (macros and I/O cells as the kit's black boxes) | signoff lvs, run 32 |
-| DRC | clean | passes: no marker of the kit's deck or its density rules (extra rules left out, as at a release) | signoff drc, run 32 |
-| Global-route overflow | 0 | 0 after the first route and after every repair of the stage | flow log, run 32 |
-| Detailed route and antennas | clean | 0 violations after 24 iterations, 0 antenna nets; every ECO route 0 and 0 | flow and ECO logs, run 32 |
-| Static IR drop at the workload's power | 1.6% | 0.64% (7.7 mV) | signoff ir, run 32 |
-| Static IR drop at 1.25 x peak power (map window of imaging, 178.5 mW) | 2% per rail | VDD 1.856%, VSS 1.083% (estimate: typical corner, SRAM power from the typical Liberty) | `scripts/ir_drop.tcl` on simulated activity, run 32 |
-| Idle standard-cell power | 15% of full load | 5.78% (estimate, typical corner) | `scripts/idle_power.tcl` on simulated activity, run 32 |
-| Core insertion delay from the `clk` pad | 3.5 ns | 3.436 ns (slow, with OCV, extracted; earliest sink 2.049 ns) | `scripts/insertion_delay.tcl`, run 32 |
-| Hold buffers | 8% of cell area | 2.35% | `scripts/hold_buffers.tcl`, run 32 |
-| Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl`, run 32 |
-| Scan shift through every chain, no macro enabled in test mode | required | passes | `scripts/scan_shift_sim.py`, run 32 |
+| Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | signoff bench, run 35 |
+| BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | signoff bench, run 35 |
+| BIST shown on the final netlist | required | passes (gatesim); `make bist-sim`: status 0x14093000 (5,129 cycles, request to done 5,266), and the planted `auto_ram` fault reported against that macro alone | signoff gatesim and `scripts/bist_sim.py`, run 35 |
+| Bench on the synthesized and final netlists | every run passes | 14 of 14 | signoff gatesim, run 35 |
+| Equivalence, final netlist to synthesis | proved | 6 of 6 | signoff equiv, run 35 |
+| Clock-domain crossings | every one listed and built | passes (the chain ends of run 32's stitch listed) | signoff crossings, run 35 |
+| Coverage of lines and branches | 90% | 99.96% of lines, 99.56% of branches | signoff coverage, run 35 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) in control logic | signoff mutants, run 35 |
+| Setup, every mode, slow corner, routed | 0 ns | +0.051 ns in func, bist and capture, +7.696 ns in shift; no negative endpoint at any corner | signoff slack, run 35 |
+| Hold, every mode, slow and fast, routed | 0 ns | +0.045 ns (func and bist, fast), +0.084 ns capture, +0.068 ns shift; +0.237 ns at the slow corner | signoff slack, run 35 |
+| Clock-pin slew | 150 ps (typical) | 96.6 ps at the worst pin (218.7 ps in run 32) | signoff clocks, run 35 |
+| Slew, capacitance and fanout | the Liberty's | no pin over in any mode | signoff electrical, run 35 |
+| Routing and antennas, sign-off | clean | routing 5 of 6 items (top_layer: the ports of the 49 signal pad nets are their bond pads on TopMetal2); 0 router violations; antenna passes | signoff routing and antenna, run 35 |
+| LVS | clean | passes, 28 of 28 items (macros and I/O cells as the kit's black boxes) | signoff lvs, run 35 |
+| DRC | clean | passes: no marker of the kit's deck or its density rules (extra rules left out, as at a release) | signoff drc, run 35 |
+| Global-route overflow | 0 | 0 after the first route and after every repair of the stage | flow log, run 32 (the layout of run 35) |
+| Detailed route and antennas | clean | 0 violations after 24 iterations, 0 antenna nets; every ECO route 0 and 0 | flow and ECO logs, runs 32 and 35 |
+| Static IR drop at the workload's power | 1.6% | 0.64% (7.7 mV) | signoff ir, run 35 |
+| Static IR drop at 1.25 x peak power (map window of imaging, 177.0 mW) | 2% per rail | VDD 1.845%, VSS 1.069% (estimate: typical corner, SRAM power from the typical Liberty) | `scripts/ir_drop.tcl` on simulated activity, run 35 |
+| Idle standard-cell power | 15% of full load | 5.79% (estimate, typical corner) | `scripts/idle_power.tcl` on simulated activity, run 35 |
+| Core insertion delay from the `clk` pad | 3.5 ns | 3.407 ns (slow, with OCV, extracted; earliest sink 2.033 ns) | `scripts/insertion_delay.tcl`, run 35 |
+| Hold buffers | 8% of cell area | 2.35% | `scripts/hold_buffers.tcl`, run 35 |
+| Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl`, run 35 |
+| Scan shift through every chain, no macro enabled in test mode | required | passes | `scripts/scan_shift_sim.py`, run 35 |
 | No control output unknown after reset (four-state) | required | passes; fails as it must with `trst_n` high | `scripts/power_up_sim.sh` |
-| Starting utilization | 53% | 52.43% (61.54% at the end) | `scripts/utilization.tcl`, run 32 |
-| Die area | 7,824,000 um2 | 7,823,209 um2 (2,797 um square) | signoff figures, run 32 |
-| Macro area | at least 1,443,000 um2 | 1,443,466 um2 | signoff placement, run 32 |
+| Starting utilization | 53% | 52.43% (61.55% at the end) | `scripts/utilization.tcl`, run 35 |
+| Die area | 7,824,000 um2 | 7,823,209 um2 (2,797 um square) | signoff figures, run 35 |
+| Macro area | at least 1,443,000 um2 | 1,443,466 um2 | signoff placement, run 35 |
 | Corridor cell density | 50% | 38 to 40% | `scripts/check_floorplan.tcl`, CI |
 
 The power figures take their activity from gate-level simulation of the
-bench on run 32's routed netlist, in windows of idle, imaging, map and BIST;
+bench on run 35's routed netlist, in windows of idle, imaging, map and BIST;
 figures that include SRAM power are estimates, since the macros have one
 energy per access in the typical Liberty only.
 
@@ -86,31 +85,25 @@ constraints; the flow from synthesis to GDS with the designed floorplan, pad
 ring, power grid, scan stitching, clock root cluster and branch balancing; a
 global route without overflow, a detailed route without violations and an
 antenna repair that sign-off's antenna check passes; an ECO that repairs the
-routed chip on extracted parasitics in every mode and routes only the
-changed nets; the hand-off views with their read-back (`make views`, 18 of
-18) and the BIST simulation on the final netlist (`make bist-sim`), both on
-run 32; and on run 32 the sign-off command's setup, hold, crossing, bench,
-gate-level, equivalence, coverage, mutant, power, IR, DRC, LVS, antenna,
-placement, grid, macro, corner, parasitics, constraint, exception and SDC
-checks.
+routed chip on extracted parasitics in every mode, routes only the changed
+nets and ends with a pass that adds no buffer sized from an estimate; the
+hand-off views with their read-back (`make views`, 18 of 18) and the BIST
+simulation on the final netlist (`make bist-sim`), both on run 35; and on
+run 35 every check of the sign-off command but one item of routing.
 
-Open, with the cause in the records and each figure in `signoff/pending`:
-clock-pin slew at four read registers of `bin_lo`, whose clock leaf is
-driven from the root cluster about 500 um away; slew and capacitance on one
-fanout net of the decimator and on the scan-enable fanout buffers; the
-routing check's count of the pad nets, whose ports are their bond pads on
-TopMetal2 (kept, since a bond pad's port is its top-metal opening); the
-branch balance by delay chains (finding L8); and release 1.0. The stitch
-follows the placement, and runs 31 and 32 of the same scripts on two
-machines placed differently, so the crossing list of chain ends in
+Open, with the cause in the records and the figure in `signoff/pending`:
+the routing check's count of the pad nets, whose ports are their bond pads
+on TopMetal2. The row is kept, since a bond pad's port is its top-metal
+opening and every routed signal wire stays on Metal1 to Metal5. Also open:
+a `make signoff` from a clean checkout with the final ECO pass; the branch
+balance by delay chains (finding L8); and release 1.0. The stitch follows
+the placement, and runs 31 and 32 of the same scripts on two machines
+placed differently, so the crossing list of chain ends in
 `signoff/magdalena.toml` has to be renewed from the chain listing when a
-build places differently. The hand-off SPEF of `make views` times the
-slow corner 0.27 ns worse than the sign-off command's own extraction on
-one path (`csm0_addr[8]`, -0.269 ns against +0.028 ns); the cause has not
-been found. The sign-off decks leave out the kit's extra rules, as a
-release does on a die of over 10,000 cells. The design review keeps the
-layout findings L1 to L10, the review of the column inset and the review of
-the channel changes.
+build places differently. The sign-off decks leave out the kit's extra
+rules, as a release does on a die of over 10,000 cells. The design review
+keeps the layout findings L1 to L10, the review of the column inset and the
+review of the channel changes.
 
 ## Building and testing
 
@@ -118,16 +111,17 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
 mutant checks, the model's own test, and the flow from an empty build through
 global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 10 minutes 54
-seconds on a clean clone of commit da53917 with an empty HOME, on the
-machine of run 32.
+and `signoff run --early` on the placed database. It took 14 minutes 10
+seconds on a clean clone of commit 2410d21 with an empty HOME, on the
+machine of run 32, beside the sign-off run of run 35 (10 minutes 54
+seconds alone, on commit da53917).
 
 | Command | Result |
 |---|---|
 | `make ci` | the CI run described above |
 | `make layout` | synthesis to the routed, filled GDS in `build/flow` |
-| `make eco` | three passes of repair on the routed database's extracted parasitics in each sign-off mode, each routing the changed nets, then the final report and stream, in the flow variant `<variant>_eco` |
-| `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record`, and the project's own checks |
+| `make eco` | three passes of repair on the routed database's extracted parasitics in each sign-off mode and a final pass that adds no buffer sized from an estimate, each routing the changed nets, then the final report and stream, in the flow variant `<variant>_eco`; `ECO_START=N` starts again from pass N-1's routed database |
+| `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record` and the project's own checks beside it |
 | `make checks` | the project's own checks on the repaired database, the BIST simulation among them |
 | `make bist-sim` | the memory BIST on the final netlist through the TAP, with and without a planted `auto_ram` fault |
 | `make views` | GDS, LEF, Liberty and SPEF at each corner, netlist, flat SDC of each mode and the scan chain listing in `build/views`, each read back by its consumer |
