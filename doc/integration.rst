@@ -378,8 +378,9 @@ integration window.
 
 The chip is not signed off. The views built so far are those of run 35,
 whose sign-off run passes every check but one item of routing, which
-counts the bond pads on TopMetal2 as signal ports above Metal5, so the
-chip has not been released. Every
+counts the bond pads on TopMetal2 as signal ports above Metal5. The
+release run on the same database fails on that item alone, so the chip
+has not been released. Every
 miss of the last sign-off run, with its figure and its cause, stands in the
 sign-off's list of open items, ``signoff/pending``, which is the record of
 what is open. No scan pattern generator exists in the project, so no patterns

@@ -187,6 +187,21 @@ revision 0.1.3. With the platform's copy, run 32's views gave +0.002 ns at
 ``csm0_addr[4]``, as its sign-off did. The BIST log excerpt is in
 ``2026-12-23-final-pass/bist_sim.txt``.
 
+Release run
+===========
+
+``signoff run signoff/magdalena.toml -D variant=base_eco --release -j 12``
+ran alone on the machine on run 35's database from 01:45 to 02:55 and
+gave::
+
+  SIGNOFF FAIL magdalena (not signed off): 30 passed; failed: routing;
+  not applicable: frozen, rebuilt, levels
+
+A release admits no open item, so the routing check's ``top_layer`` item,
+open in the sign-off run, fails it. Every other check gave the sign-off
+run's result, and the release's record check passed 20 of 20 items against
+``runs/signoff.csv``. Release 1.0 is therefore not made.
+
 Not run
 =======
 

@@ -21,8 +21,10 @@ TopMetal2. Setup and hold are met in every mode at the slow, typical and
 fast corners (worst setup +0.051 ns, worst hold +0.045 ns, both with 5% OCV
 on extracted parasitics), and clocks, electrical, crossings, IR, power, DRC
 with density, LVS, the bench on the final netlist, equivalence, coverage
-and mutants pass. A `make signoff` from a clean checkout of the current
-scripts has not been run yet, and release 1.0 has not been made.
+and mutants pass. The release run (`signoff run --release`) on the same
+database gives SIGNOFF FAIL on that item alone, since a release admits no
+open item, so release 1.0 has not been made. A `make signoff` from a clean
+checkout of the current scripts has not been run yet.
 
 ![Routed chip, run 35](runs/2026-12-23-final-pass/routed.png)
 
