@@ -113,10 +113,9 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
 mutant checks, the model's own test, and the flow from an empty build through
 global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 14 minutes 10
-seconds on a clean clone of commit 2410d21 with an empty HOME, on the
-machine of run 32, beside the sign-off run of run 35 (10 minutes 54
-seconds alone, on commit da53917).
+and `signoff run --early` on the placed database. It took 12 minutes 40
+seconds on a clean clone of commit 64df2d2 with an empty HOME, alone on
+the machine of runs 32 to 35.
 
 | Command | Result |
 |---|---|
