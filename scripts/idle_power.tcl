@@ -33,40 +33,13 @@ if {[info exists ::env(LIMIT)]} {
 
 read_db $database
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-
-# The flow and the sign-off time the cells with the platform's copy of their
-# Liberty, an earlier revision than the kit's, whose delays differ by up to
-# 0.3 ns on a path
-set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set libraries [list \
-  $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set library $kit/sg13g2_sram/lib/[$master getName]_typ_1p20V_25C.lib
-  if {[$master isBlock] && $library ni $libraries} {
-    lappend libraries $library
-  }
-}
-foreach library $libraries {
-  if {![file isfile $library]} {
-    error "$library does not exist"
-  }
-  read_liberty $library
-}
+source [file join [file dirname [info script]] timing_inputs.tcl]
+read_corner_libraries typ
 
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-  set parasitics "extracted ($::env(SPEF))"
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set parasitics [read_parasitics]
 
 # ------------------------------------------------------------------------------
 # Activity windows

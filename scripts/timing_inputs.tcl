@@ -1,0 +1,46 @@
+# ==============================================================================
+# timing_inputs.tcl: Liberty and parasitics for the project's timing reports
+# ==============================================================================
+
+# The flow and the sign-off time the cells with the platform's copy of their
+# Liberty, an earlier revision than the kit's, whose delays differ by up to
+# 0.3 ns on a path. The I/O cells and the SRAMs of the database come from the
+# kit. A missing file is an error.
+proc read_corner_libraries {corner} {
+  set suffixes {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C}
+    typ  {typ_1p20V_25C   typ_1p2V_3p3V_25C}
+  }
+  if {![dict exists $suffixes $corner]} {
+    error "unknown corner $corner"
+  }
+  lassign [dict get $suffixes $corner] core io
+  set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  set libraries [list $cell_lib/sg13g2_stdcell_$core.lib $kit/sg13g2_io/lib/sg13g2_io_$io.lib]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set library $kit/sg13g2_sram/lib/[$master getName]_$core.lib
+    if {[$master isBlock] && $library ni $libraries} {
+      lappend libraries $library
+    }
+  }
+  foreach library $libraries {
+    if {![file isfile $library]} {
+      error "$library does not exist"
+    }
+    read_liberty $library
+  }
+}
+
+# The extraction named by SPEF, or else an estimate from placement; returns
+# the line that the reports print
+proc read_parasitics {} {
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    return "extracted ($::env(SPEF))"
+  }
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  return "estimated from placement"
+}
