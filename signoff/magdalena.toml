@@ -127,13 +127,13 @@ reason = "in test mode the reset synchronizers are bypassed so that the tester c
 
 # The chain ends follow the placement-ordered stitch, so this list is taken
 # from the listing of scripts/check_chains.tcl whenever the placement changes
-# (run 32). A chain that ends in host_clk needs no entry.
+# (run 36). A chain that ends in host_clk needs no entry.
 [[crossing]]
 scheme = "other"
-from   = ["u_core.u_host_link.u_output_fifo.storage[7][5]", "u_core.u_host_link.u_output_fifo.storage[2][6]",
-          "u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_im[28]",
-          "u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_im[21]", "u_core.u_tap.data_shift[9]",
-          "u_core.u_spectral.csm1_wdata[62]", "u_core.u_spectral.bin_lo_addr[8]"]
+from   = ["u_core.u_host_link.u_output_fifo.storage[3][5]", "u_core.u_host_link.u_output_fifo.storage[3][6]",
+          "u_core.u_spectral.u_pair_engine.u_float_accumulate.measure_im[19]",
+          "u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_im[20]", "u_core.u_tap.data_shift[13]",
+          "u_core.u_spectral.csm1_wdata[61]", "u_core.u_spectral.bin_lo_addr[8]"]
 to     = ["host_dout"]
 modes  = ["capture"]
 reason = "the last flops of the scan chains, as stitched in placement order, reach the host data pads through the scan-out selects while test_mode is 1; the tester reads them only in shift, one tester clock for all three trees"
