@@ -89,6 +89,10 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 # the pin. The macro margin is the wider one because the fast corner's limit
 # is the tighter one relative to its slews, and each pin is listed only at
 # its worst corner.
+#
+# The timer leaves the slack column of a fanout row empty where the slack
+# is -1 (run 36: "fanout16232/X  8  9  (VIOLATED)"), so the slack may be
+# missing; it is not used
 proc check_rows {check margin} {
   set file $::env(REPORTS_DIR)/eco_${::mode}[string map {- _} $check].rpt
   set count 1000
@@ -96,7 +100,7 @@ proc check_rows {check margin} {
   set rows {}
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S*) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
       lappend rows [list $pin $limit $value]
     } elseif {![regexp {^(|max slew|max capacitance|max fanout|Pin\s.*|-+)$} $line]} {
       error "unparsed line in $file: $line"
