@@ -368,9 +368,11 @@ table with the run that closes it, or with the reason it does not hold.
      - Short branches are balanced by chains of up to ten ``sg13g2_buf_4``
        at their tops, which OCV derates as skew
      - Shorten the latest branch rather than delay the others
-     - Not yet done. Run 32 records the branch means and chain lengths
-       (``runs/2026-12-22-signoff.rst``): pair's latest register lies
-       0.64 ns behind its mean, and the free branch takes 18 stages
+     - Not yet done. The cause is found (text below); the fix changes the
+       tree after its build and needs a new layout. Run 32 records the
+       branch means and chain lengths at the tree
+       (``runs/2026-12-22-signoff.rst``), and ``scripts/clock_branches.tcl``
+       reads them on the routed database
      - Open
    * - L9
      - IR drop of 2.24% at 1.25 times the peak
@@ -400,6 +402,53 @@ round the column, and the global router, with overflow allowed, went through
 the macros and the I/O cells instead. The margins themselves were not over
 capacity, so L1 and L3 have one cause: logic shared by several macros placed in
 the pin channels (L4). The inset strips and the blocked channels remove it.
+
+``scripts/clock_branches.tcl`` read run 35's routed database at the slow
+corner with its extraction. The latest registers of the chip are the 30
+interface registers of ``csm2`` and ``csm3`` in the pin channel between
+the two macros, in the pair branch, at up to 3.407 ns from the pad against
+a branch mean of 2.716 ns. Their three leaf buffers are fed by a level-7
+net of the pair tree whose driver stands south of ``auto_ram``, 324 to
+369 um away across ``auto_ram`` and ``csm3``. No vertical layer is open
+over a macro, so the net is routed round the column: 0.45 pF of wire,
+0.43 ns from the driver to the leaf inputs and 0.83 ns of slew there. The
+ring branch's read registers show the same on a smaller scale (feeders 466
+to 837 um away, 0.23 to 0.26 ns). In run 36, built from a clean checkout,
+the router took the same three feeders of ``csm2`` and ``csm3`` the short
+way (0.11 ns of wire, 0.24 ns of slew), and the latest registers are the
+ring branch's, fed from 625 to 837 um away (0.28 ns), at 2.911 ns against
+a branch mean of 2.680 ns; whether a feeder goes round a column is thus
+left to the router. On run 36's tree database, with
+parasitics estimated from placement, the latest leaves are those of the
+pair branch's write-data and address registers at ``bin_lo`` and
+``bin_hi``, fed from 692 to 921 um away (0.22 to 0.27 ns of wire, up to
+0.52 ns of slew). The pair branch's tree is built over all its 3,539
+registers, most of them in the corridor, and its branch points do not
+follow the macros, while the interface registers that finding L4 placed
+at the macros' pin edges lie far from them. The tree hook then moves
+each leaf buffer beside its registers, which lengthens the net that feeds
+it.
+
+The chains that balance the branches are sized at the tree on estimated
+parasitics, and on the routed database of run 35 the branch means spread
+from 2.101 ns (``bist``) to 2.763 ns (``ring``); the free branch, with 18
+stages (1.19 and 1.33 ns on its two top nets), comes to 2.761 ns. The
+target of the balance is the latest branch mean, and at the tree the pair
+and ``bins`` branches set it (3.175 and 3.218 ns in run 36's tree log).
+The pair branch's mean follows from its size: 3,539 registers need about
+nine levels of the tree below the gate. Its late registers, on the other
+hand, lie 0.6 ns behind its mean because of the far leaves.
+
+The fix for L8 therefore lies in the tree's hook and needs a new layout
+from the tree on: a leaf far from the node that feeds it gets buffers on
+a path through the channel mouth, so that no clock net crosses or rounds
+a column, and the chains are then sized on the balance that remains. The
+tree's estimate already shows the late leaves (3.807 against a mean of
+3.175 ns for the pair branch in run 36's tree log), so the fix can be
+judged at that stage. Shorter chains need a shorter pair branch, that is a
+tree of fewer levels or the gates nearer their branches; the latter
+changes the root cluster of the specification's section 11.1 and needs
+its own review.
 
 In the second floorplan the last cells of zero capacity with overflow lay at
 the macro edges beside the channel mouths. Every net that leaves a pin

@@ -376,13 +376,18 @@ integration window.
 7. Open items
 =============
 
-The chip is not signed off. The views built so far are those of run 35,
-whose sign-off run passes every check but one item of routing, which
-counts the bond pads on TopMetal2 as signal ports above Metal5. The
-release run on the same database fails on that item alone, so the chip
-has not been released. Every
+The chip is not signed off. Release 1.0 is the database of run 35, whose
+views were built and read back as section 1.1 describes, and whose
+sign-off run passes every check
+but one item of routing, which counts the bond pads on TopMetal2 as signal
+ports above Metal5. The release run on the same database fails on that
+item alone, so release 1.0 is delivered as not signed off. Every
 miss of the last sign-off run, with its figure and its cause, stands in the
 sign-off's list of open items, ``signoff/pending``, which is the record of
-what is open. No scan pattern generator exists in the project, so no patterns
+what is open. The sign-off configuration lists the chain ends of the last
+build's stitch (run 36), so the release database, with run 32's stitch, is
+judged with the list of commit 64df2d2. The clock branch balance (layout
+finding L8 of the Magdalena-BF Design Review) is open. No scan pattern
+generator exists in the project, so no patterns
 are delivered, and the capture rule of the Magdalena-BF Scan, TAP and BIST
 Description, section 4.2, must be applied when one is added.

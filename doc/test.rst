@@ -467,12 +467,13 @@ scan-out select.
 The order of every element of every chain is given in ``scan_chains.txt``, a
 generated file that ``make views`` writes from the final database together
 with the other hand-off views. The chains are stitched again in each layout,
-so their lengths, segments and positions change from run to run, and two
-builds of the same scripts on different machines (runs 31 and 32) placed
-and stitched differently. The figures of this section are those of run 32,
-whose stitch run 35 keeps,
-and patterns are generated from the listing of the database that is
-delivered.
+so their lengths, segments and positions change from run to run. Two
+builds of the same scripts placed and stitched differently on two machines
+(runs 31 and 32) and on one machine (runs 32 and 36), since the global
+placer does not repeat its result at a fixed thread count. The figures of
+this section are those of run 32, whose stitch run 35, the database of
+release 1.0, keeps, and patterns are generated from the listing of the
+database that is delivered.
 
 
 ==============

@@ -46,6 +46,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 33   31696d4  final pass, routed       +0.002    0         +0.081     0         0                  2026-12-23-final-pass.rst
 34   31696d4  final pass, sign-off     -0.006    -0.006    +0.045     0         0       1.24 mm2   2026-12-23-final-pass.rst
 35   2410d21  final pass, sign-off     +0.051    0         +0.045     0         0       1.24 mm2   2026-12-23-final-pass.rst
+36   422e120  make signoff, sign-off   +0.029    0         +0.044     0         0       1.23 mm2   2026-12-23-clean-signoff.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -113,3 +114,8 @@ database of run 32. Run 33 gives the repair's own slack and the router's
 count (its final pass still called ``repair_design``, which commit 31696d4
 removed from that pass); runs 34 and 35 give the sign-off command's slack
 (hold at the fast corner) and the sign-off decks' DRC.
+Run 36 is ``make signoff`` from a clean checkout of commit 1419ad1 with
+the chain-end list of commit 62d8a16; its final pass stopped on a report
+row and ran again at commit 422e120 from the third pass. Its slack and hold
+are the sign-off command's (hold at the fast corner), its DRC the sign-off
+decks'; its sign-off fails electrical on one capacitance.

@@ -4,16 +4,16 @@ magdalena,bench_hop_cycles,59428
 magdalena,bench_idle_end_ns,88004
 magdalena,bench_idle_start_ns,28004
 magdalena,bench_imaging_end_ns,6.34652e+06
-magdalena,cell_area_um2,1.23635e+06
+magdalena,cell_area_um2,1.22665e+06
 magdalena,core_area_um2,4.35373e+06
 magdalena,die_area_um2,7.82321e+06
-magdalena,excepted_endpoints,10582
+magdalena,excepted_endpoints,10540
 magdalena,exceptions,28
-magdalena,hold_slack_ns,0.045464
+magdalena,hold_slack_ns,0.044039
 magdalena,max_delays_ns,48.6806
 magdalena,period_ns,8.6806
-magdalena,power_mw,95.64
-magdalena,setup_slack_ns,0.050645
+magdalena,power_mw,94.6317
+magdalena,setup_slack_ns,0.02943
 magdalena,synth_cells,112080
-magdalena,timed_endpoints,85588
-magdalena,wire_length_um,5.31759e+06
+magdalena,timed_endpoints,85567
+magdalena,wire_length_um,5.28697e+06
