@@ -142,7 +142,7 @@ eco: layout
 	    MODE=$$mode ECO_FINAL=$$final ECO_INPUT=$$input SPEF_STEM=$$stem ECO_OUTPUT=$$stem.odb \
 	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$${pass}_$$mode \
 	      > /dev/null || { tail -20 $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; exit 1; }; \
-	    grep -h "^before\|^repaired\|^Long\|^Macro inputs\|^Clock net\|^Pins over\|^Cells\|^Nets changed" \
+	    grep -h "^before\|^repaired\|^Long\|^Macro inputs\|^Delay cells\|^Hold endpoints left under the margin for setup:\|^Clock net\|^Pins over\|^Cells\|^Nets changed" \
 	      $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; \
 	    input=$$stem.odb; \
 	  done; \

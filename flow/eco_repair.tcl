@@ -84,11 +84,18 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 # pins lie 400 um apart), and repair_design and rebuffering plan from the
 # estimate, so they leave such a net alone. The checks are therefore read on
 # the extraction. Each driver whose output slew is over 2 ns, or whose load
-# is within 5% of its capacitance limit, gets a sg13g2_buf_16 at its pin, and
+# is within 15% of its capacitance limit, gets a sg13g2_buf_16 at its pin, and
 # each macro input within 10% of its slew limit gets a sg13g2_buf_4 beside
 # the pin. The macro margin is the wider one because the fast corner's limit
 # is the tighter one relative to its slews, and each pin is listed only at
 # its worst corner.
+#
+# Sign-off extracts more capacitance than the flow: on run 36's routed chip
+# its slow-corner load on the four data pins nearest their limit was 1.114
+# to 1.119 times the flow's (hold16265/X: 334.1 fF against 298.6 fF, over
+# the 300 fF limit). A load within 15% of the limit is therefore repaired,
+# which keeps 5% of the limit at sign-off; run 36's earlier rule of 5%
+# passed pins at 0.86 of the limit that sign-off read at 0.96.
 #
 # The timer leaves the slack column of a fanout row empty where the slack
 # is -1 (run 36: "fanout16232/X  8  9  (VIOLATED)"), so the slack may be
@@ -134,7 +141,7 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     lappend long_wires [get_nets -of_objects $pin]
   }
 }
-foreach name [check_rows -max_capacitance 0.95] {
+foreach name [check_rows -max_capacitance 0.85] {
   set pin [get_pins $name]
   if {[get_property $pin direction] eq "output" && [driven_by_data $pin]} {
     lappend long_wires [get_nets -of_objects $pin]
@@ -152,7 +159,20 @@ puts "Long wires given a buffer at their driver: [llength $long_wires]"
 # The buffer of a macro input goes 4 um out from the nearest macro edge, in
 # the rows of the pin channel, so that only a short wire reaches the pin
 set input_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
-set dbu [$block getDbUnitsPerMicron]
+set ::dbu [$block getDbUnitsPerMicron]
+proc beside_pin {iterm} {
+  set macro [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set box [$macro getBBox]
+  set offset [expr {4 * $::dbu}]
+  set sides [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
 set count 0
 foreach name [check_rows -max_slew 0.9] {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -160,17 +180,8 @@ foreach name [check_rows -max_slew 0.9] {
   if {![[$macro getMaster] isBlock] || ![$iterm isInputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} {
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  set box [$macro getBBox]
-  set offset [expr {4 * $dbu}]
-  set sides [list \
-    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
-    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
-    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
-    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
-  lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
   insert_buffer -buffer_cell $input_buffer -load_pins [get_pins $name] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [beside_pin $iterm] \
     -buffer_name macro_input_${mode}_$count -net_name macro_input_${mode}_${count}_net
   incr count
 }
@@ -262,30 +273,72 @@ puts "Rebuffers in chains of four or more: [llength $chained_rebuffers]"
 if {[llength $chained_rebuffers] > 0} {
   remove_buffers {*}$chained_rebuffers
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin \
-  -max_buffer_percent 20 -verbose
+# The resizer's hold buffers are placed from the estimate too. Run 36's final
+# pass put hold16265, a sg13g2_dlygate4sd3_1, beside the driver of
+# ring0_wdata[1], so that it drove the whole wire to a load 424 um away,
+# which the route took round the ring0/ring1 column: 298.6 fF in the flow's
+# extraction and 334.1 fF at sign-off, against 300 fF. The final pass
+# therefore leaves hold to the delay cells below, which stand at their
+# endpoint, so that each drives only the short wire to its pin and the long
+# wire keeps the driver that the extraction checked.
+if {!$final_pass} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin \
+    -max_buffer_percent 20 -verbose
+}
 
 # The resizer stops on inputs that need more than about 1.5 ns, such as the
 # scan inputs against the tester's zero minimum delay at the pin edge, where
 # it inserts and removes buffers in turn (RSZ-0064). Each such endpoint gets
-# delay cells in series at its pin until it meets the margin.
+# delay cells in series at its pin until it meets the margin. In the final
+# pass every endpoint under the margin gets them, the short delay cell where
+# less than 0.1 ns is missing, and only while the endpoint's setup slack in
+# this mode is larger than the slow-corner delay of the cell with its pin
+# load and a 0.2 ns allowance (0.6 ns for sg13g2_dlygate4sd1_1, 1.4 ns for
+# sg13g2_dlygate4sd3_1); an endpoint left under the margin for setup is
+# listed.
 set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+set short_delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
+set hold_limit [expr {$final_pass ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
 set chained 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+set held_for_setup 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $hold_limit] {
   set pin [get_property $path_end endpoint]
   set slack [get_property $path_end slack]
   for {set stage 0} {$stage < 12 && $slack < $::env(HOLD_SLACK_MARGIN)} {incr stage} {
     if {[catch {set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]}]} {
       break
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list \
-      [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+    set location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+    if {$final_pass && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      # A macro's origin is its corner, up to 700 um from the pin
+      set location [beside_pin [sta::sta_to_db_pin $pin]]
+    }
+    set cell $delay_cell
+    if {$final_pass} {
+      set setup_paths [find_timing_paths -path_delay max -to $pin]
+      set setup_slack [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e30}]
+      if {$::env(HOLD_SLACK_MARGIN) - $slack < 0.1} {
+        set cell $short_delay_cell
+        set needed 0.6
+      } else {
+        set needed 1.4
+      }
+      if {$setup_slack < $needed} {
+        puts [format "Hold endpoint left under the margin for setup: %s hold %.3f ns setup %.3f ns" \
+          [get_full_name $pin] $slack $setup_slack]
+        incr held_for_setup
+        break
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
       -buffer_name eco_${mode}_$chained -net_name eco_${mode}_${chained}_net
     incr chained
     set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
   }
 }
 puts "Delay cells in series at endpoints: $chained"
+puts "Hold endpoints left under the margin for setup: $held_for_setup"
 
 # ------------------------------------------------------------------------------
 # Legalization of the changed cells
