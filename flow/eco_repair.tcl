@@ -295,16 +295,19 @@ if {!$final_pass} {
 # this mode is larger than the slow-corner delay of the cell with its pin
 # load and a 0.2 ns allowance (0.6 ns for sg13g2_dlygate4sd1_1, 1.4 ns for
 # sg13g2_dlygate4sd3_1); an endpoint left under the margin for setup is
-# listed.
+# listed. The path ends are read before the first insertion, which leaves
+# the timer's path ends stale (a crash in sta::Properties::getProperty).
 set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
 set short_delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
 set hold_limit [expr {$final_pass ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
 set chained 0
 set held_for_setup 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                    -slack_max $hold_limit] {
-  set pin [get_property $path_end endpoint]
-  set slack [get_property $path_end slack]
+set hold_ends [lmap path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                                -slack_max $hold_limit] {
+  list [get_property $path_end endpoint] [get_property $path_end slack]
+}]
+foreach hold_end $hold_ends {
+  lassign $hold_end pin slack
   for {set stage 0} {$stage < 12 && $slack < $::env(HOLD_SLACK_MARGIN)} {incr stage} {
     if {[catch {set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]}]} {
       break
