@@ -108,9 +108,13 @@ run 35 every check of the sign-off command but one item of routing; and
 release 1.0 on run 35's database, not signed off.
 
 Open: run 36, the `make signoff` from a clean checkout, fails electrical
-on one capacitance that the final ECO pass does not check on the
-extraction (the fix is a capacitance rule in that pass with a margin for
-the sign-off's 1.12 scale, not yet made). Open, with the cause in the
+on one capacitance that the final ECO pass did not check on the
+extraction. Commits 15a0cdb and 31007fe repair loads over 0.85 of the
+limit and leave the final pass's hold to delay cells at the endpoints;
+run 37 (`runs/2026-12-23-final-hold.rst`), that final pass on run 36's
+third pass, gives SIGNOFF OPEN with routing alone open (largest data-pin
+load 260.2 fF of 300). A `make signoff` from a clean checkout with the
+fix has not yet reached its verdict. Open, with the cause in the
 records and the figure in `signoff/pending`: the routing check's count of the pad nets, whose ports are their bond pads
 on TopMetal2. The row is kept, since a bond pad's port is its top-metal
 opening and every routed signal wire stays on Metal1 to Metal5. Also open:
