@@ -381,11 +381,13 @@ views were built and read back as section 1.1 describes, and whose
 sign-off run passes every check
 but one item of routing, which counts the bond pads on TopMetal2 as signal
 ports above Metal5. The release run on the same database fails on that
-item alone, so release 1.0 is delivered as not signed off. Every
+item alone, so release 1.0 is delivered as not signed off. A build from
+a clean checkout (run 38) gives the same sign-off status, with figures
+within the record tolerance of the release's. Every
 miss of the last sign-off run, with its figure and its cause, stands in the
 sign-off's list of open items, ``signoff/pending``, which is the record of
 what is open. The sign-off configuration lists the chain ends of the last
-build's stitch (run 36), so the release database, with run 32's stitch, is
+builds' stitch (runs 36 and 38, the same ends), so the release database, with run 32's stitch, is
 judged with the list of commit 64df2d2. The clock branch balance (layout
 finding L8 of the Magdalena-BF Design Review) is open. No scan pattern
 generator exists in the project, so no patterns

@@ -48,6 +48,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 35   2410d21  final pass, sign-off     +0.051    0         +0.045     0         0       1.24 mm2   2026-12-23-final-pass.rst
 36   422e120  make signoff, sign-off   +0.029    0         +0.044     0         0       1.23 mm2   2026-12-23-clean-signoff.rst
 37   31007fe  final pass, sign-off     +0.024    0         +0.077     0         0       1.23 mm2   2026-12-23-final-hold.rst
+38   31007fe  make signoff, sign-off   +0.037    0         +0.059     0         0       1.23 mm2   2026-12-23-clean-signoff-2.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -123,3 +124,9 @@ decks'; its sign-off fails electrical on one capacitance.
 Run 37 runs only the final ECO pass of commit 31007fe on the third pass's
 routed database of run 36, with the sign-off command's slack (hold at the
 fast corner) and the sign-off decks' DRC.
+Run 38 is ``make signoff`` from a clean checkout of commit 15a0cdb, brought
+to commit 31007fe during its global route (a change to the ECO script
+alone, read from the ECO on); its slack and hold are the sign-off
+command's (hold at the fast corner), its DRC the sign-off decks'. Its
+sign-off gives SIGNOFF OPEN, with the routing check's ``top_layer`` item
+alone open.

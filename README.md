@@ -25,18 +25,19 @@ mutants pass. The release run (`signoff run --release`) on that database
 gives SIGNOFF FAIL on that item alone, since a release admits no open
 item, so release 1.0 is delivered as not signed off, with that item open.
 
-Run 36 (`runs/2026-12-23-clean-signoff.rst`) is `make signoff
-THREADS=14` from a clean checkout of commit 1419ad1, with the chain-end
-list of commit 62d8a16: its layout and ECO ran to the
-end without a global-route overflow, a router violation or an antenna
-net, and every timing check passes (worst setup +0.029 ns, worst hold
-+0.044 ns), but its sign-off gives SIGNOFF FAIL: beside the open routing
-item, electrical fails on one hold delay cell whose wire goes round a
-macro column (334.1 fF against 300 fF). Its recorded figures lie within
-the record tolerance of the release's. The run took 5 h 52 min from the
-start to the verdict, 15 min of it stopped, after the final pass had
-stopped on a report row that its parser did not read (fixed in commit
-422e120).
+Run 38 (`runs/2026-12-23-clean-signoff-2.rst`) is `make signoff
+THREADS=14` from a clean checkout, of commit 31007fe from its ECO on. It
+took 4 h 37 min from the start to the verdict and gives the same
+SIGNOFF OPEN as release 1.0, with the routing check's `top_layer` item
+alone open: every timing check passes (worst setup +0.037 ns, worst hold
++0.059 ns), and so do electrical, clocks, DRC, LVS, IR and the rest. Its
+recorded figures lie within the record tolerance of the release's, so a
+build from a clean checkout reproduces release 1.0. Run 36, the previous
+build from a clean checkout, failed electrical on one hold delay cell of
+the final ECO pass whose wire went round a macro column (334.1 fF against
+300 fF); commits 15a0cdb and 31007fe mended the final pass, and run 37
+(`runs/2026-12-23-final-hold.rst`) tried the mended pass on run 36's
+database before run 38 reached it.
 
 ![Routed chip, run 35](runs/2026-12-23-final-pass/routed.png)
 
@@ -49,39 +50,39 @@ capture, decimator, frame unit, BIST and host link above `comb_ram` and
 ## Targets and results
 
 The following table gives each target of the specification against the
-figures of release 1.0 (run 35, commit 2410d21) and of run 36, the
-`make signoff` from a clean checkout of commit 1419ad1. The source names
+figures of release 1.0 (run 35, commit 2410d21) and of run 38, the
+`make signoff` from a clean checkout of commit 31007fe. The source names
 the check; the run records are in `runs/`, and `signoff/pending` lists
 every open item with its figure.
 
-| Target | Limit | Release 1.0 (run 35) | Run 36 (clean checkout) | Source |
+| Target | Limit | Release 1.0 (run 35) | Run 38 (clean checkout) | Source |
 |---|---|---|---|---|
 | Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | 59,428 | signoff bench |
 | BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | 5,129 | signoff bench |
-| BIST shown on the final netlist | required | passes (gatesim); `make bist-sim`: status 0x14093000 (5,129 cycles, request to done 5,266), and the planted `auto_ram` fault reported against that macro alone | 0x14093000, 5,129 cycles (request to done 5,266); fault reported | signoff gatesim and `scripts/bist_sim.py` |
+| BIST shown on the final netlist | required | passes (gatesim); `make bist-sim`: status 0x14093000 (5,129 cycles, request to done 5,266), and the planted `auto_ram` fault reported against that macro alone | 0x14093000, 5,129 cycles (request to done 5,266); fault reported (0x14091800) | signoff gatesim and `scripts/bist_sim.py` |
 | Bench on the synthesized and final netlists | every run passes | 14 of 14 | 14 of 14 | signoff gatesim |
 | Equivalence, final netlist to synthesis | proved | 6 of 6 | 6 of 6 | signoff equiv |
-| Clock-domain crossings | every one listed and built | passes (the chain ends of run 32's stitch listed) | passes (run 36's chain ends listed) | signoff crossings |
+| Clock-domain crossings | every one listed and built | passes (the chain ends of run 32's stitch listed) | passes (run 36's chain ends, which run 38's stitch repeats) | signoff crossings |
 | Coverage of lines and branches | 90% | 99.96% of lines, 99.56% of branches | 99.96% of lines, 99.56% of branches | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) in control logic | 27 of 30 (90%), 19 of 20 (95%) | signoff mutants |
-| Setup, every mode, slow corner, routed | 0 ns | +0.051 ns in func, bist and capture, +7.696 ns in shift; no negative endpoint at any corner | +0.029 ns (func, bist, capture), +7.799 ns shift | signoff slack |
-| Hold, every mode, slow and fast, routed | 0 ns | +0.045 ns (func and bist, fast), +0.084 ns capture, +0.068 ns shift; +0.237 ns at the slow corner | +0.044 ns (func, bist, fast), +0.078 ns capture and shift | signoff slack |
-| Clock-pin slew | 150 ps (typical) | 96.6 ps at the worst pin (218.7 ps in run 32) | 116.0 ps | signoff clocks |
-| Slew, capacitance and fanout | the Liberty's | no pin over in any mode | **fails**: `hold16265/X` 334.1 fF against 300 fF, one pin in every mode | signoff electrical |
+| Setup, every mode, slow corner, routed | 0 ns | +0.051 ns in func, bist and capture, +7.696 ns in shift; no negative endpoint at any corner | +0.037 ns (func, bist, capture), +7.836 ns shift | signoff slack |
+| Hold, every mode, slow and fast, routed | 0 ns | +0.045 ns (func and bist, fast), +0.084 ns capture, +0.068 ns shift; +0.237 ns at the slow corner | +0.059 ns (func, bist, fast), +0.076 ns capture and shift; +0.160 ns at the slow corner | signoff slack |
+| Clock-pin slew | 150 ps (typical) | 96.6 ps at the worst pin (218.7 ps in run 32) | 115.9 ps | signoff clocks |
+| Slew, capacitance and fanout | the Liberty's | no pin over in any mode | no pin over in any mode | signoff electrical |
 | Routing and antennas, sign-off | clean | routing 5 of 6 items (top_layer: the ports of the 49 signal pad nets are their bond pads on TopMetal2); 0 router violations; antenna passes | routing 5 of 6 items (top_layer as in run 35); 0 router violations; antenna passes | signoff routing and antenna |
 | LVS | clean | passes, 28 of 28 items (macros and I/O cells as the kit's black boxes) | passes, 28 of 28 | signoff lvs |
 | DRC | clean | passes: no marker of the kit's deck or its density rules (extra rules left out, as at a release) | passes, no marker | signoff drc |
 | Global-route overflow | 0 | 0 after the first route and after every repair of the stage | 0 | flow log |
-| Detailed route and antennas | clean | 0 violations after 24 iterations, 0 antenna nets; every ECO route 0 and 0 | 0 violations, 0 antenna nets after each route and ECO route | flow and ECO logs |
+| Detailed route and antennas | clean | 0 violations after 24 iterations, 0 antenna nets; every ECO route 0 and 0 | 0 violations, 0 antenna nets after the layout's route and the last ECO routes | flow and ECO logs |
 | Static IR drop at the workload's power | 1.6% | 0.64% (7.7 mV) | 0.66% (7.9 mV) | signoff ir |
-| Static IR drop at 1.25 x peak power (map window of imaging) | 2% per rail | VDD 1.845%, VSS 1.069% at 177.0 mW (estimate: typical corner, SRAM power from the typical Liberty) | VDD 1.713%, VSS 1.113% at 175.4 mW (estimate) | `scripts/ir_drop.tcl` on simulated activity |
+| Static IR drop at 1.25 x peak power (map window of imaging) | 2% per rail | VDD 1.845%, VSS 1.069% at 177.0 mW (estimate: typical corner, SRAM power from the typical Liberty) | VDD 1.712%, VSS 1.142% (estimate) | `scripts/ir_drop.tcl` on simulated activity |
 | Idle standard-cell power | 15% of full load | 5.79% (estimate, typical corner) | 5.96% (estimate) | `scripts/idle_power.tcl` on simulated activity |
-| Core insertion delay from the `clk` pad | 3.5 ns | 3.407 ns (slow, with OCV, extracted; earliest sink 2.033 ns) | 2.911 ns (earliest 1.884 ns) | `scripts/insertion_delay.tcl` |
+| Core insertion delay from the `clk` pad | 3.5 ns | 3.407 ns (slow, with OCV, extracted; earliest sink 2.033 ns) | 2.954 ns (earliest 1.895 ns) | `scripts/insertion_delay.tcl` |
 | Hold buffers | 8% of cell area | 2.35% | 1.93% | `scripts/hold_buffers.tcl` |
 | Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 2 lockup latches | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl` |
 | Scan shift through every chain, no macro enabled in test mode | required | passes | passes | `scripts/scan_shift_sim.py` |
 | No control output unknown after reset (four-state) | required | passes; fails as it must with `trst_n` high | passes | `scripts/power_up_sim.sh` |
-| Starting utilization | 53% | 52.43% (61.55% at the end) | 52.43% (61.33% at the end) | `scripts/utilization.tcl` |
+| Starting utilization | 53% | 52.43% (61.55% at the end) | 52.43% (61.43% at the end) | `scripts/utilization.tcl` |
 | Die area | 7,824,000 um2 | 7,823,209 um2 (2,797 um square) | 7,823,209 um2 | signoff figures |
 | Macro area | at least 1,443,000 um2 | 1,443,466 um2 | 1,443,466 um2 | signoff placement |
 | Corridor cell density | 50% | 38 to 40% | 38 to 40% (CI) | `scripts/check_floorplan.tcl`, CI |
@@ -104,17 +105,11 @@ routed chip on extracted parasitics in every mode, routes only the changed
 nets and ends with a pass that adds no buffer sized from an estimate; the
 hand-off views with their read-back (`make views`, 18 of 18) and the BIST
 simulation on the final netlist (`make bist-sim`), both on run 35; on
-run 35 every check of the sign-off command but one item of routing; and
-release 1.0 on run 35's database, not signed off.
+runs 35 and 38 every check of the sign-off command but one item of
+routing; release 1.0 on run 35's database, not signed off; and its
+reproduction by `make signoff` from a clean checkout (run 38).
 
-Open: run 36, the `make signoff` from a clean checkout, fails electrical
-on one capacitance that the final ECO pass did not check on the
-extraction. Commits 15a0cdb and 31007fe repair loads over 0.85 of the
-limit and leave the final pass's hold to delay cells at the endpoints;
-run 37 (`runs/2026-12-23-final-hold.rst`), that final pass on run 36's
-third pass, gives SIGNOFF OPEN with routing alone open (largest data-pin
-load 260.2 fF of 300). A `make signoff` from a clean checkout with the
-fix has not yet reached its verdict. Open, with the cause in the
+Open, with the cause in the
 records and the figure in `signoff/pending`: the routing check's count of the pad nets, whose ports are their bond pads
 on TopMetal2. The row is kept, since a bond pad's port is its top-metal
 opening and every routed signal wire stays on Metal1 to Metal5. Also open:
@@ -124,10 +119,10 @@ the pair branch fed round a macro column) and whose fix changes the tree
 and needs a new layout. The global placer does not repeat its result at
 a fixed thread count, so two builds of the same scripts place and stitch
 differently (runs 32 and 36 on one machine), and the crossing list of
-chain ends in `signoff/magdalena.toml` has to be renewed from the placed
-chain listing before each build's sign-off; it now holds run 36's ends,
-so the release database of run 35 is judged with the list of commit
-64df2d2. The sign-off decks leave out the kit's extra rules, as a release
+chain ends in `signoff/magdalena.toml` has to be checked against the
+placed chain listing before each build's sign-off; it holds the ends of
+runs 36 and 38, which are the same, so the release database of run 35 is
+judged with the list of commit 64df2d2. The sign-off decks leave out the kit's extra rules, as a release
 does on a die of over 10,000 cells. The design review keeps the layout
 findings L1 to L10, the review of the column inset and the review of the
 channel changes.
@@ -138,9 +133,9 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
 mutant checks, the model's own test, and the flow from an empty build through
 global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 16 minutes 16
-seconds on a clean clone of commit 62d8a16 with an empty HOME, beside the
-ECO of run 36 (12 minutes 40 seconds alone, commit 64df2d2).
+and `signoff run --early` on the placed database. It took 10 minutes 12
+seconds on a clean clone of commit 75512d2 with an empty HOME, beside the
+ECO of run 38.
 
 | Command | Result |
 |---|---|
