@@ -212,6 +212,12 @@ physical-checks: eco-database activity
 	  $(OPENROAD_SCRIPT) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || status=1; \
 	DATABASE=$(RESULTS)/6_final_eco.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/clock_branches.rpt \
 	  $(OPENROAD_SCRIPT) scripts/clock_branches.tcl > $(CHECKS)/clock_branches.log 2>&1 || status=1; \
+	for corner in slow typ fast; do \
+	  CORNER=$$corner DATABASE=$(RESULTS)/6_final_eco.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/clock_branches.rpt \
+	    $(OPENROAD_SCRIPT) scripts/macro_clock_slew.tcl > $(CHECKS)/macro_clock_slew_$$corner.log 2>&1 || status=1; \
+	done; \
+	DATABASE=$(RESULTS)/6_final_eco.odb \
+	  $(OPENROAD_SCRIPT) scripts/clock_layers.tcl > $(CHECKS)/clock_layers.rpt 2>&1 || status=1; \
 	DATABASE=$(RESULTS)/6_final_eco.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(CHECKS)/idle_power.rpt \
 	  ACTIVITY=$(ACTIVITY) INSTANCE_POWER=$(CHECKS)/peak_power.tsv \
 	  $(OPENROAD_SCRIPT) scripts/idle_power.tcl > $(CHECKS)/idle_power.log 2>&1 || status=1; \

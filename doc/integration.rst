@@ -349,9 +349,6 @@ reason, and the exceptions are summarized in the following table.
      - The TAP drives ``tdo`` on that edge
    * - ``A_BIST_EN`` nets bounded to one ``clk`` period in ``bist``
      - The macro Liberty has no timing arc on that pin
-   * - Scan-out selects bounded to one ``host_clk`` period in ``capture``
-     - The tester reads the chain ends only while the chains shift, where
-       the shift mode times them
    * - Case analysis on ``scan_en`` and on the test-mode register output
      - Selects the mode
    * - Case analysis of ``trst_n`` at 1 in ``shift``

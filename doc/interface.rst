@@ -537,6 +537,12 @@ the second rising edge of ``clk`` after ``rst_n`` rises, and the BIST request
 is first sampled at the next rising edge of ``clk``. A request that is high at
 that edge counts as held high across ``rst_n``.
 
+The ``host_clk`` domain leaves reset at the second rising edge of ``host_clk``
+after ``rst_n`` rises. With ``clk`` running, ``host_din_ready`` rises after the
+fourth rising edge of ``host_clk`` after ``rst_n`` rises, so the first byte can
+be taken at the fifth. Edges are counted from the first edge that samples
+``rst_n`` high.
+
 6.2 TAP reset
 =============
 

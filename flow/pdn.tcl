@@ -45,6 +45,102 @@ add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0    
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0  -pitch 75.6 -offset 13.6 -extend_to_core_ring
 
+# ------------------------------------------------------------------------------
+# Straps at the row ends
+# ------------------------------------------------------------------------------
+
+# At a 75.6 um pitch a row can end up to 74 um past its last via stack of
+# one net, so its last cells are fed from one side. A rebuild's drop map put
+# its worst tile (26 mV) at the corridor's east edge, where the VDD rails
+# ran 72 um past their last strap. Every x at which rows with room for cells
+# end (core edges, corridor edges and the sides of the south-band macros)
+# gets a VDD strap 3 um and a VSS strap 7.4 um inside the ends. Ends of rows
+# under a hard blockage, such as the routing strips beside the columns, get
+# none, since their via stacks would take the strips' vertical tracks.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc blocked {block x_low x_high y_low y_high} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && $x_low < [$box xMax] && $x_high > [$box xMin] && $y_low < [$box yMax] && $y_high > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set end_rows {}
+set end_sides {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {end side} [list [$box xMin] 1 [$box xMax] -1] {
+    set reach [expr {$end + $side * round(5.0 * $dbu)}]
+    if {![blocked $block [expr {min($end, $reach)}] [expr {max($end, $reach)}] [$box yMin] [$box yMax]]} {
+      dict incr end_rows $end
+      dict set end_sides $end $side
+    }
+  }
+}
+
+# The foot of a routing strip beside the lowest macro of a column holds a few
+# free rows, which the straps at their other end feed. A strap at the foot
+# would run through the whole strip with a via stack at every rail.
+set row_ends {}
+dict for {end count} $end_rows {
+  if {$count >= 20} {
+    dict set row_ends $end [dict get $end_sides $end]
+  }
+}
+
+# The periodic straps, VSS first, as pdngen lays them from the offset above
+set periodic {}
+set net VSS
+for {set x [expr {[$core xMin] / double($dbu) + 13.6}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + 37.8}]} {
+  lappend periodic $x $net
+  set net [expr {$net eq "VSS" ? "VDD" : "VSS"}]
+}
+
+# A net whose periodic strap already lies within 15 um of the end needs none.
+# Straps closer than 6 um apart lose one of them in pdngen, so a new strap
+# steps inwards past any strap nearer than that.
+set end_straps 0
+set end_positions {}
+set placed $periodic
+dict for {end side} $row_ends {
+  set end_um [expr {$end / double($dbu)}]
+  foreach {net inset} {VDD 3.0 VSS 9.0} {
+    set near 0
+    foreach {other other_net} $periodic {
+      set depth [expr {$side * ($other - $end_um)}]
+      if {$other_net eq $net && $depth > 0 && $depth < 15.0} {
+        set near 1
+      }
+    }
+    if {$near} {
+      continue
+    }
+    set x [expr {$end_um + $side * $inset}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach {other other_net} $placed {
+        if {abs($other - $x) < 6.0} {
+          set x [expr {$x + $side * 6.0}]
+          set moved 1
+        }
+      }
+    }
+    add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -number_of_straps 1 -nets $net \
+      -offset [expr {$x - [$core xMin] / double($dbu)}] -extend_to_core_ring
+    lappend placed $x $net
+    lappend end_positions [format "%s %.1f" $net $x]
+    incr end_straps
+  }
+}
+puts "Row-end straps: $end_straps at [dict size $row_ends] row ends ([join $end_positions {, }] um)"
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -77,6 +77,44 @@ foreach dummy $dummies {
   }
 }
 puts "Dummy loads moved to their drivers: [llength $dummies]"
+
+# ------------------------------------------------------------------------------
+# Macro clock leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs the tied A_CLK and A_BIST_CLK pins of up to four
+# macros on one net of up to 480 um, whose slew came to 0.391 ns at the fast
+# corner against the macro Liberty's 0.38 ns. Each macro gets a leaf buffer
+# of its own just outside its pin edge, so its clock pins see a few microns
+# of wire whatever the placement.
+set macro_leaves 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm A_CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      lappend loads [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  set macro_box [$inst getBBox]
+  set pin_box   [$clock_pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+    set y [expr {[$macro_box yMin] / double($dbu) - 4.0}]
+  } else {
+    set y [expr {[$macro_box yMax] / double($dbu) + 0.5}]
+  }
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name clkbuf_macro_$macro_leaves -net_name clknet_macro_$macro_leaves
+  incr macro_leaves
+}
+puts "Macro clock leaves: $macro_leaves"
 detailed_placement
 
 source [file join [file dirname [info script]] clock_balance.tcl]

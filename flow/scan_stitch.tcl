@@ -5,8 +5,9 @@
 # Runs after global placement. Chain k enters on pdm_dat[k] at the west edge,
 # takes the k-th band of core flops from the south, west to east, and leaves
 # through the scan-out select u_scan_out_k on host_dout[k] at the east edge.
-# Flops of host_clk and tck join the chain nearest to them behind a lockup
-# latch.
+# The tck flops join the chain nearest to them behind a lockup latch. Every
+# chain ends on its own slice of the host_clk flops, so each scan-out path
+# starts in the domain of the host port whatever the placement.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -84,9 +85,10 @@ proc centre {inst} {
 # Chain lengths
 # ------------------------------------------------------------------------------
 
-# The core flops fill eight bands split by height. A band whose centre lies
-# nearest the other domains' flops takes them at its end, and holds that many
-# fewer core flops, so all chains stay within one flop of each other.
+# The core flops fill eight bands split by height. Each chain holds its
+# slice of the host_clk flops, and the band nearest the tck flops holds them
+# too, so the bands are shortened by their tails and all chains stay within
+# one flop of each other.
 set total 0
 dict for {domain members} $flops {
   incr total [llength $members]
@@ -96,11 +98,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend lengths [expr {$total / $chain_count + ($k < $total % $chain_count ? 1 : 0)}]
 }
 
-set core_flops [lsort -command {apply {{a b} {
-  set ya [lindex [centre $a] 1]
-  set yb [lindex [centre $b] 1]
-  expr {$ya < $yb ? -1 : ($ya > $yb ? 1 : 0)}
-}}} [dict get $flops clk]]
+proc by_height {members} {
+  lsort -command {apply {{a b} {
+    set ya [lindex [centre $a] 1]
+    set yb [lindex [centre $b] 1]
+    expr {$ya < $yb ? -1 : ($ya > $yb ? 1 : 0)}
+  }}} $members
+}
+
+set core_flops [by_height [dict get $flops clk]]
 
 # Bands as they would fall without the other domains, to pick their chains
 set band_centres {}
@@ -121,11 +127,8 @@ if {[dict exists $flops tck_fall]} {
 }
 
 set tails [lrepeat $chain_count {}]
-foreach domain {host_clk tck} {
-  if {![dict exists $flops $domain]} {
-    continue
-  }
-  set members [dict get $flops $domain]
+if {[dict exists $flops tck]} {
+  set members [dict get $flops tck]
   set sum 0
   foreach inst $members {
     set sum [expr {$sum + [lindex [centre $inst] 1]}]
@@ -137,7 +140,22 @@ foreach domain {host_clk tck} {
       set best $k
     }
   }
-  lset tails $best [concat [lindex $tails $best] [list [list $domain $members]]]
+  lset tails $best [list [list tck $members]]
+}
+
+# The host_clk flops are cut by height into one slice a chain, the lowest
+# slice for the lowest band
+if {![dict exists $flops host_clk] || [llength [dict get $flops host_clk]] < $chain_count} {
+  error "fewer host_clk scan flops than chains"
+}
+set host_flops [by_height [dict get $flops host_clk]]
+set host_count [llength $host_flops]
+set start 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set slice [expr {$host_count / $chain_count + ($k < $host_count % $chain_count ? 1 : 0)}]
+  set members [lrange $host_flops $start [expr {$start + $slice - 1}]]
+  lset tails $k [concat [lindex $tails $k] [list [list host_clk $members]]]
+  incr start $slice
 }
 
 # ------------------------------------------------------------------------------
@@ -237,23 +255,25 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set band [lrange $core_flops $start [expr {$start + $band_length - 1}]]
   incr start $band_length
 
-  set segments [list [list clk [snake $band $column_width]]]
-  foreach tail [lindex $tails $k] {
-    lassign $tail domain members
+  # No segment ends on a synchronizer's first stage, whose output would then
+  # reach a lockup latch or, at the chain's end, a pad through the scan-out
+  # select. The last other flop of the segment takes the end instead.
+  set segments {}
+  foreach segment [concat [list [list clk $band]] [lindex $tails $k]] {
+    lassign $segment domain members
     set order [snake $members $column_width]
+    set index [expr {[llength $order] - 1}]
+    while {$index >= 0 && [string match *stage1* [[lindex $order $index] getName]]} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "chain $k: the $domain segment holds only first stages"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     if {$domain eq "tck" && [llength $tap_falling]} {
       set order [linsert $order end-1 {*}$tap_falling]
     }
     lappend segments [list $domain $order]
-  }
-
-  # A chain must not end on a synchronizer's first stage, whose output would
-  # then reach a pad through the scan-out select
-  set last_segment [lindex $segments end]
-  set order [lindex $last_segment 1]
-  if {[string match *stage1* [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    lset segments end 1 $order
   }
 
   set pad_net [[[$block findInst u_pad_pdm_dat_$k] findITerm p2c] getNet]

@@ -358,6 +358,12 @@ foreach chain $chains {
   if {$last_flop ne {} && [string match *stage1* [[lindex $last_flop 0] getName]]} {
     fail "chain $chain_index ends on the synchronizer stage [[lindex $last_flop 0] getName]"
   }
+
+  # Every chain leaves from host_clk, the clock of its scan-out pad, so the
+  # path to the pad is timed in the same domain whatever flop ends the chain
+  if {$last_flop ne {} && [lindex $last_flop 1] ne "host_clk"} {
+    fail "chain $chain_index ends on [[lindex $last_flop 0] getName] ([lindex $last_flop 1]), not on host_clk"
+  }
   foreach element $elements {
     foreach pattern $tap_registers {
       if {[string match $pattern [[lindex $element 0] getName]]} {

@@ -8,19 +8,20 @@
 # kit. A missing file is an error.
 proc read_corner_libraries {corner} {
   set suffixes {
-    slow {slow_1p08V_125C slow_1p08V_3p0V_125C}
-    typ  {typ_1p20V_25C   typ_1p2V_3p3V_25C}
+    slow {slow_1p08V_125C  slow_1p08V_3p0V_125C  slow_1p08V_125C}
+    typ  {typ_1p20V_25C    typ_1p2V_3p3V_25C     typ_1p20V_25C}
+    fast {fast_1p32V_m40C  fast_1p32V_3p6V_m40C  fast_1p32V_m55C}
   }
   if {![dict exists $suffixes $corner]} {
     error "unknown corner $corner"
   }
-  lassign [dict get $suffixes $corner] core io
+  lassign [dict get $suffixes $corner] core io sram
   set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
   set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set libraries [list $cell_lib/sg13g2_stdcell_$core.lib $kit/sg13g2_io/lib/sg13g2_io_$io.lib]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    set library $kit/sg13g2_sram/lib/[$master getName]_$core.lib
+    set library $kit/sg13g2_sram/lib/[$master getName]_$sram.lib
     if {[$master isBlock] && $library ni $libraries} {
       lappend libraries $library
     }

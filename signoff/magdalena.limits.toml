@@ -10,9 +10,12 @@ cells = 62000
 [limits]
 ir_drop_pct = 1.6
 
-# Signals on Metal1 to Metal5; the grid uses Metal5, TopMetal1 and TopMetal2
+# Signals are routed on Metal1 to Metal5, and the grid uses Metal5, TopMetal1
+# and TopMetal2. The chip's signal ports are the bond pads of its I/O cells,
+# which are TopMetal2 openings, so the port layer is TopMetal2 and the signal
+# routing limit is held by the wire on the two top metals, which must be zero.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 # Filled chip inside a seal ring
@@ -131,3 +134,12 @@ min = 1443000
 [[goal]]
 figure = "die_area_um2"
 max = 7824000
+
+# No signal wire on TopMetal1 or TopMetal2
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0

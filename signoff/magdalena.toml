@@ -125,19 +125,6 @@ from   = ["rst_n", "trst_n"]
 modes  = ["capture"]
 reason = "in test mode the reset synchronizers are bypassed so that the tester controls every reset from the pads"
 
-# The chain ends follow the placement-ordered stitch, so this list is taken
-# from the listing of scripts/check_chains.tcl whenever the placement changes
-# (run 36). A chain that ends in host_clk needs no entry.
-[[crossing]]
-scheme = "other"
-from   = ["u_core.u_host_link.u_output_fifo.storage[3][5]", "u_core.u_host_link.u_output_fifo.storage[3][6]",
-          "u_core.u_spectral.u_pair_engine.u_float_accumulate.measure_im[19]",
-          "u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_im[20]", "u_core.u_tap.data_shift[13]",
-          "u_core.u_spectral.csm1_wdata[61]", "u_core.u_spectral.bin_lo_addr[8]"]
-to     = ["host_dout"]
-modes  = ["capture"]
-reason = "the last flops of the scan chains, as stitched in placement order, reach the host data pads through the scan-out selects while test_mode is 1; the tester reads them only in shift, one tester clock for all three trees"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["pdm_dat"]
