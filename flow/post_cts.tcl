@@ -87,20 +87,50 @@ puts "Dummy loads moved to their drivers: [llength $dummies]"
 # corner against the macro Liberty's 0.38 ns. Each macro gets a leaf buffer
 # of its own just outside its pin edge, so its clock pins see a few microns
 # of wire whatever the placement.
-set macro_leaves 0
+proc is_tree_buffer {inst} {
+  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
+}
+set macro_leaves 0
+foreach inst $macros {
   set clock_pin [$inst findITerm A_CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  set loads {}
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      lappend loads [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+  # The tree builder may hang the two pins on different leaves, so
+  # A_BIST_CLK first rejoins the net of A_CLK
+  set bist_clock_pin [$inst findITerm A_BIST_CLK]
+  set old_net [$bist_clock_pin getNet]
+  if {$old_net ne [$clock_pin getNet]} {
+    $bist_clock_pin disconnect
+    $bist_clock_pin connect [$clock_pin getNet]
+    set driver ""
+    set remaining 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr remaining
+      }
     }
+    if {$remaining == 0 && $driver ne "" && [is_tree_buffer $driver]} {
+      puts "Leaf [$driver getName] left without a load is removed"
+      foreach iterm [$driver getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set loads {}
+  foreach iterm [list $clock_pin $bist_clock_pin] {
+    lappend loads [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
   }
   set macro_box [$inst getBBox]
   set pin_box   [$clock_pin getBBox]
