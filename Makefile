@@ -103,9 +103,7 @@ ORFS_ECO     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS)
 OPENROAD_SCRIPT = openroad -exit -no_init -threads $(THREADS)
 
-# A synchronizer's first stage that the stitch left in front of a lockup
-# latch first changes places with the flop before it in the chain. Each pass
-# then repairs the routed database in every sign-off mode in turn, each
+# Each pass repairs the routed database in every sign-off mode in turn, each
 # mode in a session of its own on the parasitics extracted from the database
 # before it, and then routes the nets that changed. A pass times the nets
 # that its earlier modes changed without wire load, so the next pass repairs
@@ -121,12 +119,7 @@ ECO_LOGS       = $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(ECO_VARIANT)
 eco: layout
 	mkdir -p $(RESULTS)
 	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_2_yosys.v $(RESULTS)/
-	if [ $(ECO_START) -le 1 ]; then \
-	  ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/scan.odb \
-	    $(OPENROAD_SCRIPT) flow/eco_scan.tcl > $(RESULTS)/eco_scan.log 2>&1 || { tail -20 $(RESULTS)/eco_scan.log; exit 1; }; \
-	fi
-	grep -h "moved\|^Nets changed" $(RESULTS)/eco_scan.log
-	input=$(RESULTS)/scan.odb; \
+	input=$(FLOW_RESULTS)/6_final.odb; \
 	for pass in $(ECO_PASSES); do \
 	  if [ $$pass -lt $(ECO_START) ]; then \
 	    input=$(RESULTS)/pass$${pass}_routed.odb; \

@@ -52,3 +52,9 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # done is seen, so these paths are bounded to one core period without hold
 set_max_delay 8.6806 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# The one path from tck to host_clk is the scan chain's lockup latch into the
+# first host_clk flop of its slice, which shifts only under one tester clock
+# (shift.sdc). It is bounded like the other crossings.
+set_max_delay 8.6806 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks host_clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks host_clk]

@@ -19,11 +19,6 @@ source constraints/ports.sdc
 # read as crossings from tck.
 set_false_path -from [get_cells {u_core.u_tap.test_mode$*}]
 
-# Chain ends reach the host data pads only while test_mode is 1, and shift.sdc
-# times them against the tester clock. At the host clock they would read as a
-# core-to-host crossing.
-set_false_path -through [get_pins {u_scan_out_*/A1}]
-
 # A_BIST_EN has no timing check in the macro Liberty, so it is bounded to one
 # core period as in bist.sdc
 set_max_delay 8.6806 -through [get_pins {*u_macro/A_BIST_EN}]

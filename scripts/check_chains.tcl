@@ -326,6 +326,8 @@ foreach chain $chains {
         fail "chain $chain_index: lockup latch $name before the first flop"
       } elseif {$last_latch ne {}} {
         fail "chain $chain_index: two lockup latches in a row at $name"
+      } elseif {[string match *stage1* [[lindex $last_flop 0] getName]]} {
+        fail "chain $chain_index: lockup latch $name follows the synchronizer stage [[lindex $last_flop 0] getName]"
       } else {
         set launch_domain [lindex $last_flop 1]
         if {[regsub {_latch$} $domain {}] ne $launch_domain} {
