@@ -88,7 +88,8 @@
       "+test=tap",
       "+test=bist_idle",
       "+test=bist_busy",
-      "+test=resets"
+      "+test=resets",
+      "+test=carry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -258,20 +258,40 @@ outcome.
 ==================
 
 The sign-off mutant check makes one small change to the RTL at a time and runs
-the testbench on each mutant. Its results are given in the following table.
+the testbench on each mutant. The results in the following table come from
+``signoff run signoff/magdalena.toml --only lock,design,bench,mutants`` on the
+revision that added the ``carry`` run.
 
 ===============  ==========  ==============  ==================================
 Draw             Caught      Required        Note
 ===============  ==========  ==============  ==================================
-All modules      26 of 30    at least 26
-Control logic    19 of 20    at least 14     One mutant proved equivalent
+All modules      28 of 30    at least 26
+Control logic    20 of 20    at least 14     One mutant proved equivalent
 ===============  ==========  ==============  ==================================
 
 An earlier draw showed that a BIST run whose CSM clock gate stayed closed still
 reported a pass. The ``levels`` run now reads CSM and auto words after a BIST
 run and expects 0, and its scenario integrates a three-hop window with level
-steps between the hops. The mutants that still survive were each checked by
-reading the RTL, as the following table shows.
+steps between the hops.
+
+Three survivors of earlier draws are now caught. In the ``carry`` run the band
+0 auto sum of channel 6 in frame 2 of a two-hop window is 2\ :sup:`26` - 1.
+Rounded at the floor shift of 1 it carries out of the 26-bit mantissa, so the
+reduce shift must be 2, and the entry stored from frame 1 is aligned to it with
+rounding. With bit 0 of the reduce threshold's exponent stuck at 1 the shift
+stays at 1, and the auto entry comes out one LSB low. Only one sum in
+2\ :sup:`25` reaches this case, so the tone amplitude and the modulator seed of
+the scenario were found by a search on the reference model. The same run cuts
+its map between the first two header words and expects 0xFF01, the abort
+marker and a ``MAP_COUNT`` of 0, which catches the map count incremented one
+header word early. The ``resets`` run releases ``rst_n`` 10 ns away from both
+``host_clk`` edges and expects the first command byte to be taken at the fifth
+rising edge. With the ``test_mode`` bypass of the ``host_clk`` reset
+synchronizer stuck on in a copy of the RTL, the byte is taken at the fourth
+edge and the run fails.
+
+The mutants that still survive were each checked by reading the RTL, as the
+following table shows.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +306,6 @@ reading the RTL, as the following table shows.
        cycle
    * - Second stage of a PDM synchronizer without reset
      - Capture reads it only 32 or more cycles after a reset
-   * - ``test_mode`` bypass of a reset synchronizer stuck on
-     - The release moves by two ``host_clk`` cycles, which no run measures
-   * - Map count incremented one header word early
-     - Seen only if a map is cut short between its first two header words
 
 
 ==========================
@@ -724,3 +740,73 @@ the exit buffers, or detailed routing at the new adjustments. Global
 placement still reads the floorplan's adjustments, and the congestion preview
 of ``scripts/congestion.tcl`` has none of the routing stage's blockages, so
 its figures cannot be compared with the stage's.
+
+
+============================================
+8. Review of the chain ends by construction
+============================================
+
+A rebuild on another machine placed the flops differently, so the stitch
+ended five chains on flops of ``clk`` and one on a flop of ``tck``. Their
+paths to the host data pads then failed the crossing check in capture mode,
+and the list of chain-end names in the sign-off configuration matched
+nothing. The stitch now gives every chain its own slice of the 181
+``host_clk`` flops at its end, behind a lockup latch, and the ``tck`` flops
+join the chain nearest them between its band and its slice (section 4.3 of
+the Magdalena-BF Scan, TAP and BIST Description). The change was reviewed by
+reading the stitch, the chain check, the constraints and the sign-off
+configuration, with read-only timing sessions on run 38's database and the
+new ordering code run on run 38's placement without writing it back. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Low
+     - The lockup latch from the ``tck`` flops into a ``host_clk`` slice
+       makes the first path from ``tck`` to ``host_clk``. It was timed as a
+       synchronous pair (10 ns from the ``tck`` fall at 150 ns to the
+       ``host_clk`` edge at 160 ns), the one crossing without the bound of
+       the other pairs
+     - ``constraints/clocks.sdc`` bounds ``tck`` to ``host_clk`` to one
+       core period without a hold check, with its reason
+     - Run 39, sign-off timing and crossings
+   * - S2
+     - Low
+     - The flow's false path through the scan-out selects, written for
+       chain ends of ``clk``, hid the same-domain path from a ``host_clk``
+       chain end to its pad from the flow's repair
+     - Removed from ``constraints/flow.sdc``
+     - Run 39, capture timing
+   * - S3
+     - Low
+     - The stitch keeps first synchronizer stages off every segment end,
+       so the ECO step that swapped them away from the lockup latches
+       moved nothing (as in run 38), and the chain check tested first
+       stages only at the chain's end
+     - The ECO step is removed, and ``scripts/check_chains.tcl`` fails a
+       lockup latch that follows a first stage. It failed as it must on a
+       database built by ``tests/cases/chain_stage_fault.tcl``
+     - ``make chains`` and the CI chain check
+   * - S4
+     - Low
+     - The README and the integration notes still described listed chain
+       ends and two lockup latches
+     - Both are updated with run 39
+     - This change
+
+The review found sound the latch polarity and clocking at every crossing
+(in run 38's shift timing, clk to host_clk setup 20.06 ns and hold
+27.42 ns, clk to tck 19.02 ns and 28.36 ns), the place of the falling-edge
+``tdo`` flop, the handling of all 13 first stages of ``host_clk`` and
+``tck``, the chain lengths (1,061 six times and 1,060 twice, with 9 lockup
+latches), the capture-mode paths from the chain ends to ``host_dout``, and
+that no name chosen by a placement is left in ``signoff/``, the constraints
+or the flow.

@@ -380,8 +380,10 @@ Word  Content                    Notes
 4     {E3[7:0], E2[7:0]}         Band exponents of bands 3 and 2
 ====  =========================  ==============================================
 
-``map_number`` counts the maps whose header was sent since ``rst_n``, from 0,
-and wraps at 32,768. ``first_hop`` is the low 15 bits of the hop count, taken
+``map_number`` counts the maps whose ``map_number`` word (word 1) was sent
+since ``rst_n``, from 0, and wraps at 32,768. A map cut short between words 0
+and 1 therefore takes no number, and the next map carries the number that it
+would have had. ``first_hop`` is the low 15 bits of the hop count, taken
 since capture started, at which the first frame of the window was taken. The
 band exponent Eb scales the pixels of band b (Specification, section 4.10) and
 is at most 0x7F.

@@ -105,7 +105,7 @@ def summary(scenario, result, peaks):
 
 def main():
     failures = []
-    for make in (stimulus.workload, stimulus.levels):
+    for make in (stimulus.workload, stimulus.levels, stimulus.carry):
         scenario = make()
         result, peaks, misplaced = build(scenario)
         summary(scenario, result, peaks)

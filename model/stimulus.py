@@ -118,6 +118,15 @@ LEVELS_BIN = 13
 LEVELS_ROW = 2
 LEVELS_COLUMN = 21
 
+# The amplitude and the modulator seed were searched so that the band 0 auto
+# sum of channel 6 in frame 2 is 2^26 - 1, the one sum at a floor shift of 1
+# whose rounding carries out of 26 bits and needs a shift of 2
+CARRY_BINS      = (4, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15)
+CARRY_PHASES    = (3.2468, 2.7057, 3.687, 4.636, 6.0084, 1.7857, 4.0749, 4.3745, 1.8392, 0.0094, 6.1164)
+CARRY_AMPLITUDE = 0.127886
+CARRY_SEED      = 2115
+CARRY_CHANNEL   = 6
+
 
 def workload(hops=8):
     window_hops = 2
@@ -170,5 +179,30 @@ def levels(hops=6):
         "config":      config,
         "bits":        modulate(signal, seed=21),
         "sources":     [(0, LEVELS_ROW, LEVELS_COLUMN, frequency, 0.0)],
+        "description": description,
+    }
+
+
+def carry(hops=3):
+    window_hops = 2
+    config = model.Config(config_writes(window_hops))
+    periods = hops * model.PERIODS_PER_HOP
+
+    # Odd channels stay silent, so that each FFT gives its even channel the
+    # full mantissa range
+    t = np.arange(periods) / PDM_RATE
+    tones = sum(CARRY_AMPLITUDE * np.sin(2 * math.pi * bin_frequency(k) * t + phase)
+                for k, phase in zip(CARRY_BINS, CARRY_PHASES))
+    signal = np.zeros((model.CHANNELS, periods))
+    signal[0::2] = tones
+
+    description = ("%d tones in band 0 on the even channels, odd channels silent: the band 0 auto sum of channel %d "
+                   "in frame 2 is 2^26 - 1" % (len(CARRY_BINS), CARRY_CHANNEL))
+    return {
+        "name":        "carry",
+        "writes":      config_writes(window_hops),
+        "config":      config,
+        "bits":        modulate(signal, seed=CARRY_SEED),
+        "sources":     [],
         "description": description,
     }

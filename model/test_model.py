@@ -455,7 +455,7 @@ def read_words(path):
 
 
 def case_vectors():
-    for name in ("workload", "levels"):
+    for name in ("workload", "levels", "carry"):
         directory = os.path.join(CASES, name)
         try:
             config = model.read_config_hex(os.path.join(directory, "config.hex"))
@@ -472,6 +472,9 @@ def case_vectors():
         expected_csm = sum(model.csm_words(result["csm"]), []) + model.auto_words(result["auto"])
         passed = csm == expected_csm and packet == result["packet"] and len(packet) == 1733
         passed &= len(csm) == 2048
+        if name == "carry":
+            _, (auto, _) = model.band_sums(*result["frames"][1])
+            passed &= int(auto[0, stimulus.CARRY_CHANNEL]) == (1 << 26) - 1
         report("(g) committed %s vectors" % name, passed,
                "%d PDM lines, %d CSM words, %d MAP words match the model"
                % (len(lines), len(csm), len(packet)) if passed else "mismatch against the model")

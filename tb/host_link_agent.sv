@@ -22,6 +22,7 @@ localparam real DRIVE_DELAY_NS = 6.0;
 typedef enum int { READY_ALWAYS, READY_RANDOM, READY_LOW } ready_mode_t;
 
 ready_mode_t ready_mode    = READY_LOW;
+int          byte_credit   = 0;
 bit          valid_gaps    = 1'b0;
 bit          abort_allowed = 1'b0;
 int          stall_left    = 0;
@@ -45,6 +46,8 @@ initial begin
                 void'(transmit_queue.pop_front());
             bytes_accepted++;
         end
+        if (host_dout_valid && host_dout_ready && byte_credit > 0)
+            byte_credit--;
 
         #(DRIVE_DELAY_NS);
         if (transmit_queue.size() != 0 && (!valid_gaps || host_din_valid || $urandom_range(3) != 0)) begin
@@ -56,7 +59,7 @@ initial begin
 
         case (ready_mode)
             READY_ALWAYS: host_dout_ready = 1'b1;
-            READY_LOW:    host_dout_ready = 1'b0;
+            READY_LOW:    host_dout_ready = byte_credit > 0;
             default: begin
                 // Long stalls fill the output FIFO, short ones only gap it
                 if (stall_left > 0) begin
@@ -75,6 +78,21 @@ end
 
 task automatic send_byte(input logic [7:0] value);
     transmit_queue.push_back(value);
+endtask
+
+// Takes a number of output bytes while the port is otherwise held
+task automatic take_bytes(input int count, input int timeout_cycles = 2000);
+    longint target;
+    int     cycles;
+    target      = bytes_received + count;
+    byte_credit = count;
+    cycles      = 0;
+    while (bytes_received < target && cycles < timeout_cycles) begin
+        @(posedge host_clk);
+        cycles++;
+    end
+    if (bytes_received < target)
+        error($sformatf("host: %0d of %0d output bytes taken after %0d cycles", count - byte_credit, count, cycles));
 endtask
 
 task automatic flush();

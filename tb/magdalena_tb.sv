@@ -463,7 +463,7 @@ function automatic string memory_word_fields(input int index, input logic [63:0]
     return $sformatf("odd M 0x%07h F %0d, even M 0x%07h F %0d", word[57:32], word[63:58], word[25:0], word[31:26]);
 endfunction
 
-task automatic check_memories(input string label);
+task automatic check_memories(input string label, input int first_index = 0);
     logic [3:0]  id;
     logic [15:0] address;
     logic [15:0] status;
@@ -471,12 +471,12 @@ task automatic check_memories(input string label);
     logic [63:0] expected;
     int          mismatches;
     mismatches = 0;
-    for (int index = 0; index < CSM_FILE_WORDS; index++) begin
+    for (int index = first_index; index < CSM_FILE_WORDS; index++) begin
         id      = (index < 4 * CSM_WORDS) ? 4'(index / CSM_WORDS) : 4'(MEM_ID_AUTO);
         address = (index < 4 * CSM_WORDS) ? 16'(index % CSM_WORDS) : 16'(index - 4 * CSM_WORDS);
         host.request_mem(id, address);
     end
-    for (int index = 0; index < CSM_FILE_WORDS; index++) begin
+    for (int index = first_index; index < CSM_FILE_WORDS; index++) begin
         id       = (index < 4 * CSM_WORDS) ? 4'(index / CSM_WORDS) : 4'(MEM_ID_AUTO);
         address  = (index < 4 * CSM_WORDS) ? 16'(index % CSM_WORDS) : 16'(index - 4 * CSM_WORDS);
         expected = csm_file[index][63:0];
@@ -494,37 +494,38 @@ task automatic check_memories(input string label);
         end
     end
     if (mismatches > 0)
-        error($sformatf("%s: %0d of %0d memory words differ from the model", label, mismatches, CSM_FILE_WORDS));
+        error($sformatf("%s: %0d of %0d memory words differ from the model", label, mismatches,
+                        CSM_FILE_WORDS - first_index));
     else
-        note($sformatf("%s: %0d CSM and auto words match the model", label, CSM_FILE_WORDS));
+        note($sformatf("%s: %0d memory words match the model", label, CSM_FILE_WORDS - first_index));
 endtask
 
 // -----------------------------------------------------------------------------
-// Windows of one frame
+// Short windows
 // -----------------------------------------------------------------------------
 function automatic int pair_index(input int first, input int second);
     return first * (63 - first) / 2 + (second - first - 1);
 endfunction
 
-// Images a window of one hop from the loaded microphone bits and stops
-// imaging while its map runs, so that the CSM and autos of that frame stay
-task automatic image_one_frame(input string label);
+// Images a window from the loaded microphone bits and stops imaging while its
+// map runs, so that the CSM and autos of the window stay
+task automatic image_window(input int hops, input string label);
     logic [15:0] status;
     longint      end_cycle;
     int          headers;
 
-    host.write_reg(REG_WINDOW_HOPS, 16'd1);
+    host.write_reg(REG_WINDOW_HOPS, 16'(hops));
     headers = host.map_headers;
     start_imaging();
 
-    // The frame ends its last CSM write in the cycle that starts the map
-    wait_clk(2 * HOP_CYCLES);
+    // The last frame ends its last CSM write in the cycle that starts the map
+    wait_clk((hops + 1) * HOP_CYCLES);
     status    = 16'h0000;
     end_cycle = clk_cycles + HOP_CYCLES_LIMIT;
     while (!status[STATUS_MAP_RUNNING] && clk_cycles < end_cycle)
         read_status(status);
     if (!status[STATUS_MAP_RUNNING] || status[STATUS_OVERRUN])
-        error($sformatf("%s: STATUS 0x%04h after the first frame, expected a map running without overrun",
+        error($sformatf("%s: STATUS 0x%04h after the last frame, expected a map running without overrun",
                         label, status));
     host.abort_allowed = 1'b1;
     stop_imaging();
@@ -882,7 +883,7 @@ task automatic check_full_scale();
     microphones.load_triangles(HEADROOM_BINS, HEADROOM_PHASES, HEADROOM_GAIN, HEADROOM_PERIODS, 32'hFFFF_0000,
                                clk_period_ns);
     host.write_reg(REG_PDM_OFFSET, 16'h1717);
-    image_one_frame("full scale");
+    image_window(1, "full scale");
     host.write_reg(REG_PDM_OFFSET, 16'h1206);
 
     check_group_words("overload", 0, 15, OVERLOAD_AUTO, OVERLOAD_CSM, mismatches);
@@ -1334,6 +1335,10 @@ endtask
 // -----------------------------------------------------------------------------
 // Run: resets
 // -----------------------------------------------------------------------------
+// rst_n is released 10 ns from both host_clk edges. The first edge after it
+// counts as edge 1, and the host port takes its first byte at edge 5.
+localparam real RELEASE_AFTER_HOST_EDGE_NS = 30.0;
+localparam int  FIRST_BYTE_EDGE            = 5;
 
 task automatic run_resets();
     logic [31:0] result;
@@ -1343,6 +1348,8 @@ task automatic run_resets();
     longint      bound;
     int          headers;
     int          ready_edges;
+    logic        ready_seen;
+    longint      accepted;
     int          starts;
     longint      pending;
     longint      received;
@@ -1418,21 +1425,38 @@ task automatic run_resets();
     note($sformatf("rst_n asserted with %0d command bytes queued and %0d response bytes received", pending,
                    received));
     #(263.3);
+    @(posedge host_clk);
+    #(RELEASE_AFTER_HOST_EDGE_NS);
     pdm_expect = PDM_STOPPED;
     rst_n      = 1'b1;
-
-    // First cycle after reset: the command byte is already waiting
-    ready_edges = 0;
-    while (!host_din_ready && ready_edges < 400) begin
-        @(posedge host_clk);
-        ready_edges++;
-    end
     if (!host_din_valid || host_din != CMD_READ_REG)
-        error("bench: the access was not waiting when host_din_ready rose");
+        error("bench: the access was not waiting when rst_n rose");
+
+    // First cycle after reset: the command byte is already waiting. Ready is
+    // sampled between edges, where only the edge before it can have moved it.
+    accepted    = host.bytes_accepted;
+    ready_edges = 0;
+    for (int edge_count = 1; edge_count <= 8 && ready_edges == 0; edge_count++) begin
+        ready_seen = host_din_ready;
+        @(posedge host_clk);
+        if (ready_seen)
+            ready_edges = edge_count;
+        else
+            #(host_period_ns / 2.0);
+    end
+    #(1.0);
+    if (ready_edges == 0)
+        error("host_din_ready still low 8 host_clk edges after rst_n rose");
+    else if (ready_edges != FIRST_BYTE_EDGE)
+        error($sformatf("host_din_ready first seen at host_clk edge %0d after rst_n rose, expected edge %0d",
+                        ready_edges, FIRST_BYTE_EDGE));
+    if (host.bytes_accepted != accepted + 1)
+        error($sformatf("%0d command bytes taken at the first ready edge, expected 1",
+                        host.bytes_accepted - accepted));
     host.take_reg(REG_ID, data);
     if (data != CHIP_ID)
         error($sformatf("ID reads 0x%04h in the first access after rst_n", data));
-    note($sformatf("first access after rst_n taken %0d host cycles after release", ready_edges));
+    note($sformatf("first access after rst_n taken at host_clk edge %0d", ready_edges));
     wait_clk(200);
     if (host.reg_queue.size() != 0)
         error("responses from before rst_n arrived after it");
@@ -1480,6 +1504,65 @@ task automatic run_resets();
 endtask
 
 // -----------------------------------------------------------------------------
+// Run: carry
+// -----------------------------------------------------------------------------
+// In frame 2 the band 0 auto sum of channel 6 is 2^26 - 1. Rounded at the
+// floor shift of 1 it carries out of the 26-bit mantissa, so it takes a shift
+// of 2, and the entry stored from frame 1 is aligned to it with rounding.
+//
+// The map of the window is then cut between its first two header words. The
+// output path holds 17 bytes behind the framer (the 16-byte FIFO and
+// host_dout), so with three REG responses held there the framer still owes
+// one response byte. Taking a single byte lets it start 0xFF01, and
+// map_number waits, whenever the map header becomes ready.
+localparam int HELD_RESPONSES = 3;
+
+task automatic run_carry();
+    logic [15:0] data;
+    longint      header_cycle;
+
+    load_scenario("carry");
+    power_up();
+    load_config();
+    host.wait_sent();
+
+    host.ready_mode = host.READY_LOW;
+    start_imaging();
+    for (int i = 0; i < HELD_RESPONSES; i++)
+        host.request_reg(REG_ID);
+    host.wait_sent();
+
+    // The last frame of the window is complete one hop after the window ends
+    // and is processed within the next hop, so the map header is ready by then
+    header_cycle = capture_start_cycle + longint'(info_window_hops + 2) * HOP_CYCLES + 2000;
+    wait_clk(header_cycle - clk_cycles);
+    host.take_bytes(1);
+    wait_clk(100);
+
+    host.abort_allowed = 1'b1;
+    stop_imaging();
+    wait_clk(100);
+    host.ready_mode = host.READY_ALWAYS;
+    for (int i = 0; i < HELD_RESPONSES; i++) begin
+        host.take_reg(REG_ID, data);
+        if (data != CHIP_ID)
+            error($sformatf("held REG response %0d reads 0x%04h", i, data));
+    end
+    host.wait_map_end(1, host_cycles(4000));
+    if (host.map_headers != 1 || !host.map_aborted || host.map_length != 1)
+        error($sformatf("cut map: %0d headers, %0d words, aborted %b, expected 0xFF01 and the abort marker",
+                        host.map_headers, host.map_length, host.map_aborted));
+    else
+        note("map cut between its first two header words sent 0xFF01 and the abort marker");
+    host.abort_allowed = 1'b0;
+    pdm_expect         = PDM_STOPPED;
+
+    // The number word of the cut map was never sent, so no map number is used
+    host.check_reg(REG_MAP_COUNT, 16'd0);
+    check_memories("carry window", 4 * CSM_WORDS);
+endtask
+
+// -----------------------------------------------------------------------------
 // Sequence
 // -----------------------------------------------------------------------------
 longint watchdog_ns = 0;
@@ -1495,6 +1578,7 @@ initial begin
         "bist_idle": watchdog_ns = 2_000_000;
         "bist_busy": watchdog_ns = 12_000_000;
         "resets":    watchdog_ns = 12_000_000;
+        "carry":     watchdog_ns = 5_000_000;
         default:     watchdog_ns = 1_000;
     endcase
     fork
@@ -1514,6 +1598,7 @@ initial begin
         "bist_idle": run_bist_idle();
         "bist_busy": run_bist_busy();
         "resets":    run_resets();
+        "carry":     run_carry();
         default:     error($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(50);
