@@ -104,12 +104,14 @@ foreach inst $macros {
     continue
   }
   # The tree builder may hang the two pins on different leaves, so
-  # A_BIST_CLK first rejoins the net of A_CLK
+  # A_BIST_CLK first rejoins the net of A_CLK. A leaf that fed A_BIST_CLK
+  # alone is removed first, so that no buffer is left without a load. The
+  # edits go through the timer's own commands, since a database edit leaves
+  # the parasitics estimate inconsistent (EST-0104).
+  set macro_name [string map {\\ ""} [$inst getName]]
   set bist_clock_pin [$inst findITerm A_BIST_CLK]
   set old_net [$bist_clock_pin getNet]
   if {$old_net ne [$clock_pin getNet]} {
-    $bist_clock_pin disconnect
-    $bist_clock_pin connect [$clock_pin getNet]
     set driver ""
     set remaining 0
     foreach iterm [$old_net getITerms] {
@@ -119,18 +121,21 @@ foreach inst $macros {
         incr remaining
       }
     }
-    if {$remaining == 0 && $driver ne "" && [is_tree_buffer $driver]} {
-      puts "Leaf [$driver getName] left without a load is removed"
-      foreach iterm [$driver getITerms] {
-        $iterm disconnect
+    if {$remaining == 1 && $driver ne "" && [is_tree_buffer $driver]} {
+      set driver_name [$driver getName]
+      if {[llength [get_cells -quiet $driver_name]] != 1} {
+        error "leaf $driver_name is not found by name"
       }
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
+      remove_buffers $driver_name
+      puts "Leaf $driver_name, which fed $macro_name/A_BIST_CLK alone, is removed"
     }
+    set pin [get_pins $macro_name/A_BIST_CLK]
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin [get_nets -of_objects [get_pins $macro_name/A_CLK]] $pin
   }
   set loads {}
   foreach iterm [list $clock_pin $bist_clock_pin] {
-    lappend loads [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+    lappend loads $macro_name/[[$iterm getMTerm] getName]
   }
   set macro_box [$inst getBBox]
   set pin_box   [$clock_pin getBBox]
