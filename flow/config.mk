@@ -109,6 +109,7 @@ export TAPCELL_TCL         = $(PROJECT_DIR)/flow/rows.tcl
 # the column and what channels A to D exchange with the south band.
 export COLUMN_INSET = 40.32
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/pdn_trim.tcl
 
 # ------------------------------------------------------------------------------
 # Placement

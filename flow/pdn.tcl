@@ -73,6 +73,7 @@ proc blocked {block x_low x_high y_low y_high} {
 
 set end_rows {}
 set end_sides {}
+set ::row_end_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach {end side} [list [$box xMin] 1 [$box xMax] -1] {
@@ -80,13 +81,15 @@ foreach row [$block getRows] {
     if {![blocked $block [expr {min($end, $reach)}] [expr {max($end, $reach)}] [$box yMin] [$box yMax]]} {
       dict incr end_rows $end
       dict set end_sides $end $side
+      dict lappend ::row_end_rows $end [list [$box yMin] [$box yMax]]
     }
   }
 }
 
-# The foot of a routing strip beside the lowest macro of a column holds a few
-# free rows, which the straps at their other end feed. A strap at the foot
-# would run through the whole strip with a via stack at every rail.
+# Each routing strip beside a column keeps one free row at its foot and one
+# at its head, which the straps at their other end feed. A strap at the
+# strip's edge would run through the whole strip with a via stack at every
+# rail, so an x needs 20 rows with free sites to get its own straps.
 set row_ends {}
 dict for {end count} $end_rows {
   if {$count >= 20} {
@@ -107,6 +110,7 @@ for {set x [expr {[$core xMin] / double($dbu) + 13.6}]} {$x < [$core xMax] / dou
 # steps inwards past any strap nearer than that.
 set end_straps 0
 set end_positions {}
+set ::row_end_straps {}
 set placed $periodic
 dict for {end side} $row_ends {
   set end_um [expr {$end / double($dbu)}]
@@ -136,6 +140,7 @@ dict for {end side} $row_ends {
       -offset [expr {$x - [$core xMin] / double($dbu)}] -extend_to_core_ring
     lappend placed $x $net
     lappend end_positions [format "%s %.1f" $net $x]
+    lappend ::row_end_straps [list $net [expr {round($x * $dbu)}] $end]
     incr end_straps
   }
 }
