@@ -96,4 +96,45 @@ foreach strap $::row_end_straps {
   }
 }
 
-puts "Row-end strap via stacks: $kept shapes kept at their row ends, $removed removed elsewhere, $pieces floating strap pieces removed"
+# A rail whose only stacks were removed, in a row under a hard blockage such
+# as a routing strip, is left floating, and goes too
+set cut_rows 0
+foreach net {VDD VSS} {
+  set landings {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [[lindex [via_layers $box] 0] getRoutingLevel] == 1} {
+        dict lappend landings [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] != 1 || [$box getDX] < 10 * $dbu} {
+        continue
+      }
+      set fed 0
+      foreach {y spans} $landings {
+        if {$y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        foreach span $spans {
+          lassign $span low high
+          if {$high >= [$box xMin] && $low <= [$box xMax]} {
+            set fed 1
+            break
+          }
+        }
+        if {$fed} {
+          break
+        }
+      }
+      if {!$fed} {
+        odb::dbSBox_destroy $box
+        incr cut_rows
+      }
+    }
+  }
+}
+
+puts "Row-end strap via stacks: $kept shapes kept at their row ends, $removed removed elsewhere, $pieces floating strap pieces and $cut_rows rails without a via removed"
