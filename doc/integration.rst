@@ -374,18 +374,23 @@ integration window.
 =============
 
 The chip is not signed off. Release 1.0 is the database of run 35, whose
-views were built and read back as section 1.1 describes, and whose
-sign-off run passes every check
-but one item of routing, which counts the bond pads on TopMetal2 as signal
-ports above Metal5. The release run on the same database fails on that
-item alone, so release 1.0 is delivered as not signed off. A build from
-a clean checkout (run 38) gives the same sign-off status, with figures
-within the record tolerance of the release's. Every
-miss of the last sign-off run, with its figure and its cause, stands in the
-sign-off's list of open items, ``signoff/pending``, which is the record of
-what is open. The sign-off configuration lists the chain ends of the last
-builds' stitch (runs 36 and 38, the same ends), so the release database, with run 32's stitch, is
-judged with the list of commit 64df2d2. The clock branch balance (layout
+views were built and read back as section 1.1 describes. Its sign-off run
+passed every check but one item of routing, which then counted the bond pads
+on TopMetal2 as signal ports above Metal5, and the release run on the same
+database failed on that item alone, so release 1.0 is delivered as not
+signed off. The sign-off limits now take TopMetal2 as the port layer, and
+hold the signal wire on both top metals at zero. A rebuild of commit
+91cb6ea from a clean checkout on another machine placed the flops
+differently and failed crossings (chain ends), electrical (an SRAM clock
+pin) and the project's IR check, so a clean build did not reproduce
+release 1.0. The flow now ends every chain on ``host_clk`` flops, gives
+each SRAM a clock leaf of its own and feeds every row end from both sides,
+and release 1.1 is to be built from it with ``make signoff`` from a clean
+checkout. Every miss of the last sign-off run, with its figure and its
+cause, stands in the sign-off's list of open items, ``signoff/pending``.
+The release database of run 35, with run 32's stitch, is judged with the
+sign-off configuration of commit 64df2d2, whose list of chain ends matches
+it. The clock branch balance (layout
 finding L8 of the Magdalena-BF Design Review) is open. No scan pattern
 generator exists in the project, so no patterns
 are delivered, and the capture rule of the Magdalena-BF Scan, TAP and BIST

@@ -1154,6 +1154,13 @@ foot of the columns, and are placed before global placement. Each gate drives
 its own subtree, so the twelve macros do not load a single gate near the root.
 A macro's clock pins (``A_CLK`` and ``A_BIST_CLK``, tied together) hang on its
 group's branch, and the read registers in its pin channel share that branch.
+After the tree is built, each macro gets a leaf of its own, a ``sg13g2_buf_8``
+just outside its pin edge that drives both clock pins and nothing else. The
+tree builder had hung the pins of two or four macros on one net of up to
+480 um, whose slew reached 0.391 ns at the fast corner against the macro
+Liberty's 0.38 ns, and had put the two pins of some macros on different
+leaves. The own leaf keeps each pin under 80% of the limit at every corner
+whatever the placement.
 The clock gates are ``sg13g2_slgcp_1`` with the test enable tied to test mode.
 The registers of ``clk`` that no gate serves (the clock and reset control, the
 command decoder and the clk end of the host FIFOs) form a thirteenth branch.
@@ -1215,9 +1222,25 @@ TopMetal2        east-west    Straps 5.0 um wide at a 75.6 um pitch
 Metal5           east-west    Pairs 1.6 um wide every 20 um over each macro,
                               crossing its Metal4 ``VDD!``, ``VDDARRAY!``
                               and ``VSS!`` pins and joining TopMetal1
+TopMetal1        north-south  A VDD and a VSS strap, 2.2 um wide, 3 and 9 um
+                              inside every row end that has free sites
 Metal1           east-west    Follow-pin rails of the rows, ending at the
                               core edge
 ===============  ===========  =================================================
+
+At the 75.6 um pitch a row could end up to 74 um past its last via stack of
+one net. The cells at such a row end are fed from one side, and the worst
+tile of runs 35 and 38 and of a rebuild on another machine lay at the
+corridor's east edge near y = 1,780 um, where the VDD rails ran 72 um past
+their last strap and a clock buffer drew its peak current (20.5 mV in run 38,
+rising from 8.8 mV at the strap). Every x at which rows with free sites end
+(the core edges, both corridor edges and the sides of ``comb_ram`` and
+``work_ram``) therefore gets its own pair of straps, unless a strap of that
+net already lies within 15 um of the end, and a new strap steps inwards past
+any strap nearer than 6 um. The single free row at the foot and at the head of
+each routing strip beside a column is fed from its other end, since a strap
+at the strip's edge would run through the whole strip with a via stack at
+every rail.
 
 The Metal5 pairs over a macro take 23.5% of the Metal5 tracks there, and the
 rest carry the crossbar. With activity from simulation of the routed netlist

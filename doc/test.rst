@@ -25,8 +25,7 @@ from its write data. Scan therefore never accesses a macro, and no flop on a
 chain is loaded from a macro output. The SRAMs are tested by the BIST alone.
 
 The main test figures are given in the following table. The chain figures are
-those of run 8 (commit 848461c, flow variant ``route8``), read from its final
-database.
+those of run 40, read from its routed database.
 
 ===========================  ==================================================
 Item                         Value
@@ -36,7 +35,7 @@ IDCODE                       0x1B3F0001
 Scan chains                  8, ordered by placement
 Scan flops                   8,486 (``sg13g2_sdfrbpq_1`` and ``_2``)
 Flops off the chains         25, all in the TAP
-Lockup latches               2 (``sg13g2_dllrq_1``)
+Lockup latches               9 (``sg13g2_dllrq_1``)
 Longest chain                1,061 flops, 1,061 shift cycles
 Shift clock                  20 MHz on ``clk``, ``host_clk`` and ``tck``
 BIST run                     5,129 ``clk`` cycles, 44.5 us at 115.2 MHz
@@ -243,7 +242,7 @@ following table. The supply pads are connected as in functional use.
      - Follow the divider flops as the chains shift
      - Outputs of the divider flops
    * - ``tdo``
-     - Follows the ``tdo`` register, position 1,060 of chain 4
+     - Follows the ``tdo`` register, position 1,038 of chain 5
      - Follows the ``tdo`` register, which a ``tck`` capture loads with 0
 
 3.3 Exit
@@ -336,94 +335,119 @@ Step  Action
 A pattern that uses ``rst_n`` asserts it after step 1 and releases it before
 step 3, while every clock is low.
 
-The falling-edge ``tdo`` register sits at position 1,060 of chain 4, between
-two rising-edge flops of ``tck``. In shift it copies position 1,059 half a
-cycle later, so it holds no bit of its own and chain 4 shifts 1,060 cycles.
+The falling-edge ``tdo`` register sits at position 1,038 of chain 5, between
+two rising-edge flops of ``tck``. In shift it copies position 1,037 half a
+cycle later, so it holds no bit of its own and chain 5 shifts 1,060 cycles.
 After a capture it keeps its own captured value, which leaves the chain in
-place of that of position 1,059 (``u_core.u_tap.data_shift[23]``). The
-captured value of position 1,059 is therefore never observed.
+place of that of position 1,037 (``u_core.u_tap.data_shift[10]``). The
+captured value of position 1,037 is therefore never observed.
 
 4.3 Chains
 ==========
 
 The chains run from the PDM data pads on the west edge to the scan-out selects
 (``u_scan_out_0`` to ``u_scan_out_7``) in front of the host data pads on the
-east edge. The chain stitch cuts the flops of ``clk`` into eight bands by
-height. Chain k takes the k-th band from the south and runs through it from
-west to east, walking south to north and back in columns 40 um wide. The
-flops of ``host_clk`` and ``tck`` join the end of the chain whose band lies
-nearest them, behind a lockup latch. The chains of run 32 are listed in the
-following table.
+east edge. Every chain ends on flops of ``host_clk``, the clock of the host
+data pads, so the path from each chain's last flop to its scan-out pad lies in
+one clock domain in every build, whichever flop the placement puts last.
 
-=====  ================  ==================  ======  ======  ==================
-Chain  Scan-in           Scan-out            Flops   Shift   Clock trees
-                                                     cycles
-=====  ================  ==================  ======  ======  ==================
-0      ``pdm_dat[0]``    ``host_dout[0]``    1,061   1,061   ``clk``
-1      ``pdm_dat[1]``    ``host_dout[1]``    1,061   1,061   ``clk``
-2      ``pdm_dat[2]``    ``host_dout[2]``    1,061   1,061   ``clk``, ``host_clk``
-3      ``pdm_dat[3]``    ``host_dout[3]``    1,061   1,061   ``clk``
-4      ``pdm_dat[4]``    ``host_dout[4]``    1,061   1,061   ``clk``
-5      ``pdm_dat[5]``    ``host_dout[5]``    1,061   1,060   ``clk``, ``tck``
-6      ``pdm_dat[6]``    ``host_dout[6]``    1,060   1,060   ``clk``
-7      ``pdm_dat[7]``    ``host_dout[7]``    1,060   1,060   ``clk``
-=====  ================  ==================  ======  ======  ==================
+The chain stitch runs after global placement. It cuts the 181 flops of
+``host_clk`` into eight slices by height, 23 flops in each of the five lowest
+slices and 22 in the others, and the flops of ``clk`` into eight bands by
+height. Chain k takes the k-th band from the south and runs through it from
+west to east, walking south to north and back in columns 40 um wide, and then
+takes the k-th slice of ``host_clk`` flops. The 37 flops of ``tck`` join the
+chain whose band lies nearest them, between its band and its slice. Each band
+is shortened by the flops that follow it, so the chains differ by at most one
+flop. A lockup latch stands wherever the clock tree changes. No segment ends
+on the first stage of a synchronizer, whose output would then reach a lockup
+latch or a scan-out pad, and the stitch moves the last other flop of such a
+segment to its end. The chains of run 40 are listed in the following table.
+
+=====  ================  ==================  ======  ======  =======  ======================
+Chain  Scan-in           Scan-out            Flops   Shift   Lockup   Clock trees
+                                                     cycles  latches
+=====  ================  ==================  ======  ======  =======  ======================
+0      ``pdm_dat[0]``    ``host_dout[0]``    1,061   1,061   1        ``clk``, ``host_clk``
+1      ``pdm_dat[1]``    ``host_dout[1]``    1,061   1,061   1        ``clk``, ``host_clk``
+2      ``pdm_dat[2]``    ``host_dout[2]``    1,061   1,061   1        ``clk``, ``host_clk``
+3      ``pdm_dat[3]``    ``host_dout[3]``    1,061   1,061   1        ``clk``, ``host_clk``
+4      ``pdm_dat[4]``    ``host_dout[4]``    1,061   1,061   1        ``clk``, ``host_clk``
+5      ``pdm_dat[5]``    ``host_dout[5]``    1,061   1,060   2        ``clk``, ``tck``, ``host_clk``
+6      ``pdm_dat[6]``    ``host_dout[6]``    1,060   1,060   1        ``clk``, ``host_clk``
+7      ``pdm_dat[7]``    ``host_dout[7]``    1,060   1,060   1        ``clk``, ``host_clk``
+=====  ================  ==================  ======  ======  =======  ======================
 
 Positions are counted from the scan-in pad, from 0 for the element that the
 pad drives, and a lockup latch takes a position of its own. The ``clk`` tree
-includes every gated branch, all of which are open in test mode. Chains 0, 1, 3
-and 4 hold 1,061 flops of ``clk`` at positions 0 to 1,060, and chains 6 and 7
-hold 1,060 at positions 0 to 1,059. The segments of chains 2 and 5 are given in
-the following table.
+includes every gated branch, all of which are open in test mode. The segments
+of each chain are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 22 54
+   :widths: 10 18 26 46
 
    * - Chain
      - Positions
      - Clock
      - Elements
-   * - 2
-     - 0 to 879
+   * - 0 to 4
+     - 0 to 1,037
      - ``clk``
-     - 880 flops, the last
-       ``u_core.u_spectral.u_pair_engine.u_float_accumulate.align_sum_im[26]``
-   * - 2
-     - 880
+     - 1,038 flops
+   * - 0 to 4
+     - 1,038
      - ``clk``, transparent while low
-     - Lockup latch ``scan_lockup_2_0``
-   * - 2
-     - 881 to 1,061
+     - Lockup latch
+   * - 0 to 4
+     - 1,039 to 1,061
      - ``host_clk``
-     - 181 flops, the first ``u_core.u_host_reset.stage1``
+     - 23 flops
    * - 5
-     - 0 to 1,023
+     - 0 to 1,001
      - ``clk``
-     - 1,024 flops, the last
-       ``u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_e[7]``
+     - 1,002 flops
    * - 5
-     - 1,024
+     - 1,002
      - ``clk``, transparent while low
-     - Lockup latch ``scan_lockup_5_1``
+     - Lockup latch
    * - 5
-     - 1,025 to 1,059
+     - 1,003 to 1,037
      - ``tck``
-     - 35 TAP flops, the first ``u_core.u_tap.data_shift[1]``
+     - 35 TAP flops
    * - 5
-     - 1,060
+     - 1,038
      - ``tck``, falling edge
      - ``u_core.u_tap.tdo``
    * - 5
-     - 1,061
+     - 1,039
      - ``tck``
      - ``u_core.u_tap.data_shift[9]``
+   * - 5
+     - 1,040
+     - ``tck``, transparent while low
+     - Lockup latch
+   * - 5
+     - 1,041 to 1,062
+     - ``host_clk``
+     - 22 flops
+   * - 6, 7
+     - 0 to 1,037
+     - ``clk``
+     - 1,038 flops
+   * - 6, 7
+     - 1,038
+     - ``clk``, transparent while low
+     - Lockup latch
+   * - 6, 7
+     - 1,039 to 1,060
+     - ``host_clk``
+     - 22 flops
 
 Each lockup latch has its reset tied high (``sg13g2_tiehi``) and takes its
-enable from the ``clk`` branch of the flop before it, which in both chains of
-run 32 is a flop of the pair engine. It holds the launched bit while that
-clock is high, which gives the first flop of the next tree half a period of
-hold margin, and it adds no shift cycle.
+enable from the clock branch of the flop before it. It holds the launched bit
+while that clock is high, which gives the first flop of the next tree half a
+period of hold margin, and it adds no shift cycle.
 
 The first and last element of each chain, by their names in the final
 netlist, are given in the following table. The last element drives the
@@ -437,43 +461,42 @@ scan-out select.
      - Position 0
      - Last position
    * - 0
-     - ``u_core.u_capture.ring[500]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_output_fifo.storage[7][5]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[65]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[2][7]$_DFFE_PP_``
    * - 1
-     - ``u_core.u_capture.ring[697]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_output_fifo.storage[2][6]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[606]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[1][3]$_DFFE_PP_``
    * - 2
-     - ``u_core.u_capture.ring[577]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[15][2]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[748]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[7][0]$_DFFE_PP_``
    * - 3
-     - ``u_core.u_frame_unit.u_butterfly.low0[1]$_DFF_PN0_``
-     - ``u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_im[28]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[298]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[13][2]$_DFFE_PP_``
    * - 4
-     - ``u_core.u_capture.ring[560]$_DFF_PN0_``
-     - ``u_core.u_spectral.u_pair_engine.u_float_accumulate.shape_im[21]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[664]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[12][7]$_DFFE_PP_``
    * - 5
-     - ``u_core.u_capture.ring[675]$_DFF_PN0_``
-     - ``u_core.u_tap.data_shift[9]$_DFFE_PN0P_``
+     - ``u_core.u_capture.ring[634]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[8][2]$_DFFE_PP_``
    * - 6
-     - ``u_core.u_spectral.lane[0].u_mac_lane.left[11]$_DFFE_PP_``
-     - ``u_core.u_spectral.csm1_wdata[62]$_DFF_P_``
+     - ``u_core.u_spectral.lane[0].u_mac_lane.left[19]$_DFFE_PP_``
+     - ``u_core.u_host_link.u_command_fifo.storage[11][2]$_DFFE_PP_``
    * - 7
-     - ``u_core.u_spectral.bin_corridor[12]$_DFF_P_``
-     - ``u_core.u_spectral.bin_lo_addr[8]$_DFF_PN0_``
+     - ``u_core.u_spectral.u_map_unit.u_steering_phase.write_data[33]$_DFFE_PP_``
+     - ``u_core.u_host_link.u_command_fifo.storage[11][7]$_DFFE_PP_``
 
 4.4 Chain listing
 =================
 
 The order of every element of every chain is given in ``scan_chains.txt``, a
 generated file that ``make views`` writes from the final database together
-with the other hand-off views. The chains are stitched again in each layout,
-so their lengths, segments and positions change from run to run. Two
-builds of the same scripts placed and stitched differently on two machines
-(runs 31 and 32) and on one machine (runs 32 and 36), since the global
-placer does not repeat its result at a fixed thread count. The figures of
-this section are those of run 32, whose stitch run 35, the database of
-release 1.0, keeps, and patterns are generated from the listing of the
-database that is delivered.
+with the other hand-off views. The chains are stitched again in each layout.
+Their lengths, their segments by clock and the clock of every last element
+follow from the flop counts alone, but the flop at each position, and the
+chain that takes the ``tck`` flops, follow the placement, which the global
+placer does not repeat between machines or runs. Patterns are therefore
+generated from the listing of the database that is delivered. The figures of
+this section are those of run 40.
 
 
 ==============

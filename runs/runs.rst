@@ -49,6 +49,8 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 36   422e120  make signoff, sign-off   +0.029    0         +0.044     0         0       1.23 mm2   2026-12-23-clean-signoff.rst
 37   31007fe  final pass, sign-off     +0.024    0         +0.077     0         0       1.23 mm2   2026-12-23-final-hold.rst
 38   31007fe  make signoff, sign-off   +0.037    0         +0.059     0         0       1.23 mm2   2026-12-23-clean-signoff-2.rst
+39   130159d  global route, stopped    0.04      0.00      0.08       1                            2026-12-23-fixed-chain-ends.rst
+40   6de4ce1  GDS, no ECO              0.01      0.00      0.08       0         0                  2026-12-23-fixed-chain-ends.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -130,3 +132,6 @@ alone, read from the ECO on); its slack and hold are the sign-off
 command's (hold at the fast corner), its DRC the sign-off decks'. Its
 sign-off gives SIGNOFF OPEN, with the routing check's ``top_layer`` item
 alone open.
+Runs 39 and 40 give the flow's estimated slack after the clock tree's
+repair, the global router's overflow and the detailed router's count;
+neither ran the ECO or the sign-off.

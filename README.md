@@ -9,35 +9,34 @@ per band, which it sends over an 8-bit host link. The core runs at 115.2 MHz.
 The chip holds 12 SRAMs, a 69-pad ring, eight scan chains entered through a
 JTAG TAP and a March C- BIST of all twelve memories.
 
-The chip is not signed off, and one item is open. Release 1.0 is the
-database of run 35 (`runs/2026-12-23-final-pass.rst`): the layout of run
-32, `make signoff THREADS=14` from a clean checkout of commit db155a0
+The chip is not signed off. Release 1.0 is the database of run 35
+(`runs/2026-12-23-final-pass.rst`): the layout of run 32, `make signoff
+THREADS=14` from a clean checkout of commit db155a0
 (`runs/2026-12-22-signoff.rst`), with the final ECO pass of commit 2410d21
 run on its third pass's routed database, then the stream, seal ring, fill
-and `make signoff`. Its sign-off run gives SIGNOFF OPEN: every check passes
-but the routing check's `top_layer` item, which counts the 49 signal pad
-nets because their ports are their bond pads on TopMetal2. Setup and hold
-are met in every mode at the slow, typical and fast corners (worst setup
-+0.051 ns, worst hold +0.045 ns, both with 5% OCV on extracted
-parasitics), and clocks, electrical, crossings, IR, power, DRC with
-density, LVS, the bench on the final netlist, equivalence, coverage and
-mutants pass. The release run (`signoff run --release`) on that database
-gives SIGNOFF FAIL on that item alone, since a release admits no open
-item, so release 1.0 is delivered as not signed off, with that item open.
+and `make signoff`. Its sign-off run gave SIGNOFF OPEN: every check passed
+but the routing check's `top_layer` item, which then counted the 49 signal
+pad nets because their ports are their bond pads on TopMetal2. Setup and
+hold were met in every mode at the slow, typical and fast corners (worst
+setup +0.051 ns, worst hold +0.045 ns, both with 5% OCV on extracted
+parasitics). The release run (`signoff run --release`) on that database
+gave SIGNOFF FAIL on that item alone, so release 1.0 is delivered as not
+signed off. The specification's limits now take TopMetal2 as the port
+layer and hold the signal wire on both top metals at zero, so that item is
+no longer open.
 
-Run 38 (`runs/2026-12-23-clean-signoff-2.rst`) is `make signoff
-THREADS=14` from a clean checkout, of commit 31007fe from its ECO on. It
-took 4 h 37 min from the start to the verdict and gives the same
-SIGNOFF OPEN as release 1.0, with the routing check's `top_layer` item
-alone open: every timing check passes (worst setup +0.037 ns, worst hold
-+0.059 ns), and so do electrical, clocks, DRC, LVS, IR and the rest. Its
-recorded figures lie within the record tolerance of the release's, so a
-build from a clean checkout reproduces release 1.0. Run 36, the previous
-build from a clean checkout, failed electrical on one hold delay cell of
-the final ECO pass whose wire went round a macro column (334.1 fF against
-300 fF); commits 15a0cdb and 31007fe mended the final pass, and run 37
-(`runs/2026-12-23-final-hold.rst`) tried the mended pass on run 36's
-database before run 38 reached it.
+A build of commit 91cb6ea from a clean checkout on another machine did not
+reproduce release 1.0 or run 38: the global placer placed the flops
+differently, and sign-off gave SIGNOFF FAIL on crossings (chain ends) and
+electrical (an SRAM clock pin at 0.391 ns against 0.38 ns at the fast
+corner), and the project's IR check read VDD 2.163% against 2%. Each cause
+is now removed by construction (`runs/2026-12-23-fixed-chain-ends.rst`):
+every scan chain ends on its own slice of `host_clk` flops, each SRAM has a
+clock leaf of its own beside its pins, and every row end is fed from both
+sides by its own straps. Run 40 is the layout of that flow from a clean
+checkout of commit 6de4ce1, without the ECO: its global route had no overflow and its detailed route no violation, and its own checks and sign-off were not run. Release 1.1,
+a `make signoff` of that flow from a clean checkout with its release run,
+views and BIST simulation, is not yet built.
 
 ![Routed chip, run 35](runs/2026-12-23-final-pass/routed.png)
 
@@ -51,11 +50,13 @@ capture, decimator, frame unit, BIST and host link above `comb_ram` and
 
 The following table gives each target of the specification against the
 figures of release 1.0 (run 35, commit 2410d21) and of run 38, the
-`make signoff` from a clean checkout of commit 31007fe. The source names
+`make signoff` from a clean checkout of commit 31007fe. Neither has the
+chain, clock-leaf and grid changes of run 40, and the routing row was judged
+with the earlier limit. The source names
 the check; the run records are in `runs/`, and `signoff/pending` lists
 every open item with its figure.
 
-| Target | Limit | Release 1.0 (run 35) | Run 38 (clean checkout) | Source |
+| Target | Limit | Release 1.0 (run 35) | Run 38 (clean checkout of 31007fe, before the changes of run 40) | Source |
 |---|---|---|---|---|
 | Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | 59,428 | signoff bench |
 | BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | 5,129 | signoff bench |
@@ -106,26 +107,25 @@ nets and ends with a pass that adds no buffer sized from an estimate; the
 hand-off views with their read-back (`make views`, 18 of 18) and the BIST
 simulation on the final netlist (`make bist-sim`), both on run 35; on
 runs 35 and 38 every check of the sign-off command but one item of
-routing; release 1.0 on run 35's database, not signed off; and its
-reproduction by `make signoff` from a clean checkout (run 38).
+routing, which the limits now state for a padded chip; release 1.0 on run
+35's database, not signed off; and scan chains that end on `host_clk` by
+construction, a clock leaf for each SRAM and straps at every row end.
 
-Open, with the cause in the
-records and the figure in `signoff/pending`: the routing check's count of the pad nets, whose ports are their bond pads
-on TopMetal2. The row is kept, since a bond pad's port is its top-metal
-opening and every routed signal wire stays on Metal1 to Metal5. Also open:
-the branch balance by delay chains (finding L8), whose cause
+Open: release 1.1. The flow's fixes for the chain ends, the SRAM clock
+pins and the row ends were judged at global route (run 39) and in the
+layout of run 40, but no `make signoff` of that flow has reached its
+verdict, so no sign-off run, release run, views or BIST simulation exist on
+a database of it, and `signoff/pending` holds no row. Also open: the branch
+balance by delay chains (finding L8), whose cause
 `scripts/clock_branches.tcl` found on the routed database (far leaves of
 the pair branch fed round a macro column) and whose fix changes the tree
-and needs a new layout. The global placer does not repeat its result at
-a fixed thread count, so two builds of the same scripts place and stitch
-differently (runs 32 and 36 on one machine), and the crossing list of
-chain ends in `signoff/magdalena.toml` has to be checked against the
-placed chain listing before each build's sign-off; it holds the ends of
-runs 36 and 38, which are the same, so the release database of run 35 is
-judged with the list of commit 64df2d2. The sign-off decks leave out the kit's extra rules, as a release
-does on a die of over 10,000 cells. The design review keeps the layout
-findings L1 to L10, the review of the column inset and the review of the
-channel changes.
+and needs a new layout. The global placer does not repeat its result
+between machines or at a fixed thread count, which the chain ends, the
+macro clock leaves and the row-end straps no longer depend on. The
+sign-off decks leave out the kit's extra rules, as a release does on a die
+of over 10,000 cells. The design review keeps the layout findings L1 to
+L10, the reviews of the column inset, the channel changes, the routing
+capacity and the chain ends by construction.
 
 ## Building and testing
 
