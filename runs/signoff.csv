@@ -4,16 +4,16 @@ magdalena,bench_hop_cycles,59428
 magdalena,bench_idle_end_ns,88004
 magdalena,bench_idle_start_ns,28004
 magdalena,bench_imaging_end_ns,6.34652e+06
-magdalena,cell_area_um2,1.23091e+06
+magdalena,cell_area_um2,1.23521e+06
 magdalena,core_area_um2,4.35373e+06
 magdalena,die_area_um2,7.82321e+06
-magdalena,excepted_endpoints,10532
-magdalena,exceptions,28
-magdalena,hold_slack_ns,0.059228
+magdalena,excepted_endpoints,10462
+magdalena,exceptions,29
+magdalena,hold_slack_ns,0.044798
 magdalena,max_delays_ns,48.6806
 magdalena,period_ns,8.6806
-magdalena,power_mw,94.6712
-magdalena,setup_slack_ns,0.036571
+magdalena,power_mw,95.5963
+magdalena,setup_slack_ns,0.034056
 magdalena,synth_cells,112080
-magdalena,timed_endpoints,85563
-magdalena,wire_length_um,5.28486e+06
+magdalena,timed_endpoints,85541
+magdalena,wire_length_um,5.33234e+06
