@@ -777,14 +777,14 @@ findings are listed in the following table.
        the other pairs
      - ``constraints/clocks.sdc`` bounds ``tck`` to ``host_clk`` to one
        core period without a hold check, with its reason
-     - Run 39, sign-off timing and crossings
+     - Run 41, sign-off timing and crossings (SIGNOFF PASS)
    * - S2
      - Low
      - The flow's false path through the scan-out selects, written for
        chain ends of ``clk``, hid the same-domain path from a ``host_clk``
        chain end to its pad from the flow's repair
      - Removed from ``constraints/flow.sdc``
-     - Run 39, capture timing
+     - Run 41, capture timing in sign-off
    * - S3
      - Low
      - The stitch keeps first synchronizer stages off every segment end,

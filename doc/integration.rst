@@ -14,7 +14,7 @@ Magdalena-BF is delivered as one flat chip, ``magdalena``, with its pad ring,
 seal ring and fill. Its function and floorplan are given in the Magdalena-BF
 Specification, its pins and registers in the Magdalena-BF Interface, and its
 scan chains, TAP and memory BIST in the Magdalena-BF Scan, TAP and BIST
-Description. The chip is not signed off (section 7).
+Description. The chip is signed off as release 1.1 (section 7).
 
 1.1 Views
 =========
@@ -318,7 +318,8 @@ In shift ``trst_n`` and ``rst_n`` are static (section 5). The inputs are timed
 with the drive of an ``sg13g2_buf_4``. The host outputs and ``tdo`` are timed
 into 10 pF and the PDM clocks into 24 pF. These board loads lie above the
 pads' Liberty maximum capacitance, although inside their delay tables, and the
-sign-off configuration lists those pad pins with that reason. The routed timing of run 35 meets these budgets at every port in every
+sign-off configuration lists those pad pins with that reason. The routed
+timing of release 1.1 (run 41) meets these budgets at every port in every
 mode, at the slow, typical and fast corners.
 
 
@@ -373,25 +374,22 @@ integration window.
 7. Open items
 =============
 
-The chip is not signed off. Release 1.0 is the database of run 35, whose
-views were built and read back as section 1.1 describes. Its sign-off run
-passed every check but one item of routing, which then counted the bond pads
-on TopMetal2 as signal ports above Metal5, and the release run on the same
-database failed on that item alone, so release 1.0 is delivered as not
-signed off. The sign-off limits now take TopMetal2 as the port layer, and
-hold the signal wire on both top metals at zero. A rebuild of commit
-91cb6ea from a clean checkout on another machine placed the flops
-differently and failed crossings (chain ends), electrical (an SRAM clock
-pin) and the project's IR check, so a clean build did not reproduce
-release 1.0. The flow now ends every chain on ``host_clk`` flops, gives
-each SRAM a clock leaf of its own and feeds every row end from both sides,
-and release 1.1 is to be built from it with ``make signoff`` from a clean
-checkout. Every miss of the last sign-off run, with its figure and its
-cause, stands in the sign-off's list of open items, ``signoff/pending``.
-The release database of run 35, with run 32's stitch, is judged with the
-sign-off configuration of commit 64df2d2, whose list of chain ends matches
-it. The clock branch balance (layout
-finding L8 of the Magdalena-BF Design Review) is open. No scan pattern
-generator exists in the project, so no patterns
-are delivered, and the capture rule of the Magdalena-BF Scan, TAP and BIST
-Description, section 4.2, must be applied when one is added.
+Release 1.1 is the database of run 41, built by ``make signoff`` from a
+clean checkout of commit 8281fea, and its views were built and read back as
+section 1.1 describes. Its sign-off run and its release run both gave
+SIGNOFF PASS, and every own check of the project passed on it, so
+``signoff/pending`` holds no row. Release 1.0, the database of run 35, is
+superseded. Its sign-off failed one item of routing, which then counted the
+bond pads on TopMetal2 as signal ports above Metal5, and its chain ends,
+SRAM clock pins and IR drop rested on one placement, which a rebuild on
+another machine did not repeat.
+
+The global placer does not repeat its result between machines, so a new
+build places every flop afresh. The chain ends, the SRAM clock leaves and the
+row-end straps no longer depend on the placement, but the flop at each chain
+position does, so patterns must be generated from the chain listing of the
+database that is delivered. The clock branch balance (layout finding L8 of
+the Magdalena-BF Design Review) is open. No scan pattern generator exists
+in the project, so no patterns are delivered, and the capture rule of the
+Magdalena-BF Scan, TAP and BIST Description, section 4.2, must be applied
+when one is added.

@@ -25,7 +25,7 @@ from its write data. Scan therefore never accesses a macro, and no flop on a
 chain is loaded from a macro output. The SRAMs are tested by the BIST alone.
 
 The main test figures are given in the following table. The chain figures are
-those of run 40, read from its routed database.
+those of run 41, the build of release 1.1, read from its final database.
 
 ===========================  ==================================================
 Item                         Value
@@ -339,7 +339,7 @@ The falling-edge ``tdo`` register sits at position 1,038 of chain 5, between
 two rising-edge flops of ``tck``. In shift it copies position 1,037 half a
 cycle later, so it holds no bit of its own and chain 5 shifts 1,060 cycles.
 After a capture it keeps its own captured value, which leaves the chain in
-place of that of position 1,037 (``u_core.u_tap.data_shift[10]``). The
+place of that of position 1,037 (``u_core.u_tap.data_shift[8]``). The
 captured value of position 1,037 is therefore never observed.
 
 4.3 Chains
@@ -362,7 +362,7 @@ is shortened by the flops that follow it, so the chains differ by at most one
 flop. A lockup latch stands wherever the clock tree changes. No segment ends
 on the first stage of a synchronizer, whose output would then reach a lockup
 latch or a scan-out pad, and the stitch moves the last other flop of such a
-segment to its end. The chains of run 40 are listed in the following table.
+segment to its end. The chains of run 41 are listed in the following table.
 
 =====  ================  ==================  ======  ======  =======  ======================
 Chain  Scan-in           Scan-out            Flops   Shift   Lockup   Clock trees
@@ -461,28 +461,28 @@ scan-out select.
      - Position 0
      - Last position
    * - 0
-     - ``u_core.u_capture.ring[65]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[2][7]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[335]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[4][7]$_DFFE_PP_``
    * - 1
-     - ``u_core.u_capture.ring[606]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[1][3]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[532]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[5][3]$_DFFE_PP_``
    * - 2
      - ``u_core.u_capture.ring[748]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[7][0]$_DFFE_PP_``
+     - ``u_core.u_host_link.u_command_fifo.storage[0][0]$_DFFE_PP_``
    * - 3
-     - ``u_core.u_capture.ring[298]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[13][2]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[225]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[5][0]$_DFFE_PP_``
    * - 4
-     - ``u_core.u_capture.ring[664]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[12][7]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[632]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[13][7]$_DFFE_PP_``
    * - 5
-     - ``u_core.u_capture.ring[634]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[8][2]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[486]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[8][0]$_DFFE_PP_``
    * - 6
-     - ``u_core.u_spectral.lane[0].u_mac_lane.left[19]$_DFFE_PP_``
-     - ``u_core.u_host_link.u_command_fifo.storage[11][2]$_DFFE_PP_``
+     - ``u_core.u_spectral.lane[0].u_mac_lane.left[17]$_DFFE_PP_``
+     - ``u_core.u_host_link.u_command_fifo.storage[11][3]$_DFFE_PP_``
    * - 7
-     - ``u_core.u_spectral.u_map_unit.u_steering_phase.write_data[33]$_DFFE_PP_``
+     - ``u_core.u_spectral.csm1_addr[0]$_DFF_PN0_``
      - ``u_core.u_host_link.u_command_fifo.storage[11][7]$_DFFE_PP_``
 
 4.4 Chain listing
@@ -496,7 +496,7 @@ follow from the flop counts alone, but the flop at each position, and the
 chain that takes the ``tck`` flops, follow the placement, which the global
 placer does not repeat between machines or runs. Patterns are therefore
 generated from the listing of the database that is delivered. The figures of
-this section are those of run 40.
+this section are those of run 41.
 
 
 ==============

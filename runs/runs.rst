@@ -51,6 +51,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 38   31007fe  make signoff, sign-off   +0.037    0         +0.059     0         0       1.23 mm2   2026-12-23-clean-signoff-2.rst
 39   130159d  global route, stopped    0.04      0.00      0.08       1                            2026-12-23-fixed-chain-ends.rst
 40   6de4ce1  GDS, no ECO              0.01      0.00      0.08       0         0                  2026-12-23-fixed-chain-ends.rst
+41   8281fea  make signoff, release    +0.034    0         +0.045     0         0       1.24 mm2   2026-12-24-release-1-1.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -135,3 +136,8 @@ alone open.
 Runs 39 and 40 give the flow's estimated slack after the clock tree's
 repair, the global router's overflow and the detailed router's count;
 neither ran the ECO or the sign-off.
+Run 41 is ``make signoff THREADS=14`` from a clean checkout of commit
+8281fea on a machine that had built nothing before, with no step restarted
+by hand. Its slack and hold are the sign-off command's (hold at the fast
+corner, in shift), its DRC the sign-off decks'. It gives SIGNOFF PASS, and
+its database is release 1.1.

@@ -9,38 +9,22 @@ per band, which it sends over an 8-bit host link. The core runs at 115.2 MHz.
 The chip holds 12 SRAMs, a 69-pad ring, eight scan chains entered through a
 JTAG TAP and a March C- BIST of all twelve memories.
 
-The chip is not signed off. Release 1.0 is the database of run 35
-(`runs/2026-12-23-final-pass.rst`): the layout of run 32, `make signoff
-THREADS=14` from a clean checkout of commit db155a0
-(`runs/2026-12-22-signoff.rst`), with the final ECO pass of commit 2410d21
-run on its third pass's routed database, then the stream, seal ring, fill
-and `make signoff`. Its sign-off run gave SIGNOFF OPEN: every check passed
-but the routing check's `top_layer` item, which then counted the 49 signal
-pad nets because their ports are their bond pads on TopMetal2. Setup and
-hold were met in every mode at the slow, typical and fast corners (worst
-setup +0.051 ns, worst hold +0.045 ns, both with 5% OCV on extracted
-parasitics). The release run (`signoff run --release`) on that database
-gave SIGNOFF FAIL on that item alone, so release 1.0 is delivered as not
-signed off. The specification's limits now take TopMetal2 as the port
-layer and hold the signal wire on both top metals at zero, so that item is
-no longer open.
+The chip is signed off as release 1.1, the database of run 41
+(`runs/2026-12-24-release-1-1.rst`). It was built by `make signoff
+THREADS=14` from a clean checkout of commit 8281fea, on a machine that had
+built nothing of the project before, in 3 h 01 min from start to verdict,
+and its sign-off run gave SIGNOFF PASS. The release run (`signoff run
+--release`) on the same database also gave SIGNOFF PASS. Setup and hold are met in
+every mode at the slow, typical and fast corners with 5% OCV on extracted
+parasitics (worst setup +0.034 ns, worst hold +0.045 ns), every own check
+of the project passed, and `signoff/pending` holds no row. Every scan chain
+ends on `host_clk` flops, each SRAM has a clock leaf of its own beside its
+pins, and every row end of the grid is fed from both sides, so the chain
+ends, the SRAM clock pins and the IR drop no longer rest on one placement.
 
-A build of commit 91cb6ea from a clean checkout on another machine did not
-reproduce release 1.0 or run 38: the global placer placed the flops
-differently, and sign-off gave SIGNOFF FAIL on crossings (chain ends) and
-electrical (an SRAM clock pin at 0.391 ns against 0.38 ns at the fast
-corner), and the project's IR check read VDD 2.163% against 2%. Each cause
-is now removed by construction (`runs/2026-12-23-fixed-chain-ends.rst`):
-every scan chain ends on its own slice of `host_clk` flops, each SRAM has a
-clock leaf of its own beside its pins, and every row end is fed from both
-sides by its own straps. Run 40 is the layout of that flow from a clean
-checkout of commit 6de4ce1, without the ECO: its global route had no overflow and its detailed route no violation, and its own checks and sign-off were not run. Release 1.1,
-a `make signoff` of that flow from a clean checkout with its release run,
-views and BIST simulation, is not yet built.
+![Routed chip, run 41](runs/2026-12-24-release-1-1/routed.png)
 
-![Routed chip, run 35](runs/2026-12-23-final-pass/routed.png)
-
-The picture shows the routing of run 35: two SRAM columns with their pin
+The picture shows the routing of run 41: two SRAM columns with their pin
 channels, the crossbar running east and west on Metal5 over both columns,
 the corridor of multiply-accumulate lanes between them, the south band of
 capture, decimator, frame unit, BIST and host link above `comb_ram` and
@@ -49,44 +33,45 @@ capture, decimator, frame unit, BIST and host link above `comb_ram` and
 ## Targets and results
 
 The following table gives each target of the specification against the
-figures of release 1.0 (run 35, commit 2410d21) and of run 38, the
-`make signoff` from a clean checkout of commit 31007fe. Neither has the
-chain, clock-leaf and grid changes of run 40, and the routing row was judged
-with the earlier limit. The source names
-the check; the run records are in `runs/`, and `signoff/pending` lists
-every open item with its figure.
+figures of release 1.1 (run 41, `make signoff` from a clean checkout of
+commit 8281fea) and of release 1.0 (run 35, commit 2410d21). Release 1.0
+has neither the chain, clock-leaf and grid changes of release 1.1 nor the
+restated routing limit. The source names the check; the run records are in
+`runs/`, and `signoff/pending` lists every open item with its figure.
 
-| Target | Limit | Release 1.0 (run 35) | Run 38 (clean checkout of 31007fe, before the changes of run 40) | Source |
+| Target | Limit | Release 1.1 (run 41, commit 8281fea) | Release 1.0 (run 35, commit 2410d21) | Source |
 |---|---|---|---|---|
 | Hop processing time (`hop_cycles`) | 76,800 cycles | 59,428 | 59,428 | signoff bench |
 | BIST of all 12 SRAMs through the TAP (`bist_cycles`) | 10,000 cycles | 5,129 | 5,129 | signoff bench |
-| BIST shown on the final netlist | required | passes (gatesim); `make bist-sim`: status 0x14093000 (5,129 cycles, request to done 5,266), and the planted `auto_ram` fault reported against that macro alone | 0x14093000, 5,129 cycles (request to done 5,266); fault reported (0x14091800) | signoff gatesim and `scripts/bist_sim.py` |
-| Bench on the synthesized and final netlists | every run passes | 14 of 14 | 14 of 14 | signoff gatesim |
+| BIST shown on the final netlist | required | passes (gatesim); `make bist-sim`: status 0x14093000 (5,129 cycles, request to done 5,266), and the planted `auto_ram` fault reported against that macro alone (0x14091800) | passes; 0x14093000, 5,129 cycles (request to done 5,266); fault reported | signoff gatesim and `scripts/bist_sim.py` |
+| Bench on the synthesized and final netlists | every run passes | 16 of 16 | 14 of 14 | signoff gatesim |
 | Equivalence, final netlist to synthesis | proved | 6 of 6 | 6 of 6 | signoff equiv |
-| Clock-domain crossings | every one listed and built | passes (the chain ends of run 32's stitch listed) | passes (run 36's chain ends, which run 38's stitch repeats) | signoff crossings |
-| Coverage of lines and branches | 90% | 99.96% of lines, 99.56% of branches | 99.96% of lines, 99.56% of branches | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) in control logic | 27 of 30 (90%), 19 of 20 (95%) | signoff mutants |
-| Setup, every mode, slow corner, routed | 0 ns | +0.051 ns in func, bist and capture, +7.696 ns in shift; no negative endpoint at any corner | +0.037 ns (func, bist, capture), +7.836 ns shift | signoff slack |
-| Hold, every mode, slow and fast, routed | 0 ns | +0.045 ns (func and bist, fast), +0.084 ns capture, +0.068 ns shift; +0.237 ns at the slow corner | +0.059 ns (func, bist, fast), +0.076 ns capture and shift; +0.160 ns at the slow corner | signoff slack |
-| Clock-pin slew | 150 ps (typical) | 96.6 ps at the worst pin (218.7 ps in run 32) | 115.9 ps | signoff clocks |
+| Clock-domain crossings | every one listed and built | passes, 16 of 16, with no chain-end entry | passes (the chain ends of run 32's stitch listed) | signoff crossings |
+| Coverage of lines and branches | 90% | 99.96% of lines, 99.78% of branches | 99.96% of lines, 99.56% of branches | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (93%), 20 of 20 (100%) in control logic | 27 of 30 (90%), 19 of 20 (95%) | signoff mutants |
+| Setup, every mode, slow corner, routed | 0 ns | +0.034 ns in func, bist and capture, +8.089 ns in shift; no negative endpoint at any corner | +0.051 ns in func, bist and capture, +7.696 ns in shift | signoff slack |
+| Hold, every mode, slow and fast, routed | 0 ns | +0.078 ns (func, bist and capture, fast), +0.045 ns shift (fast); +0.169 ns at the slow corner | +0.045 ns (func and bist, fast), +0.084 ns capture, +0.068 ns shift; +0.237 ns at the slow corner | signoff slack |
+| Clock-pin slew | 150 ps (typical) | 115.6 ps at the worst register pin | 96.6 ps | signoff clocks |
+| SRAM clock pins (`A_CLK`, `A_BIST_CLK`) | 20% margin to the macro Liberty's 0.38 ns | 0.058 ns at `ring1` and `ring2`, 0.017 to 0.026 ns at the others (fast corner, 84.8% margin); 83.6% margin at slow | not measured (run 38's database: 0.419 ns at `ring1` and `ring2`) | `scripts/macro_clock_slew.tcl` |
 | Slew, capacitance and fanout | the Liberty's | no pin over in any mode | no pin over in any mode | signoff electrical |
-| Routing and antennas, sign-off | clean | routing 5 of 6 items (top_layer: the ports of the 49 signal pad nets are their bond pads on TopMetal2); 0 router violations; antenna passes | routing 5 of 6 items (top_layer as in run 35); 0 router violations; antenna passes | signoff routing and antenna |
+| Routing and antennas, sign-off | clean | routing 6 of 6 items, no signal wire on TopMetal1 or TopMetal2; 0 router violations; antenna passes | routing 5 of 6 items under the earlier limit (top_layer: the 49 signal pad nets' bond pads on TopMetal2); antenna passes | signoff routing and antenna |
+| Clock nets on Metal5 and below | required | 2,013 routed clock nets, none above Metal5 | not measured | `scripts/clock_layers.tcl` |
 | LVS | clean | passes, 28 of 28 items (macros and I/O cells as the kit's black boxes) | passes, 28 of 28 | signoff lvs |
 | DRC | clean | passes: no marker of the kit's deck or its density rules (extra rules left out, as at a release) | passes, no marker | signoff drc |
-| Global-route overflow | 0 | 0 after the first route and after every repair of the stage | 0 | flow log |
-| Detailed route and antennas | clean | 0 violations after 24 iterations, 0 antenna nets; every ECO route 0 and 0 | 0 violations, 0 antenna nets after the layout's route and the last ECO routes | flow and ECO logs |
-| Static IR drop at the workload's power | 1.6% | 0.64% (7.7 mV) | 0.66% (7.9 mV) | signoff ir |
-| Static IR drop at 1.25 x peak power (map window of imaging) | 2% per rail | VDD 1.845%, VSS 1.069% at 177.0 mW (estimate: typical corner, SRAM power from the typical Liberty) | VDD 1.712%, VSS 1.142% (estimate) | `scripts/ir_drop.tcl` on simulated activity |
-| Idle standard-cell power | 15% of full load | 5.79% (estimate, typical corner) | 5.96% (estimate) | `scripts/idle_power.tcl` on simulated activity |
-| Core insertion delay from the `clk` pad | 3.5 ns | 3.407 ns (slow, with OCV, extracted; earliest sink 2.033 ns) | 2.954 ns (earliest 1.895 ns) | `scripts/insertion_delay.tcl` |
-| Hold buffers | 8% of cell area | 2.35% | 1.93% | `scripts/hold_buffers.tcl` |
-| Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 2 lockup latches | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl` |
+| Global-route overflow | 0 | 0 after the first route and after each exit pass | 0 | flow log |
+| Detailed route and antennas | clean | 0 violations in the layout's route and in each of the four ECO routes | 0 violations, 0 antenna nets | flow and ECO logs |
+| Static IR drop at the workload's power | 1.6% | VDD 0.61% (7.4 mV), VSS 0.52% (6.3 mV) | 0.64% (7.7 mV) | signoff ir |
+| Static IR drop at 1.25 x peak power (map window of imaging) | 2% per rail | VDD 1.222%, VSS 1.105% at 176.9 mW (estimate: typical corner, SRAM power from the typical Liberty) | VDD 1.845%, VSS 1.069% at 177.0 mW (estimate) | `scripts/ir_drop.tcl` on simulated activity |
+| Idle standard-cell power | 15% of full load | 5.88% (estimate, typical corner) | 5.79% (estimate) | `scripts/idle_power.tcl` on simulated activity |
+| Core insertion delay from the `clk` pad | 3.5 ns | 3.029 ns (slow, with OCV, extracted; earliest sink 2.093 ns) | 3.407 ns (earliest sink 2.033 ns) | `scripts/insertion_delay.tcl` |
+| Hold buffers | 8% of cell area | 2.19% | 2.35% | `scripts/hold_buffers.tcl` |
+| Scan chains within four flops, lockup latches | required | 1,060 to 1,061 flops, 9 lockup latches, every chain ending on `host_clk` | 1,060 to 1,061 flops, 2 lockup latches | `scripts/check_chains.tcl` |
 | Scan shift through every chain, no macro enabled in test mode | required | passes | passes | `scripts/scan_shift_sim.py` |
 | No control output unknown after reset (four-state) | required | passes; fails as it must with `trst_n` high | passes | `scripts/power_up_sim.sh` |
-| Starting utilization | 53% | 52.43% (61.55% at the end) | 52.43% (61.43% at the end) | `scripts/utilization.tcl` |
+| Starting utilization | 53% | 52.43% (61.53% at the end) | 52.43% (61.55% at the end) | `scripts/utilization.tcl` |
 | Die area | 7,824,000 um2 | 7,823,209 um2 (2,797 um square) | 7,823,209 um2 | signoff figures |
 | Macro area | at least 1,443,000 um2 | 1,443,466 um2 | 1,443,466 um2 | signoff placement |
-| Corridor cell density | 50% | 38 to 40% | 38 to 40% (CI) | `scripts/check_floorplan.tcl`, CI |
+| Corridor cell density | 50% | 37.8% whole, 41.4% at channel B, 34.1% at channel A (CI placement of 8281fea) | 38 to 40% | `scripts/check_floorplan.tcl`, CI |
 
 The power figures take their activity from gate-level simulation of the
 bench on each run's routed netlist, in windows of idle, imaging, map and BIST;
@@ -97,35 +82,35 @@ energy per access in the typical Liberty only.
 
 Closed: the specification, interface, review, integration and test
 documents; the bit-accurate model and its test; the frozen RTL; the
-self-checking testbench with 99% line and 98% branch coverage; the four mode
+self-checking testbench with 99% line and 99% branch coverage; the four mode
 constraints; the flow from synthesis to GDS with the designed floorplan, pad
 ring, power grid, scan stitching, clock root cluster and branch balancing; a
 global route without overflow, a detailed route without violations and an
 antenna repair that sign-off's antenna check passes; an ECO that repairs the
 routed chip on extracted parasitics in every mode, routes only the changed
-nets and ends with a pass that adds no buffer sized from an estimate; the
-hand-off views with their read-back (`make views`, 18 of 18) and the BIST
-simulation on the final netlist (`make bist-sim`), both on run 35; on
-runs 35 and 38 every check of the sign-off command but one item of
-routing, which the limits now state for a padded chip; release 1.0 on run
-35's database, not signed off; and scan chains that end on `host_clk` by
-construction, a clock leaf for each SRAM and straps at every row end.
+nets and ends with a pass that adds no buffer sized from an estimate; scan
+chains that end on `host_clk` by construction, a clock leaf for each SRAM
+and straps at every row end; and release 1.1 on run 41's database, with
+SIGNOFF PASS in its sign-off and release runs, the hand-off views read back
+(`make views`, 18 of 18) and the BIST simulation on the final netlist
+(`make bist-sim`).
 
-Open: release 1.1. The flow's fixes for the chain ends, the SRAM clock
-pins and the row ends were judged at global route (run 39) and in the
-layout of run 40, but no `make signoff` of that flow has reached its
-verdict, so no sign-off run, release run, views or BIST simulation exist on
-a database of it, and `signoff/pending` holds no row. Also open: the branch
-balance by delay chains (finding L8), whose cause
+Open: the branch balance by delay chains (finding L8), whose cause
 `scripts/clock_branches.tcl` found on the routed database (far leaves of
 the pair branch fed round a macro column) and whose fix changes the tree
 and needs a new layout. The global placer does not repeat its result
-between machines or at a fixed thread count, which the chain ends, the
-macro clock leaves and the row-end straps no longer depend on. The
-sign-off decks leave out the kit's extra rules, as a release does on a die
-of over 10,000 cells. The design review keeps the layout findings L1 to
-L10, the reviews of the column inset, the channel changes, the routing
-capacity and the chain ends by construction.
+between machines, so the flop at each chain position differs from build to
+build, and scan patterns must come from the chain listing of the delivered
+database. Survivors 14 and 18 of the mutant draw (two registers never
+reset) stay, with their reasons in the design review. The sign-off decks
+leave out the kit's extra rules, as a release does on a die of over 10,000
+cells. A stricter reading of the kit's antenna deck, which counts no diode
+that only a higher metal joins, marks three nets of release 1.1 at
+cumulative ratios of 200.6 to 208.8 against 200 (gates inside `bin_lo` and
+`bin_hi`, and one `sg13g2_nand3_1`). The kit's own deck passes them, and
+they are left as they are. The design review keeps the layout findings L1 to L10, the reviews
+of the column inset, the channel changes, the routing capacity and the
+chain ends by construction.
 
 ## Building and testing
 
@@ -133,16 +118,16 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
 mutant checks, the model's own test, and the flow from an empty build through
 global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 10 minutes 12
-seconds on a clean clone of commit 75512d2 with an empty HOME, beside the
-ECO of run 38.
+and `signoff run --early` on the placed database. It took 7 minutes on a
+clean clone of commit 8281fea with an empty HOME, beside the layout of
+run 41.
 
 | Command | Result |
 |---|---|
 | `make ci` | the CI run described above |
 | `make layout` | synthesis to the routed, filled GDS in `build/flow` |
 | `make eco` | three passes of repair on the routed database's extracted parasitics in each sign-off mode and a final pass that adds no buffer sized from an estimate, each routing the changed nets, then the final report and stream, in the flow variant `<variant>_eco`; `ECO_START=N` starts again from pass N-1's routed database |
-| `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record` and the project's own checks beside it |
+| `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record` and the project's own checks beside it (3 h 01 min with `THREADS=14` on 15 cores for run 41) |
 | `make checks` | the project's own checks on the repaired database, the BIST simulation among them |
 | `make bist-sim` | the memory BIST on the final netlist through the TAP, with and without a planted `auto_ram` fault |
 | `make views` | GDS, LEF, Liberty and SPEF at each corner, netlist, flat SDC of each mode and the scan chain listing in `build/views`, each read back by its consumer |
