@@ -33,6 +33,22 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
+# Cells and pads are timed with the kit's Liberty (standard cells revision
+# 0.1.4), in synthesis, repair and the ECO alike. The platform's own copies,
+# an earlier revision with lower pin capacitances, are not read.
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+IO_LIB_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES      = $(TYP_LIB_FILES)
+
 # The stock flow repairs a single corner unless both are named
 export CORNERS = slow fast
 

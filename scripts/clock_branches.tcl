@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] timing_inputs.tcl]
-read_corner_libraries slow
+set cell_liberty [read_corner_libraries slow]
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
@@ -167,6 +167,7 @@ set lines {}
 lappend lines "Database        $database"
 lappend lines "Corner          slow_1p08V_125C, SDC constraints/func.sdc with its derates"
 lappend lines "Parasitics      $parasitics"
+lappend lines "Cell Liberty    $cell_liberty"
 lappend lines "Arrivals        rise, from [clean [$pad_inst getName]]/[[[lindex $pad_pins 0] getMTerm] getName], in ns"
 lappend lines ""
 lappend lines [format "%-10s %6s %6s %6s %9s %6s %6s %6s" \

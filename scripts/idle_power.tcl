@@ -34,7 +34,7 @@ if {[info exists ::env(LIMIT)]} {
 read_db $database
 
 source [file join [file dirname [info script]] timing_inputs.tcl]
-read_corner_libraries typ
+set cell_liberty [read_corner_libraries typ]
 
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -215,6 +215,7 @@ set lines {}
 lappend lines "Database        $database"
 lappend lines "Corner          typ_1p20V_25C, SDC constraints/func.sdc"
 lappend lines "Parasitics      $parasitics"
+lappend lines "Cell Liberty    $cell_liberty"
 lappend lines "Activity        $activity, scope $scope"
 lappend lines "SRAM power      estimate: the kit's typical Liberty gives one energy per access, and each"
 lappend lines "                macro is taken at the larger of the timer's figure and its access count's"

@@ -26,7 +26,7 @@ if {[info exists ::env(LIMIT)]} {
 read_db $database
 
 source [file join [file dirname [info script]] timing_inputs.tcl]
-read_corner_libraries slow
+set cell_liberty [read_corner_libraries slow]
 
 read_sdc constraints/func.sdc
 
@@ -105,6 +105,7 @@ set lines {}
 lappend lines "Database        $database"
 lappend lines "Corner          slow_1p08V_125C, SDC constraints/func.sdc with its derates"
 lappend lines "Parasitics      $parasitics"
+lappend lines "Cell Liberty    $cell_liberty"
 lappend lines "Sinks           [llength $sinks] register and SRAM clock pins of clk"
 lappend lines "Widest leaf     $widest_leaf sinks"
 if {$tree_built} {

@@ -18,7 +18,7 @@ read_db $database
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] timing_inputs.tcl]
-read_corner_libraries $corner
+set cell_liberty [read_corner_libraries $corner]
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set parasitics [read_parasitics]
@@ -45,7 +45,7 @@ proc pin_limit {master pin_name corner} {
 # ------------------------------------------------------------------------------
 
 set lines {}
-lappend lines "" "SRAM clock pins, $corner corner, parasitics $parasitics"
+lappend lines "" "SRAM clock pins, $corner corner, parasitics $parasitics, cells $cell_liberty"
 lappend lines [format "%-34s %-11s %9s %9s %8s  %s" macro pin slew_ns limit_ns margin driver]
 set worst 1.0
 set pins 0

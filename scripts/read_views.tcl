@@ -8,10 +8,7 @@ set views  $::env(VIEWS)
 
 set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# The flow and the sign-off time the cells with the platform's copy of their
-# Liberty, an earlier revision than the kit's, whose delays differ by up to
-# 0.3 ns on a path
-set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib $kit/sg13g2_stdcell/lib
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
            RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 

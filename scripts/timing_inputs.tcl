@@ -2,10 +2,8 @@
 # timing_inputs.tcl: Liberty and parasitics for the project's timing reports
 # ==============================================================================
 
-# The flow and the sign-off time the cells with the platform's copy of their
-# Liberty, an earlier revision than the kit's, whose delays differ by up to
-# 0.3 ns on a path. The I/O cells and the SRAMs of the database come from the
-# kit. A missing file is an error.
+# Cells, pads and the SRAMs of the database, all from the kit; a missing file
+# is an error. Returns the cell Liberty with its revision, for the reports.
 proc read_corner_libraries {corner} {
   set suffixes {
     slow {slow_1p08V_125C  slow_1p08V_3p0V_125C  slow_1p08V_125C}
@@ -17,7 +15,7 @@ proc read_corner_libraries {corner} {
   }
   lassign [dict get $suffixes $corner] core io sram
   set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  set cell_lib $kit/sg13g2_stdcell/lib
   set libraries [list $cell_lib/sg13g2_stdcell_$core.lib $kit/sg13g2_io/lib/sg13g2_io_$io.lib]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -32,6 +30,15 @@ proc read_corner_libraries {corner} {
     }
     read_liberty $library
   }
+
+  set cell_file [lindex $libraries 0]
+  set stream [open $cell_file r]
+  set header [read $stream 4000]
+  close $stream
+  if {![regexp {revision : "\$Revision: ([0-9.]+) \$"} $header -> revision]} {
+    error "no revision in $cell_file"
+  }
+  return "[file tail $cell_file] of the kit, revision $revision"
 }
 
 # The extraction named by SPEF, or else an estimate from placement; returns

@@ -8,10 +8,7 @@ set views    $::env(VIEWS)
 
 set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# The flow and the sign-off time the cells with the platform's copy of their
-# Liberty, an earlier revision than the kit's, whose delays differ by up to
-# 0.3 ns on a path
-set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib $kit/sg13g2_stdcell/lib
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
            RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
@@ -23,19 +20,22 @@ set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # the fast view takes the slow corner's clock-to-output delays
 switch $corner {
   slow {
-    read_liberty $cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    set cell_file $cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $cell_file
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
     foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib }
     set capacitance_factor 1.12
   }
   typ {
-    read_liberty $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    set cell_file $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty $cell_file
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
     foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib }
     set capacitance_factor 1.0
   }
   fast {
-    read_liberty $cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    set cell_file $cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $cell_file
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
     foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib }
     set capacitance_factor 0.88
@@ -84,6 +84,21 @@ set_propagated_clock [all_clocks]
 delete_generated_clock -all
 
 write_timing_model -library_name magdalena_$corner -cell_name magdalena $views/magdalena_$corner.lib
+
+# The model names the cell Liberty that it was timed with
+set stream [open $cell_file r]
+set header [read $stream 4000]
+close $stream
+if {![regexp {revision : "\$Revision: ([0-9.]+) \$"} $header -> revision]} {
+  error "no revision in $cell_file"
+}
+set stream [open $views/magdalena_$corner.lib r]
+set model [read $stream]
+close $stream
+set stream [open $views/magdalena_$corner.lib w]
+puts $stream "/* Timed with the kit's [file tail $cell_file], revision $revision */"
+puts -nonewline $stream $model
+close $stream
 
 # ------------------------------------------------------------------------------
 # Abstract and netlist
