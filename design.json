@@ -89,7 +89,11 @@
       "+test=bist_idle",
       "+test=bist_busy",
       "+test=resets",
-      "+test=carry"
+      "+test=carry",
+      "+test=view_write",
+      "+test=bist_test_mode",
+      "+test=bist_tck_stopped",
+      "+test=bist_result_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,8 +48,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 set_max_delay 8.6806 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# BIST done is synchronized into tck, and the result word is read only after
-# done is seen, so these paths are bounded to one core period without hold
+# BIST done and served are synchronized into tck, and the result word is read
+# only after both are seen, so these paths are bounded to one core period
+# without hold
 set_max_delay 8.6806 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 

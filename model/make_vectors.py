@@ -53,6 +53,8 @@ def info_lines(scenario, result, peaks):
     ]
     for band, row, column in peaks:
         lines.append("peak_band%d    row %d column %d" % (band, row, column))
+    for number, (pixel, address, data) in enumerate(scenario.get("map_writes", ()), start=1):
+        lines.append("map_write%d    pixel %d register %02x data %04x" % (number, pixel, address, data))
     for h, (_, _, exponents) in enumerate(result["frames"], start=1):
         lines.append("fft_exponents frame %d: %s" % (h, " ".join(str(int(e)) for e in exponents)))
     return lines
@@ -87,6 +89,13 @@ def build(scenario):
     write(directory, "csm.hex", csm_lines(result))
     write(directory, "map.hex", map_lines(result))
     write(directory, "info.txt", info_lines(scenario, result, peaks))
+
+    # map_N.hex is the map formed with the first N live writes applied
+    writes = list(scenario["writes"])
+    for number, (_, address, data) in enumerate(scenario.get("map_writes", ()), start=1):
+        writes.append((address, data))
+        pixels, exponents = model.map_pixels(result["csm"], result["auto"], model.Config(writes))
+        write(directory, "map_%d.hex" % number, ["%04x" % word for word in model.map_packet(pixels, exponents, 0, 1)])
     return result, peaks, misplaced
 
 
@@ -105,7 +114,7 @@ def summary(scenario, result, peaks):
 
 def main():
     failures = []
-    for make in (stimulus.workload, stimulus.levels, stimulus.carry):
+    for make in (stimulus.workload, stimulus.levels, stimulus.carry, stimulus.view_write):
         scenario = make()
         result, peaks, misplaced = build(scenario)
         summary(scenario, result, peaks)

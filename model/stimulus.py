@@ -107,6 +107,23 @@ WORKLOAD_SOURCES = (
     (3,     45,  12,  6,      -12.0),
 )
 
+VIEW_SOURCES = (
+    # band  bin  row  column  level
+    (0,     13,  3,   12,     -12.0),
+    (2,     33,  9,   17,     -12.0),
+    (3,     45,  14,  5,      -12.0),
+)
+
+# Field-of-view writes made while the map is formed, each sent once the host
+# has the last word of the given pixel
+VIEW_WRITES = (
+    # pixel  register         value
+    (30,     model.REG_DUY,   0x06A6),
+    (100,    model.REG_UY0,   0xCD00),
+    (173,    model.REG_UX0,   0xC280),
+    (250,    model.REG_DUX,   0x0551),
+)
+
 LEVELS_GROUPS = (
     # first pair  last pair  level   level change per hop (dB)
     (0,           3,         None,   (0, 0, 0, 0, 0, 0)),
@@ -150,6 +167,32 @@ def workload(hops=8):
         "bits":        modulate(signal, seed=12),
         "sources":     sources,
         "description": description,
+    }
+
+
+def view_write(hops=3):
+    window_hops = 1
+    config = model.Config(config_writes(window_hops))
+    periods = hops * model.PERIODS_PER_HOP
+
+    signal = noise(periods, -50.0, seed=31)
+    sources = []
+    for index, (band, k, row, column, level) in enumerate(VIEW_SOURCES):
+        frequency = bin_frequency(k)
+        signal += plane_wave(config, periods, frequency, level, band, row, column, phase=0.9 + 1.7 * index)
+        sources.append((band, row, column, frequency, level))
+
+    tones = ", ".join("%.0f Hz from row %d column %d" % (frequency, row, column)
+                      for _, row, column, frequency, _ in sources)
+    description = "Three far-field tones at -12 dBFS (%s), field of view written during the map" % tones
+    return {
+        "name":        "view_write",
+        "writes":      config_writes(window_hops),
+        "config":      config,
+        "bits":        modulate(signal, seed=32),
+        "sources":     sources,
+        "description": description,
+        "map_writes":  VIEW_WRITES,
     }
 
 

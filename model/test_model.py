@@ -455,7 +455,7 @@ def read_words(path):
 
 
 def case_vectors():
-    for name in ("workload", "levels", "carry"):
+    for name in ("workload", "levels", "carry", "view_write"):
         directory = os.path.join(CASES, name)
         try:
             config = model.read_config_hex(os.path.join(directory, "config.hex"))
@@ -475,6 +475,13 @@ def case_vectors():
         if name == "carry":
             _, (auto, _) = model.band_sums(*result["frames"][1])
             passed &= int(auto[0, stimulus.CARRY_CHANNEL]) == (1 << 26) - 1
+        if name == "view_write":
+            writes = list(config.registers.items())
+            for number, (_, address, data) in enumerate(stimulus.VIEW_WRITES, start=1):
+                writes.append((address, data))
+                pixels, exponents = model.map_pixels(result["csm"], result["auto"], model.Config(writes))
+                live_packet = read_words(os.path.join(directory, "map_%d.hex" % number))
+                passed &= live_packet == model.map_packet(pixels, exponents, 0, 1)
         report("(g) committed %s vectors" % name, passed,
                "%d PDM lines, %d CSM words, %d MAP words match the model"
                % (len(lines), len(csm), len(packet)) if passed else "mismatch against the model")

@@ -38,6 +38,7 @@ module clock_control (
   output wire        march_start,
   output wire        bist_running,
   output reg         bist_done,
+  output reg         bist_served,
   output wire        bist_pass,
   output reg  [15:0] bist_cycles
 );
@@ -71,7 +72,7 @@ module clock_control (
 
   reg [2:0] bist_state;
 
-  // A run waits for a host memory read in flight, which would otherwise meet
+  // A run waits while a READ_MEM reads its memory, which would otherwise meet
   // the quiet cycle or the March
   wire bist_start = bist_state == BIST_IDLE && request_synced && armed && !memory_read_active;
 
@@ -133,29 +134,40 @@ module clock_control (
   // BIST result
   // ---------------------------------------------------------------------------
 
-  wire bist_finishing = bist_state == BIST_EXIT_DISABLE;
+  // done stays low at the end of a run while a second one waits, so between
+  // back-to-back runs it never shows the first result. served tells the TAP
+  // that the run of the present high request has ended.
+  reg  result_held;
+
+  wire bist_finishing   = bist_state == BIST_EXIT_DISABLE;
+  wire run_pending      = request_synced & armed;
+  wire result_held_next = !bist_start && (bist_finishing || result_held);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed       <= 1'b0;
+      result_held <= 1'b0;
       bist_done   <= 1'b0;
-      bist_cycles <= 16'd0;
+      bist_served <= 1'b0;
     end else begin
       if (!request_synced)
         armed <= 1'b1;
       else if (bist_start)
         armed <= 1'b0;
 
-      if (bist_start)
-        bist_done <= 1'b0;
-      else if (bist_finishing)
-        bist_done <= 1'b1;
-
-      if (bist_start)
-        bist_cycles <= 16'd0;
-      else if (bist_running && bist_cycles != 16'hFFFF)
-        bist_cycles <= bist_cycles + 16'd1;
+      result_held <= result_held_next;
+      bist_done   <= result_held_next & ~run_pending;
+      bist_served <= result_held_next & request_synced & ~armed;
     end
+  end
+
+  // The count has no reset, so rst_n leaves the result unchanged while the
+  // TAP may still be capturing it. done hides it until the next run.
+  always @(posedge clk) begin
+    if (bist_start)
+      bist_cycles <= 16'd0;
+    else if (bist_running && bist_cycles != 16'hFFFF)
+      bist_cycles <= bist_cycles + 16'd1;
   end
 
   assign bist_pass = bist_done & ~|bist_fail;

@@ -12,7 +12,7 @@ module jtag_tap (
   output reg         test_mode,
   output reg         bist_request,
   input  wire        bist_done,
-  input  wire        bist_pass,
+  input  wire        bist_served,
   input  wire [11:0] bist_fail,
   input  wire [15:0] bist_cycles
 );
@@ -116,9 +116,13 @@ module jtag_tap (
   // BIST result view
   // ---------------------------------------------------------------------------
 
-  // A new request hides the previous result until the clock domain has
-  // cleared done, since the result fields change while the run starts
+  // A raised request hides the result until the run it starts has ended.
+  // served falls with the request, which stays low for at least four tck
+  // edges before any raise, so served seen high again means that run has
+  // ended, even if tck stood still. A request lowered during the run ends
+  // the hold once done is seen low.
   wire        done_synced;
+  wire        served_synced;
   reg         result_stale;
   reg  [31:0] data_shift;
 
@@ -129,22 +133,33 @@ module jtag_tap (
     .data_out (done_synced)
   );
 
+  synchronizer #(.RESET_VALUE(1'b0)) u_served_sync (
+    .clk      (tck),
+    .rst_n    (trst_n),
+    .data_in  (bist_served),
+    .data_out (served_synced)
+  );
+
   wire select_bist_ctrl   = instruction == IR_BIST_CTRL;
   wire select_bist_status = instruction == IR_BIST_STATUS;
   wire select_idcode      = instruction == IR_IDCODE;
   wire long_register      = select_idcode | select_bist_status;
   wire request_rising     = state == UPDATE_DR && select_bist_ctrl && data_shift[0] && !bist_request;
-  wire result_valid       = done_synced & ~result_stale;
+  wire result_held_off    = result_stale & ~served_synced;
+  wire result_valid       = done_synced & ~result_held_off;
 
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       result_stale <= 1'b0;
     else if (request_rising)
       result_stale <= 1'b1;
-    else if (!done_synced)
+    else if (served_synced || (!bist_request && !done_synced))
       result_stale <= 1'b0;
   end
 
+  // pass is formed here from the fail flags, which rst_n leaves alone, so a
+  // capture while rst_n clears done still reads the whole result
+  wire        bist_pass   = ~|bist_fail;
   wire [31:0] status_word = result_valid ? {bist_cycles, 2'b00, bist_pass, 1'b1, bist_fail}
                                          : 32'd0;
 

@@ -57,6 +57,7 @@ module magdalena_core #(
 
   wire        bist_request;
   wire        bist_done;
+  wire        bist_served;
   wire        bist_pass;
   wire [11:0] bist_fail;
   wire [15:0] bist_cycles;
@@ -73,7 +74,7 @@ module magdalena_core #(
     .test_mode    (test_mode),
     .bist_request (bist_request),
     .bist_done    (bist_done),
-    .bist_pass    (bist_pass),
+    .bist_served  (bist_served),
     .bist_fail    (bist_fail),
     .bist_cycles  (bist_cycles)
   );
@@ -143,6 +144,7 @@ module magdalena_core #(
     .march_start        (march_start),
     .bist_running       (bist_running),
     .bist_done          (bist_done),
+    .bist_served        (bist_served),
     .bist_pass          (bist_pass),
     .bist_cycles        (bist_cycles)
   );

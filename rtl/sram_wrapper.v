@@ -165,25 +165,32 @@ module sram_wrapper #(
   // they are registered here and arrive from mbist one cycle ahead of rdata
   reg compare_strobe;
   reg compare_expect;
+  reg outside_pending;
+  reg compare_outside;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_strobe <= 1'b0;
-      compare_expect <= 1'b0;
+      compare_strobe  <= 1'b0;
+      compare_expect  <= 1'b0;
+      outside_pending <= 1'b0;
+      compare_outside <= 1'b0;
     end else begin
-      compare_strobe <= bist_compare;
-      compare_expect <= bist_expect;
+      compare_strobe  <= bist_compare;
+      compare_expect  <= bist_expect;
+      outside_pending <= ~bist_in_range;
+      compare_outside <= outside_pending;
     end
   end
 
   wire mismatch = rdata != {WIDTH{compare_expect}};
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // A read in range that test mode kept from the macro fails as a mismatch
+  // would. The flag has no reset, so rst_n leaves the result unchanged while
+  // the TAP may still be capturing it, and done hides it until the next run.
+  always @(posedge clk) begin
+    if (bist_clear)
       bist_fail <= 1'b0;
-    else if (bist_clear)
-      bist_fail <= 1'b0;
-    else if (compare_strobe && bist_loaded && mismatch)
+    else if (compare_strobe && !compare_outside && (!bist_loaded || mismatch))
       bist_fail <= 1'b1;
   end
 

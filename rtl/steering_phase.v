@@ -35,6 +35,7 @@ module steering_phase (
   // ---------------------------------------------------------------------------
 
   reg  [4:0]  column;
+  reg  [4:0]  row;
   reg  [16:0] ux;
   reg  [16:0] uy;
   reg         table_bank;
@@ -43,24 +44,38 @@ module steering_phase (
   always @(posedge clk or negedge proc_rst_n) begin
     if (!proc_rst_n) begin
       column     <= 5'd0;
-      ux         <= 17'd0;
-      uy         <= 17'd0;
+      row        <= 5'd0;
       table_bank <= 1'b0;
     end else if (restart) begin
       column     <= 5'd0;
-      ux         <= {ux0[15], ux0};
-      uy         <= {uy0[15], uy0};
+      row        <= 5'd0;
       table_bank <= 1'b0;
     end else if (table_done) begin
       table_bank <= ~table_bank;
       if (column == 5'd23) begin
         column <= 5'd0;
-        ux     <= {ux0[15], ux0};
-        uy     <= uy + {duy[15], duy};
+        row    <= row + 5'd1;
       end else begin
         column <= column + 5'd1;
-        ux     <= ux + {dux[15], dux};
       end
+    end
+  end
+
+  // The direction is formed from the live registers when a table starts,
+  // so that one table uses one value and a write reaches every later pixel
+  wire [16:0] ux_pixel = {ux0[15], ux0} + {dux[15], dux} * column;
+  wire [16:0] uy_pixel = {uy0[15], uy0} + {duy[15], duy} * row;
+
+  always @(posedge clk or negedge proc_rst_n) begin
+    if (!proc_rst_n) begin
+      ux <= 17'd0;
+      uy <= 17'd0;
+    end else if (restart) begin
+      ux <= {ux0[15], ux0};
+      uy <= {uy0[15], uy0};
+    end else if (start) begin
+      ux <= ux_pixel;
+      uy <= uy_pixel;
     end
   end
 

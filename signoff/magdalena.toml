@@ -154,10 +154,16 @@ to     = ["u_core.u_tap.u_done_sync.stage1"]
 reason = "BIST done level from clk into tck"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_clock_control.bist_served"]
+to     = ["u_core.u_tap.u_served_sync.stage1"]
+reason = "BIST served level from clk into tck, which ends the result hold-off of a raised request"
+
+[[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_clock_control.bist_done", "u_core.u_clock_control.bist_cycles", "u_core.u_*.bist_fail"]
+from   = ["u_core.u_clock_control.bist_cycles", "u_core.u_*.bist_fail"]
 to     = ["u_core.u_tap.data_shift"]
-reason = "BIST result, held stable from done until the next run and captured by the TAP only once done is synchronized"
+reason = "BIST result, without reset and changed only by a run, captured by the TAP only while the synchronized done is high and no raised request is held off by the synchronized served level"
 
 [[crossing]]
 scheme = "qualified"
@@ -223,11 +229,6 @@ reason = "with two lanes the combination index of an off-diagonal column word is
 module = "spectral_crossbar"
 text   = ["if (mem_read_req && (host_bad || host_busy))", "mem_read_status <= host_bad ? 2'd2 : 2'd1"]
 reason = "the command decoder answers a bad id or a busy memory itself and raises mem_read_req only for ids 0 to 4 while imaging, map and BIST are idle, and none of them can start in the cycle before the request arrives"
-
-[[coverage.exclude]]
-module = "sram_wrapper"
-text   = ["else if (compare_strobe && bist_loaded && mismatch)"]
-reason = "a March C- read of the fault-free macro model always returns the written background; the planted stuck-bit fault of the fault check drives this branch"
 
 # ------------------------------------------------------------------------------
 # Faults special to this design

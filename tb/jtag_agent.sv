@@ -131,18 +131,39 @@ endtask
 
 task automatic shift_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
     logic unused;
-    captured = 64'h0;
     if (state != RUN_TEST_IDLE && state != TEST_LOGIC_RESET)
         error($sformatf("jtag: DR scan started in %s", state.name()));
     if (state == TEST_LOGIC_RESET)
         step(1'b0, 1'b0, unused);
     step(1'b1, 1'b0, unused);
+    shift_dr_from_select(length, value, captured);
+endtask
+
+task automatic shift_dr_from_select(input int length, input logic [63:0] value, output logic [63:0] captured);
+    logic unused;
+    captured = 64'h0;
+    if (state != SELECT_DR)
+        error($sformatf("jtag: DR scan continued from %s, expected Select-DR-Scan", state.name()));
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     for (int i = 0; i < length; i++)
         step(i == length - 1, value[i], captured[i]);
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
+endtask
+
+function automatic bit in_run_test_idle();
+    return state == RUN_TEST_IDLE;
+endfunction
+
+// With tck stopped low in Run-Test/Idle, tms is set ahead of the next rising
+// edge, so that the edge that restarts tck already leaves the state
+task automatic drive_while_stopped(input logic mode);
+    if (state != RUN_TEST_IDLE || tck)
+        error($sformatf("jtag: tms driven with tck %b in %s, expected tck stopped low in Run-Test/Idle", tck,
+                        state.name()));
+    tms = mode;
+    tdi = 1'b0;
 endtask
 
 // The scan rests in Pause after bit pause_after and again after the last bit,

@@ -127,6 +127,11 @@ initial begin
     end
 end
 
+// tck can be held low after a falling edge and restarted with a rising edge
+// at a chosen time
+bit      tck_stopped   = 1'b0;
+realtime tck_stop_time = 0.0;
+
 initial begin
     #(17.29);
     forever begin
@@ -134,6 +139,7 @@ initial begin
         #(tck_period_ns / 2.0);
         tck = 1'b0;
         #(tck_period_ns / 2.0);
+        wait (!tck_stopped);
     end
 end
 
@@ -170,9 +176,31 @@ function automatic longint host_cycles(input longint clk_count);
     return longint'(real'(clk_count) * clk_period_ns / host_period_ns) + 100;
 endfunction
 
+// tck falls once more after the call and then stays low
+task automatic stop_tck();
+    if (!tck || !jtag.in_run_test_idle())
+        error("bench: tck can only be stopped from its high phase in Run-Test/Idle");
+    tck_stopped = 1'b1;
+    @(negedge tck);
+    tck_stop_time = $realtime;
+endtask
+
+// Returns 1 ns after the rising edge that restarts tck, as a JTAG step does
+task automatic restart_tck(input realtime rise);
+    if (rise < $realtime || rise < tck_stop_time + tck_period_ns / 2.0)
+        error($sformatf("bench: tck restart placed at %0.3f ns, before the end of its low phase", rise));
+    else
+        #(rise - $realtime);
+    tck_stopped = 1'b0;
+    @(posedge tck);
+    #1;
+endtask
+
 // -----------------------------------------------------------------------------
 // Scenario files
 // -----------------------------------------------------------------------------
+localparam int MAP_WRITES = 4;
+
 string       test_name = "";
 bit   [24:0] config_file [0:255];
 bit   [16:0] map_file    [0:MAP_WORDS-1];
@@ -180,6 +208,10 @@ bit   [64:0] csm_file    [0:CSM_FILE_WORDS-1];
 int          config_count = 0;
 int          info_window_hops = -1;
 int          info_pdm_lines   = -1;
+int          map_write_count  = 0;
+int          map_write_pixel   [1:MAP_WRITES];
+logic [7:0]  map_write_address [1:MAP_WRITES];
+logic [15:0] map_write_data    [1:MAP_WRITES];
 bit          peak_given  [0:MAP_BANDS-1];
 int          peak_row    [0:MAP_BANDS-1];
 int          peak_column [0:MAP_BANDS-1];
@@ -192,6 +224,9 @@ task automatic load_scenario(input string name);
     int    row;
     int    column;
     int    value;
+    int    number;
+    int    pixel;
+    int    address;
 
     path = {"tests/cases/", name, "/"};
 
@@ -223,6 +258,7 @@ task automatic load_scenario(input string name);
 
     foreach (peak_given[band_index])
         peak_given[band_index] = 1'b0;
+    map_write_count = 0;
     file = $fopen({path, "info.txt"}, "r");
     if (file == 0) begin
         error($sformatf("scenario %s: info.txt cannot be read", name));
@@ -234,6 +270,12 @@ task automatic load_scenario(input string name);
                 peak_given[band]  = 1'b1;
                 peak_row[band]    = row;
                 peak_column[band] = column;
+            end else if ($sscanf(line, "map_write%d pixel %d register %h data %h", number, pixel, address, value) == 4
+                         && number == map_write_count + 1 && number <= MAP_WRITES) begin
+                map_write_count           = number;
+                map_write_pixel[number]   = pixel;
+                map_write_address[number] = 8'(address);
+                map_write_data[number]    = 16'(value);
             end else if ($sscanf(line, "window_hops %d", value) == 1) begin
                 info_window_hops = value;
             end else if ($sscanf(line, "pdm_lines %d", value) == 1) begin
@@ -1563,6 +1605,322 @@ task automatic run_carry();
 endtask
 
 // -----------------------------------------------------------------------------
+// Run: view_write
+// -----------------------------------------------------------------------------
+// map_variants[n] is the map formed with the first n live writes of the
+// scenario. A write is sent once the host holds the last word of its pixel,
+// so the pixel after it is in progress at the write and the one after that
+// has its steering table written then. Both may show either field of view.
+logic [15:0] map_variants [0:MAP_WRITES][0:MAP_WORDS-1];
+localparam int OPEN_PIXELS = 2;
+
+task automatic load_map_variants(input string name);
+    bit [16:0] words [0:MAP_WORDS-1];
+    for (int n = 0; n <= map_write_count; n++) begin
+        foreach (words[i])
+            words[i] = 17'h1_0000;
+        if (n == 0)
+            words = map_file;
+        else
+            $readmemh($sformatf("tests/cases/%s/map_%0d.hex", name, n), words);
+        foreach (words[i]) begin
+            if (words[i][16]) begin
+                error($sformatf("scenario %s: map_%0d.hex ends at line %0d of %0d", name, n, i, MAP_WORDS));
+                break;
+            end
+            map_variants[n][i] = words[i][15:0];
+        end
+    end
+endtask
+
+function automatic string register_name(input logic [7:0] address);
+    case (address)
+        REG_UX0: return "UX0";
+        REG_DUX: return "DUX";
+        REG_UY0: return "UY0";
+        REG_DUY: return "DUY";
+        default: return $sformatf("register 0x%02h", address);
+    endcase
+endfunction
+
+task automatic run_view_write();
+    int          pixel;
+    int          settled;
+    int          open_write;
+    int          mismatches;
+    int          region_mismatches [0:MAP_WRITES];
+    int          region_words      [0:MAP_WRITES];
+    logic [15:0] got;
+
+    load_scenario("view_write");
+    if (map_write_count == 0)
+        error("scenario view_write: info.txt lists no map writes");
+    load_map_variants("view_write");
+    power_up();
+    load_config();
+    start_imaging();
+    host.wait_map_header(1, host_cycles(longint'(info_window_hops + 3) * HOP_CYCLES));
+
+    for (int n = 1; n <= map_write_count; n++) begin
+        host.wait_map_words(MAP_HEADER + MAP_BANDS * (map_write_pixel[n] + 1), host_cycles(400000));
+        host.write_reg(map_write_address[n], map_write_data[n]);
+        note($sformatf("%s written with 0x%04h once pixel %0d (row %0d column %0d) was received",
+                       register_name(map_write_address[n]), map_write_data[n], map_write_pixel[n],
+                       map_write_pixel[n] / MAP_COLUMNS, map_write_pixel[n] % MAP_COLUMNS));
+    end
+    host.wait_map_end(1, host_cycles(600000));
+    if (host.map_aborted || host.map_length != MAP_WORDS)
+        error($sformatf("view_write: map has %0d words, aborted %b, expected %0d", host.map_length, host.map_aborted,
+                        MAP_WORDS));
+
+    mismatches = 0;
+    foreach (region_words[n]) begin
+        region_mismatches[n] = 0;
+        region_words[n]      = 0;
+    end
+    for (int i = 0; i < host.map_length; i++) begin
+        got = host.map_words[i];
+        if (i < MAP_HEADER) begin
+            if (got != expected_map_word(i, 0)) begin
+                mismatches++;
+                error($sformatf("view_write: %s is 0x%04h, expected 0x%04h", map_word_name(i), got,
+                                expected_map_word(i, 0)));
+            end
+            continue;
+        end
+
+        // Writes settled before this pixel, and a write still open at it
+        pixel      = (i - MAP_HEADER) / MAP_BANDS;
+        settled    = 0;
+        open_write = 0;
+        for (int n = 1; n <= map_write_count; n++) begin
+            if (pixel > map_write_pixel[n] + OPEN_PIXELS)
+                settled = n;
+            else if (pixel > map_write_pixel[n])
+                open_write = n;
+        end
+        if (open_write == 0)
+            region_words[settled]++;
+        if (got == map_variants[settled][i] || (open_write != 0 && got == map_variants[open_write][i]))
+            continue;
+        mismatches++;
+        if (open_write == 0)
+            region_mismatches[settled]++;
+        if (mismatches <= 12) begin
+            if (settled == 0)
+                error($sformatf("view_write: %s is 0x%04h, expected 0x%04h before any write", map_word_name(i), got,
+                                map_variants[0][i]));
+            else
+                error($sformatf("view_write: %s is 0x%04h, expected 0x%04h from the field of view with %s = 0x%04h",
+                                map_word_name(i), got, map_variants[settled][i],
+                                register_name(map_write_address[settled]), map_write_data[settled]));
+        end
+    end
+    for (int n = 1; n <= map_write_count; n++)
+        if (region_mismatches[n] > 0)
+            error($sformatf("view_write: %0d of the %0d pixel words settled after the %s write differ from the model",
+                            region_mismatches[n], region_words[n], register_name(map_write_address[n])));
+    if (mismatches > 0)
+        error($sformatf("view_write: %0d of %0d words differ from the model with the registers written live",
+                        mismatches, host.map_length));
+    else
+        note($sformatf("view_write: %0d words match the model, with %0d field-of-view writes during the map",
+                       host.map_length, map_write_count));
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: bist_test_mode
+// -----------------------------------------------------------------------------
+// SCAN_MODE is loaded about 1 us into the run, within the first March element,
+// which writes for 512 cycles. Every read of every macro is then made in test
+// mode, where the wrappers hold the BIST ports disabled.
+localparam real         TEST_MODE_DELAY_NS = 1000.0;
+localparam int          FIRST_READ_CYCLE   = 512;
+localparam logic [11:0] ALL_MACROS         = 12'hFFF;
+
+task automatic run_bist_test_mode();
+    logic [31:0] result;
+    logic [15:0] status;
+    longint      test_mode_cycles;
+
+    power_up();
+    pdm_expect = PDM_STOPPED;
+    bist_request(1'b0);
+    bist_request(1'b1);
+
+    #(TEST_MODE_DELAY_NS);
+    scan_window = 1'b1;
+    jtag.load_instruction(IR_SCAN_MODE);
+    test_mode_cycles = longint'((jtag.rise_time - bist_request_time) / clk_period_ns);
+    note($sformatf("test mode set %0d clk cycles after the BIST request", test_mode_cycles));
+    if (test_mode_cycles >= FIRST_READ_CYCLE)
+        error($sformatf("bench: test mode set %0d clk cycles after the request, after the first March read",
+                        test_mode_cycles));
+
+    wait_clk(BIST_RUN_CYCLES + 1000 - test_mode_cycles);
+    jtag.load_instruction(IR_BIST_STATUS);
+    scan_window = 1'b0;
+    jtag.read_dr32(result);
+    note($sformatf("bist_test_mode: BIST_STATUS 0x%08h after a run in test mode", result));
+    if (!result[BIST_DONE_BIT])
+        error($sformatf("bist_test_mode: BIST_STATUS 0x%08h, done clear %0d clk cycles after the request", result,
+                        BIST_RUN_CYCLES + 1000));
+    if (result[BIST_PASS_BIT])
+        error($sformatf("bist_test_mode: BIST_STATUS 0x%08h reports a pass for a run made in test mode", result));
+    if (result[11:0] != ALL_MACROS)
+        error($sformatf("bist_test_mode: fail bits 0x%03h, expected 0x%03h since no macro was read outside test mode",
+                        result[11:0], ALL_MACROS));
+    if (result[31:16] != BIST_RUN_CYCLES)
+        error($sformatf("bist_test_mode: BIST run took %0d cycles, the sequence takes exactly %0d", result[31:16],
+                        BIST_RUN_CYCLES));
+    read_status(status);
+    if ((status & 16'h0034) != 16'h0010)
+        error($sformatf("bist_test_mode: STATUS 0x%04h after the run, expected done without pass", status));
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: bist_tck_stopped
+// -----------------------------------------------------------------------------
+localparam int TCK_STOPPED_READS = 5;
+
+task automatic run_bist_tck_stopped();
+    logic [31:0] result;
+    logic [15:0] status;
+    logic [31:0] value;
+    longint      bound;
+
+    power_up();
+    pdm_expect = PDM_STOPPED;
+    bist_request(1'b1);
+    bist_wait_done(result, bound);
+    check_bist_result(result, bound, "bist_tck_stopped run 1");
+
+    // tck stops at the falling edge after the Update-DR that raises the request
+    bist_request(1'b0);
+    bist_request(1'b1);
+    stop_tck();
+    wait_clk(BIST_RUN_CYCLES + 1000);
+    read_status(status);
+    if ((status & 16'h0034) != 16'h0030)
+        error($sformatf("bist_tck_stopped: STATUS 0x%04h with tck stopped after the run, expected done and pass",
+                        status));
+    restart_tck($realtime + 37.3);
+    note($sformatf("tck stopped in Run-Test/Idle for %0d clk cycles over the BIST run",
+                   longint'(($realtime - tck_stop_time) / clk_period_ns)));
+
+    jtag.load_instruction(IR_BIST_STATUS);
+    for (int i = 1; i <= TCK_STOPPED_READS; i++) begin
+        jtag.read_dr32(value);
+        if (value != BIST_PASS_WORD)
+            error($sformatf("bist_tck_stopped: BIST_STATUS read %0d, %0d cycles after the request, is 0x%08h, expected 0x%08h",
+                            i, longint'((jtag.capture_time - bist_request_time) / clk_period_ns), value,
+                            BIST_PASS_WORD));
+    end
+endtask
+
+// -----------------------------------------------------------------------------
+// Run: bist_result_hold
+// -----------------------------------------------------------------------------
+// A request that goes low and high during a run starts the next run in the
+// cycle after the first one ends, so done is 1 for one clk cycle between them.
+// It is the cycle that starts at clk edge DONE_EDGE, counted from the first
+// edge after the request that starts the first run. The sweep puts the rising
+// tck edge into Select-DR-Scan at the middle of that cycle and of the cycles
+// around it.
+localparam int  DONE_EDGE            = 2 + BIST_RUN_CYCLES + 1;
+localparam int  HOLD_SWEEP_CYCLES    = 2;
+localparam real RESET_LOW_NS         = 300.0;
+localparam real RESET_LEADS_NS [0:5] = '{1.0, 40.0, 80.0, 120.0, 160.0, 199.0};
+
+task automatic request_clear_of_clk_edges(output realtime request);
+    logic [63:0] captured;
+    bit          placed;
+    jtag.load_instruction(IR_BIST_CTRL);
+    jtag.shift_dr_to_pause(1, 64'h1, captured);
+    placed = 1'b0;
+    for (int tries = 0; tries < PLACEMENT_TRIES && !placed; tries++) begin
+        request = request_time_from_pause();
+        placed  = request_clear_of_clk(request);
+        if (!placed)
+            jtag.stay_in_pause();
+    end
+    if (!placed)
+        error($sformatf("bench: no tck edge within %0d tries keeps the request clear of clk", PLACEMENT_TRIES));
+    jtag.update_from_pause();
+    bist_request_time = jtag.update_time;
+    check_request_time(request, "request before a second run");
+endtask
+
+task automatic run_bist_result_hold();
+    logic [31:0] result;
+    logic [31:0] value;
+    logic [63:0] captured;
+    longint      bound;
+    realtime     request;
+    realtime     done_cycle;
+    realtime     reset_fall;
+    realtime     select_rise;
+
+    power_up();
+    pdm_expect = PDM_STOPPED;
+
+    // Capture placed in the cycle between two runs
+    for (int offset = -HOLD_SWEEP_CYCLES; offset <= HOLD_SWEEP_CYCLES; offset++) begin
+        bist_request(1'b0);
+        request_clear_of_clk_edges(request);
+        done_cycle = next_clk_rise(request) + real'(DONE_EDGE - 1) * clk_rise_period;
+        bist_request(1'b0);
+        bist_request(1'b1);
+        jtag.load_instruction(IR_BIST_STATUS);
+        stop_tck();
+        jtag.drive_while_stopped(1'b1);
+        restart_tck(done_cycle + (real'(offset) + 0.5) * clk_rise_period);
+        jtag.shift_dr_from_select(32, 64'h0, captured);
+        if (captured[31:0] != 32'h0)
+            error($sformatf("bist_result_hold: BIST_STATUS 0x%08h captured between two runs (offset %0d), expected 0",
+                            captured[31:0], offset));
+        bist_wait_done(result, bound);
+        check_bist_result(result, bound, $sformatf("bist_result_hold second run, offset %0d", offset));
+    end
+    note($sformatf("BIST_STATUS captured between two runs at %0d offsets", 2 * HOLD_SWEEP_CYCLES + 1));
+
+    // rst_n falling shortly before the capture edge
+    foreach (RESET_LEADS_NS[i]) begin
+        bist_request(1'b0);
+        bist_request(1'b1);
+        bist_wait_done(result, bound);
+        check_bist_result(result, bound, $sformatf("bist_result_hold run before rst_n %0d", i));
+
+        // The DR scan starts from Run-Test/Idle, so its first rising edge enters
+        // Select-DR-Scan and the third leaves Capture-DR
+        fork
+            jtag.read_dr32(value);
+            begin
+                @(posedge tck);
+                select_rise = $realtime;
+                reset_fall  = select_rise + 2.0 * tck_period_ns - RESET_LEADS_NS[i];
+                #(reset_fall - $realtime);
+                rst_n = 1'b0;
+                #(RESET_LOW_NS);
+                rst_n = 1'b1;
+            end
+        join
+        if (jtag.capture_time < select_rise + 2.0 * tck_period_ns - 0.01
+            || jtag.capture_time > select_rise + 2.0 * tck_period_ns + 0.01)
+            error("bench: the rising edge that leaves Capture-DR is not two periods after Select-DR-Scan");
+        if (value != 32'h0 && value != result)
+            error($sformatf("bist_result_hold: BIST_STATUS 0x%08h, rst_n low %0.1f ns before capture, expected 0 or 0x%08h",
+                            value, RESET_LEADS_NS[i], result));
+        wait_link_ready();
+        jtag.read_dr32(value);
+        if (value != 32'h0)
+            error($sformatf("bist_result_hold: BIST_STATUS 0x%08h after rst_n, expected 0", value));
+    end
+    note($sformatf("BIST_STATUS captured with rst_n falling at %0d times before the capture edge",
+                   $size(RESET_LEADS_NS)));
+endtask
+
+// -----------------------------------------------------------------------------
 // Sequence
 // -----------------------------------------------------------------------------
 longint watchdog_ns = 0;
@@ -1571,15 +1929,19 @@ initial begin
     if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
     case (test_name)
-        "workload":  watchdog_ns = 14_000_000;
-        "levels":    watchdog_ns = 12_000_000;
-        "host":      watchdog_ns = 5_000_000;
-        "tap":       watchdog_ns = 2_000_000;
-        "bist_idle": watchdog_ns = 2_000_000;
-        "bist_busy": watchdog_ns = 12_000_000;
-        "resets":    watchdog_ns = 12_000_000;
-        "carry":     watchdog_ns = 5_000_000;
-        default:     watchdog_ns = 1_000;
+        "workload":         watchdog_ns = 14_000_000;
+        "levels":           watchdog_ns = 12_000_000;
+        "host":             watchdog_ns = 5_000_000;
+        "tap":              watchdog_ns = 2_000_000;
+        "bist_idle":        watchdog_ns = 2_000_000;
+        "bist_busy":        watchdog_ns = 12_000_000;
+        "resets":           watchdog_ns = 12_000_000;
+        "carry":            watchdog_ns = 5_000_000;
+        "view_write":       watchdog_ns = 9_000_000;
+        "bist_test_mode":   watchdog_ns = 1_000_000;
+        "bist_tck_stopped": watchdog_ns = 1_000_000;
+        "bist_result_hold": watchdog_ns = 3_000_000;
+        default:            watchdog_ns = 1_000;
     endcase
     fork
         begin
@@ -1591,15 +1953,19 @@ initial begin
 
     note($sformatf("test %s, clk period %0.4f ns", test_name, clk_period_ns));
     case (test_name)
-        "workload":  run_workload();
-        "levels":    run_levels();
-        "host":      run_host();
-        "tap":       run_tap();
-        "bist_idle": run_bist_idle();
-        "bist_busy": run_bist_busy();
-        "resets":    run_resets();
-        "carry":     run_carry();
-        default:     error($sformatf("unknown test %s", test_name));
+        "workload":         run_workload();
+        "levels":           run_levels();
+        "host":             run_host();
+        "tap":              run_tap();
+        "bist_idle":        run_bist_idle();
+        "bist_busy":        run_bist_busy();
+        "resets":           run_resets();
+        "carry":            run_carry();
+        "view_write":       run_view_write();
+        "bist_test_mode":   run_bist_test_mode();
+        "bist_tck_stopped": run_bist_tck_stopped();
+        "bist_result_hold": run_bist_result_hold();
+        default:            error($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(50);
     finish_run();

@@ -100,6 +100,7 @@ localparam logic [3:0]  IR_BYPASS      = 4'hF;
 localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
 localparam logic [31:0] IDCODE         = 32'h1B3F0001;
 
+localparam logic [31:0] BIST_PASS_WORD = 32'h14093000;
 localparam int          BIST_DONE_BIT  = 12;
 localparam int          BIST_PASS_BIT  = 13;
 
