@@ -268,7 +268,9 @@ transferred on a rising edge of ``host_clk`` at which valid and ready are both
 ``host_dout_valid`` is high it stays high, with ``host_dout`` stable, until the
 byte is taken. ``host_din_ready`` is low while the 16-byte command FIFO is full.
 Output bytes pass through a second 16-byte FIFO. Both FIFOs cross between
-``host_clk`` and ``clk`` with Gray-coded pointers.
+``host_clk`` and ``clk`` with Gray-coded pointers. ``host_clk`` may stop low at
+any time and resume. No byte is lost or repeated, and a map stalls while the
+output FIFO is full.
 
 3.2 Commands
 ============
@@ -334,8 +336,9 @@ the following table.
 
 The MEM packet returns one 64-bit memory word as data[63:0] = {w3, w2, w1, w0},
 and its second word repeats the id and the low 12 address bits as sent. The
-memory ids are given in the following table. An address beyond the size of the
-memory wraps, and only its low bits are used.
+memory ids are given in the following table. Any id byte other than 0 to 4 is
+a bad id. An address beyond the size of the memory wraps, and only its low bits
+are used.
 
 ==  ============  =====
 id  Memory        Words
@@ -348,7 +351,8 @@ id  Memory        Words
 ==  ============  =====
 
 The status word takes one of the values in the following table. A bad id is
-reported as such even while the memories are busy.
+reported as such at once, even while the memories are busy or a soft reset is
+active.
 
 ======  =====================================================
 Status  Meaning
@@ -375,7 +379,7 @@ Word  Content                    Notes
 ====  =========================  ==============================================
 0     0xFF01                     Packet header
 1     ``map_number``             15-bit count, bit 15 = 0
-2     ``first_hop``              15-bit hop count, bit 15 = 0
+2     ``first_hop``              15-bit frame index, bit 15 = 0
 3     {E1[7:0], E0[7:0]}         Band exponents of bands 1 and 0
 4     {E3[7:0], E2[7:0]}         Band exponents of bands 3 and 2
 ====  =========================  ==============================================
@@ -383,10 +387,10 @@ Word  Content                    Notes
 ``map_number`` counts the maps whose ``map_number`` word (word 1) was sent
 since ``rst_n``, from 0, and wraps at 32,768. A map cut short between words 0
 and 1 therefore takes no number, and the next map carries the number that it
-would have had. ``first_hop`` is the low 15 bits of the hop count, taken
-since capture started, at which the first frame of the window was taken. The
-band exponent Eb scales the pixels of band b (Specification, section 4.10) and
-is at most 0x7F.
+would have had. ``first_hop`` is the low 15 bits of the index h of the window's
+first frame (Specification, section 4.4), so the first window after capture
+starts carries 1. The band exponent Eb scales the pixels of band b
+(Specification, section 4.10) and is at most 0x7F.
 
 The 1,728 pixel words follow in the order row 0 to 17, column 0 to 23 and band 0
 to 3, with the band changing fastest. A pixel is an unsigned power value from
@@ -507,15 +511,18 @@ Bit  Name            Meaning
 2    BIST running    A BIST run is in progress
 3    overrun         A frame was skipped (Specification, section 5.1). Sticky,
                      cleared by a write to CONTROL
-4    BIST done       A BIST run has completed since ``rst_n``
-5    BIST pass       The last completed run found no fault
+4    BIST done       The last BIST run has completed (0 after ``rst_n`` and
+                     while a run is in progress or waits to start)
+5    BIST pass       The last run has completed and found no fault
 ===  ==============  ===========================================================
 
 A register field reads back as written, and unused bits read 0. The limits of
 ``WINDOW_HOPS`` and ``PDM_OFFSET`` are applied where the values are used, not to
 the stored value. The units read the configuration live. A write during imaging
-can affect the frame or pixel in progress, and the order of such a write against
-the processing is free.
+can affect the frame in progress. A write during a map can affect the pixel in
+progress and the next one, whose steering table is being written, and every
+later pixel uses the new value. The order of such a write against the
+processing is free.
 
 
 =========
@@ -561,14 +568,16 @@ At power-up ``trst_n`` must be low together with ``rst_n``, because only
 ==============
 
 A soft reset resets the processing units (capture, decimator, frame unit, pair
-engine and map unit) and holds capture disabled for at least 32 ``clk`` cycles.
-It is caused by the SOFT_RESET command, by clearing ``CONTROL.enable`` and by
-the entry to a BIST run. The command FIFO, decoder, registers, output FIFO,
-output framer and the ``host_clk`` domain keep their state, so
-``host_din_ready`` stays high and commands continue to be taken. A map cut short
-is closed with the abort marker (section 4). If ``CONTROL.enable`` is 1 when the
-soft reset ends, capture restarts from PDM period 0 with the hop count at 0,
-and a new window begins. ``map_number`` continues.
+engine and map unit) and holds capture disabled. It lasts exactly 32 ``clk``
+cycles from the cycle after its last cause, or until the BIST run that holds it
+ends if that is later. It is caused by the SOFT_RESET command, by clearing
+``CONTROL.enable`` and by the entry to a BIST run. The command FIFO, decoder,
+registers, output FIFO, output framer and the ``host_clk`` domain keep their
+state, so ``host_din_ready`` stays high and commands continue to be taken. A
+map cut short is closed with the abort marker (section 4). If
+``CONTROL.enable`` is 1 when the soft reset ends, capture restarts one ``clk``
+cycle after the release, from PDM period 0 with the hop count at 0, and a new
+window begins. ``map_number`` continues.
 
 
 ===========================
@@ -637,11 +646,13 @@ Bit  Macro         Bit  Macro         Bit  Macro
 3    ``ring2``     7    ``csm0``      11   ``auto_ram``
 ===  ============  ===  ============  ===  ============
 
-The result is held until the next run starts and is cleared by ``rst_n``.
-``done`` crosses into the ``tck`` domain through a synchronizer, and the other
-fields are stable whenever ``done`` is seen as 1. The whole register reads 0
-while no result is valid, which includes the time from a new request until its
-run has ended.
+The result is held until a new request raises a run. ``rst_n`` clears
+``done``, so the register reads 0 after it, and leaves the other fields
+unchanged. ``done`` and a served level, which is 1 once the run of the present
+request has ended, cross into the ``tck`` domain through synchronizers, and the
+other fields are stable whenever ``done`` is seen as 1. The whole register
+reads 0 while no result is valid, which includes the time from a new request
+until its run has ended, whether or not ``tck`` runs meanwhile.
 
 7.2 Running the memory BIST
 ===========================
@@ -659,11 +670,12 @@ Step  Action
       previous run, or when the request state is unknown
 2     Shift 1 into BIST_CTRL. The request changes at the rising edge of
       ``tck`` that leaves Update-DR and passes a two-stage synchronizer on
-      ``clk``. If the chip is armed and no host memory read is in progress,
-      the run starts in the ``clk`` cycle after the second rising edge of
-      ``clk`` that follows, and from the third such edge capture is disabled
-      and every ``pdm_clk`` pin is low. A request that changes within the
-      synchronizer's setup window can take one ``clk`` cycle more
+      ``clk``. If the chip is armed and no READ_MEM is reading its memory
+      (section 8), the run starts in the ``clk`` cycle after the second
+      rising edge of ``clk`` that follows, and from the third such edge
+      capture is disabled and every ``pdm_clk`` pin is low. A request that
+      changes within the synchronizer's setup window can take one ``clk``
+      cycle more
 3     Load BIST_STATUS (0xA) and read the 32-bit register until ``done`` is 1.
       A run takes exactly 5,129 ``clk`` cycles from its start to ``done``
       (about 44.5 us), the count that BIST_STATUS reports
@@ -697,10 +709,12 @@ stated as free, and a test must accept either result.
      - Outcome
    * - WRITE_REG during a running map
      - Applied. A change of the field of view, phase factors or microphone
-       coordinates can affect the pixel in progress (order free)
+       coordinates can affect the pixel in progress and the next one, whose
+       steering table is being written, and every later pixel uses the new
+       value (order free)
    * - Register write during imaging
      - Applied in the next ``clk`` cycle and read live by the units, so it
-       can affect the frame or pixel in progress (order free)
+       can affect the frame in progress (order free)
    * - READ_REG or READ_MEM while a MAP packet is being sent
      - The response waits until the MAP packet has ended, with the abort
        marker if the map is cut short. The decoder stops taking command
@@ -711,7 +725,8 @@ stated as free, and a test must accept either result.
    * - READ_MEM during imaging, a map or a BIST run
      - MEM packet with status 0x0001 (busy) and data 0
    * - READ_MEM while a soft reset is active
-     - Answered after the soft reset has ended
+     - With a valid id, busy at once if ``CONTROL.enable`` is 1 or a BIST run
+       is in progress, otherwise answered after the soft reset has ended
    * - SOFT_RESET or ``CONTROL.enable`` cleared during a map in output
      - The framer finishes the word in progress, sends 0xFFFF and ends the
        packet. A waiting response follows. The next map starts with a new
@@ -730,8 +745,10 @@ stated as free, and a test must accept either result.
    * - BIST request held high during a run
      - No further run. A request that goes low and high again during a run
        starts a second run when the first has ended
-   * - BIST request during a host memory read
-     - The run starts when the read has been answered
+   * - BIST request during a READ_MEM
+     - The run waits only while the READ_MEM is reading its memory, from its
+       last byte until its data are held for the response. A formed response
+       waiting for the output FIFO does not delay the run
    * - ``trst_n`` during a BIST run
      - The run completes and its result is kept
    * - ``rst_n`` during a BIST run

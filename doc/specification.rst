@@ -464,8 +464,11 @@ same 16 x 16 lanes serve both the pair mode and the map mode.
 ====================
 
 Pixel (row q = 0 to 17, column p = 0 to 23) looks in the direction with the
-direction cosines ux = UX0 + p x DUX and uy = UY0 + q x DUY, each formed on 17
-bits signed without wrap from the Q1.15 registers. For microphone i at
+direction cosines ux = UX0 + p x DUX and uy = UY0 + q x DUY, each formed from
+the Q1.15 registers on 17 bits signed, modulo 2\ :sup:`17`, which never wraps
+while every pixel's direction cosines lie within -1 to +1. Both are taken from
+the registers in force when the pixel's steering table is started, so every
+table uses one direction. For microphone i at
 (x\ :sub:`i`, y\ :sub:`i`) and band b, with the phase factor K\ :sub:`b`:
 
 ::
@@ -524,11 +527,14 @@ because it marks an aborted map (Interface, section 4).
 
 A frame is taken at each hop boundary h >= 1 at which capture runs and no map is
 running or pending. The frame count of a window starts at 0 with its first such
-frame. After ``WINDOW_HOPS`` frames the map starts, right after the pair
-engine's last write of the last frame. Hop boundaries that fall while the map
-runs are not integrated, and the first boundary after the map ends, or is
-aborted, starts a new window. If a hop boundary arrives while the previous frame
-is still being processed, the new frame is skipped and ``STATUS.overrun`` is set.
+frame. At the end of each frame's pair work, right after the pair engine's last
+write of the frame, the map starts if the window holds at least
+``WINDOW_HOPS`` frames, so a value lowered below the frames already taken ends
+the window with the frame in progress or the next one. Hop boundaries that fall
+while the map runs are not integrated, and the first boundary after the map
+ends, or is aborted, starts a new window. If a hop boundary arrives while the
+previous frame is still being processed, the new frame is skipped and
+``STATUS.overrun`` is set.
 
 5.2 Hop budget
 ==============
@@ -559,9 +565,9 @@ testbench's workload run.
 =====  ================  ====================  ==================  ============
 LANES  Standard cells    Pair work per frame   ``hop_cycles``      Map cycles
 =====  ================  ====================  ==================  ============
-1      45,546            26,131                59,428 (77%)        430,575
-2      56,251            13,843                47,139 (61%)        215,441
-3      63,167            13,077                not run             215,441
+1      45,546            26,131                59,428 (77%)        430,611
+2      56,251            13,843                47,139 (61%)        215,479
+3      63,167            13,077                not run             215,479
 =====  ================  ====================  ==================  ============
 
 Cycles are ``clk`` cycles. The first synthesis of the whole chip at two lanes
@@ -581,9 +587,12 @@ A map visits 432 pixels and, at each pixel, the 496 pairs with all four bands at
 once, so it takes at least 432 x 496 = 214,272 cycles with two or more lanes and
 twice that with one. The band exponent pass over ``auto_ram`` and the steering
 table of the first pixel come on top, and the tables of later pixels are written
-while the current pixel is formed. At one lane the map takes 430,575 cycles,
-about 5.6 hops (3.7 ms), and at two lanes 215,441 cycles, about 2.8 hops. The
-map stalls while the output FIFO is full.
+while the current pixel is formed. The map time is counted in ``clk`` cycles
+from the pair engine's last CSM or auto write of the window to the cycle in
+which the last byte of the last pixel word enters the output FIFO, with the
+output never full. The testbench's workload run measures 430,611 cycles at one
+lane, about 5.6 hops (3.7 ms), and 215,479 cycles at two and three lanes, about
+2.8 hops. The map stalls while the output FIFO is full.
 
 With the default window of 64 hops a window and its map take about 70 hops, so
 about 21 maps are made each second and about 92% of the hops are integrated.
@@ -675,6 +684,8 @@ Reset state of each domain           ``clk``, ``host_clk``   Synchronizer, for r
 BIST request (level)                 ``tck``, ``clk``        Synchronizer preset to 1
 BIST done                            ``clk``, ``tck``        Synchronizer. Result word held
                                                              stable and read after done
+BIST served                          ``clk``, ``tck``        Synchronizer. Ends the result
+                                                             hold-off of a request
 Test mode                            ``tck``, all            Static in every mode
 ===================================  ======================  =================================
 
@@ -723,7 +734,8 @@ section 6.
      - ``clk`` and ``host_clk``
      - Asserted asynchronously, released by a two-stage reset synchronizer in
        each domain. Every unit, register, FIFO and the BIST controller return
-       to reset. The BIST request synchronizer is preset to 1 and the arm flag
+       to reset, except the BIST cycle count and fail flags, which keep the
+       last result behind a cleared ``done``. The BIST request synchronizer is preset to 1 and the arm flag
        cleared, so a request that stays high starts no run. The TAP keeps its
        state
    * - ``trst_n``
@@ -734,11 +746,13 @@ section 6.
    * - Soft reset
      - Processing units in ``clk``
      - Capture, decimator, frame unit, pair engine, map unit and the state of
-       the crossbar are reset through ``proc_rst_n`` for at least 32 cycles.
-       The divider stops with ``pdm_clk`` low, the integrators, comb and
-       half-band state are cleared and the hop count returns to 0. The command
-       path, registers, output FIFO, output framer and the ``host_clk`` domain
-       keep their state
+       the crossbar are reset through ``proc_rst_n`` for exactly 32 cycles
+       from the cycle after its last cause, or until the BIST run that holds
+       it ends if that is later. Capture restarts one cycle after the
+       release if ``CONTROL.enable`` is 1. The divider stops with ``pdm_clk``
+       low, the integrators, comb and half-band state are cleared and the hop
+       count returns to 0. The command path, registers, output FIFO, output
+       framer and the ``host_clk`` domain keep their state
 
 A soft reset comes from the SOFT_RESET command, from clearing
 ``CONTROL.enable`` and from the BIST entry sequence. In test mode the reset
@@ -784,9 +798,11 @@ The BIST request is a level written through the TAP. It reaches ``clk`` through
 a two-stage synchronizer whose stages are preset to 1 by the ``clk`` domain
 reset. An arm flag in ``clk`` is cleared by that reset, set while the
 synchronized request is 0 and cleared when a run starts. A run starts when the
-synchronized request is 1 and the flag is set, and it waits for a host memory
-read in flight to be answered. A reset of either side alone can therefore never
-start a run, and a request must be seen low before every run.
+synchronized request is 1 and the flag is set. A reset of either side alone can
+therefore never start a run, and a request must be seen low before every run.
+A run waits only while a READ_MEM is reading its memory, from the command's
+last byte until its data are held for the response. A formed response waiting
+for the output FIFO does not delay a run.
 
 9.2 Entry and exit
 ==================
@@ -825,7 +841,8 @@ word:
 One 9-bit address counter sweeps all macros together. A macro with fewer words
 is accessed only while the counter is below its size, and the address bits above
 its own width mask the access. The comparator beside each macro checks every
-read against the expected background and sets a sticky fail flag. A run takes
+read against the expected background and sets a sticky fail flag, also for a
+read that was due but not made, as in test mode. A run takes
 10 x 512 = 5,120 operation cycles plus nine cycles of entry, compare drain and
 exit, exactly 5,129 ``clk`` cycles or 44.5 us, against a limit of 10,000 cycles.
 The testbench reports the count as ``bist_cycles``.
@@ -835,7 +852,7 @@ of every SRAM reads 0 after a run. The CSM and autos of an earlier window are
 therefore lost.
 
 The result (twelve fail flags, done, pass and the run length in cycles) is held
-until the next run starts. Its format is given in the Interface, section 7.
+until a new request raises a run. Its format is given in the Interface, section 7.
 
 
 =============

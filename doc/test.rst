@@ -107,10 +107,16 @@ Bits   Field   Meaning
 
 The whole register reads 0 while no result is valid. This holds before the
 first run after ``rst_n`` and from an Update-DR that raises the request until
-the run it starts has ended. ``done`` crosses into ``tck`` through a two-stage
-synchronizer, and the other fields are stable whenever it reads 1. The result
-is held until the next run starts and is cleared by ``rst_n``. The fail bits
-follow the order of the SRAMs in the following table.
+the run it starts has ended, whether or not ``tck`` runs meanwhile. Two levels
+cross from ``clk`` into ``tck`` through two-stage synchronizers: ``done``, which
+stays 0 while a requested run waits to start, and a served level, which is 1
+once the run of the present high request has ended. The Update-DR that raises
+the request sets a hold-off, and the served level ends it, so a result is shown
+again two ``tck`` edges after ``tck`` resumes. The other fields are stable
+whenever ``done`` reads 1. The result is held until a new request raises a run.
+``rst_n`` clears ``done`` and leaves the other fields unchanged, so a capture
+reads either 0 or the whole result. The fail bits follow the order of the SRAMs
+in the following table.
 
 ===  ============  ===  ============  ===  ============
 Bit  SRAM          Bit  SRAM          Bit  SRAM
@@ -139,7 +145,8 @@ Test mode                                  0
 BIST request                               0
 Data shift register                        0
 ``tdo``                                    0
-``done`` synchronizer and result hold-off  0
+``done`` and served synchronizers          0
+Result hold-off                            0
 =========================================  ================================
 
 Test-Logic-Reset, whether entered by ``trst_n`` or by five ``tck`` cycles with
@@ -510,7 +517,8 @@ The BIST runs March C- on all twelve SRAMs at once through their BIST ports
 (Magdalena-BF Specification, section 9). It runs with test mode off, at the
 functional ``clk`` rate of 115.2 MHz, at which the bist mode is timed, with
 ``rst_n`` high. In test mode the memory wrappers hold the BIST ports disabled,
-so a run there fails. The BIST needs no tester and can be run in the field at
+so a run there fails, with the fail bit of every SRAM whose reads were not
+made. The BIST needs no tester and can be run in the field at
 any time after reset. A run holds the processing units in soft reset, ends the
 current integration window and leaves every SRAM word at 0 (Magdalena-BF
 Interface, section 7.2).
@@ -529,8 +537,11 @@ Step  TAP operation                           Effect
                                               when the request is known to be low, as after
                                               ``trst_n``
 2     Shift 1 into BIST_CTRL                  Raises the request at Update-DR. The run starts
-                                              within a few ``clk`` cycles, once no host memory
-                                              read is in flight
+                                              within a few ``clk`` cycles. It waits only while
+                                              a READ_MEM is reading its memory, from the
+                                              command's last byte until its data are held for
+                                              the response, and a formed response waiting for
+                                              the output FIFO does not delay it
 3     Load BIST_STATUS (0xA) and read 32      The register reads 0 until the run has ended
       bits until bit 12 (done) is 1
 4     Check the result                        A passing run reads 0x14093000: cycles 5,129,
