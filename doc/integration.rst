@@ -14,7 +14,8 @@ Magdalena-BF is delivered as one flat chip, ``magdalena``, with its pad ring,
 seal ring and fill. Its function and floorplan are given in the Magdalena-BF
 Specification, its pins and registers in the Magdalena-BF Interface, and its
 scan chains, TAP and memory BIST in the Magdalena-BF Scan, TAP and BIST
-Description. The chip is signed off as release 1.1 (section 7).
+Description. Release 1.1 is the signed-off database, and release 1.2 is built
+but has open sign-off items (section 7).
 
 1.1 Views
 =========
@@ -38,7 +39,7 @@ are listed in the following table.
      - Timing model at the pins in the func mode, one file for each corner:
        slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C
        (``magdalena_slow.lib``, ``magdalena_typ.lib``,
-       ``magdalena_fast.lib``)
+       ``magdalena_fast.lib``), from the cell Liberty of section 1.2
    * - Netlist
      - Final Verilog netlist with scan chains, pads and macros, without the
        filler, spacer and bond pad cells (``magdalena.v``)
@@ -65,8 +66,28 @@ by their paths, and ``environment.sdc`` also sources the SDC procedures of the
 sign-off installation (``/opt/signoff/sdc.tcl``), so they are read from the
 project's root.
 
-1.2 SRAM views
-==============
+1.2 Library views
+=================
+
+The standard cells and the pads are timed with the PDK's own Liberty, the
+standard-cell library at revision 0.1.4 and the I/O library, in synthesis, in
+the flow's repair and ECO, in sign-off, in the project's timing, power and
+clock scripts and in the chip's Liberty views. The files of each corner are
+given in the following table.
+
+=======  =========================================  ==========================================
+Corner   Standard cells (``sg13g2_stdcell/lib``)    Pads (``sg13g2_io/lib``)
+=======  =========================================  ==========================================
+Slow     ``sg13g2_stdcell_slow_1p08V_125C.lib``     ``sg13g2_io_slow_1p08V_3p0V_125C.lib``
+Typical  ``sg13g2_stdcell_typ_1p20V_25C.lib``       ``sg13g2_io_typ_1p2V_3p3V_25C.lib``
+Fast     ``sg13g2_stdcell_fast_1p32V_m40C.lib``     ``sg13g2_io_fast_1p32V_3p6V_m40C.lib``
+=======  =========================================  ==========================================
+
+Each of the chip's Liberty views names the standard-cell file and its
+revision in its first line, and each report of the project's timing scripts
+names them in a line of its own. The copies of the cell Liberty that come
+with OpenROAD-flow-scripts are an earlier revision with lower pin
+capacitances and are not read.
 
 The twelve SRAMs are instances of four IHP macros
 (``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
@@ -319,8 +340,8 @@ with the drive of an ``sg13g2_buf_4``. The host outputs and ``tdo`` are timed
 into 10 pF and the PDM clocks into 24 pF. These board loads lie above the
 pads' Liberty maximum capacitance, although inside their delay tables, and the
 sign-off configuration lists those pad pins with that reason. The routed
-timing of release 1.1 (run 41) meets these budgets at every port in every
-mode, at the slow, typical and fast corners.
+timing of release 1.1 (run 41) and of release 1.2 (run 43) meets these budgets
+at every port in every mode, at the slow, typical and fast corners.
 
 
 ==============
@@ -374,15 +395,22 @@ integration window.
 7. Open items
 =============
 
-Release 1.1 is the database of run 41, built by ``make signoff`` from a
-clean checkout of commit 8281fea, and its views were built and read back as
-section 1.1 describes. Its sign-off run and its release run both gave
-SIGNOFF PASS, and every own check of the project passed on it, so
-``signoff/pending`` holds no row. Release 1.0, the database of run 35, is
-superseded. Its sign-off failed one item of routing, which then counted the
-bond pads on TopMetal2 as signal ports above Metal5, and its chain ends,
-SRAM clock pins and IR drop rested on one placement, which a rebuild on
-another machine did not repeat.
+Release 1.2 is the database of run 43, built by ``make signoff`` from a
+clean checkout of commit ed2432a. It carries the mended RTL (field of view
+read live during a map, a BIST run in test mode reported as failed, the
+BIST_STATUS hold-off) and is timed with the PDK's cell Liberty of section 1.2.
+Its sign-off left two items open, which ``signoff/pending`` lists with their
+figures. Setup misses at the slow corner in func, bist and capture by
+0.463 ns into ``u_core.u_spectral.csm2_addr[3]`` and by 0.277 ns into the
+BIST fail flag of ``ring1``, and the ``ring1`` output ``A_DOUT[57]`` drives
+81 fF against the macro Liberty's 64 fF. Both follow from rules of the ECO's
+last pass, so release 1.2 is not signed off.
+
+Release 1.1, the database of run 41 built from commit 8281fea, is the last
+signed-off database. Its sign-off and release runs gave SIGNOFF PASS, but it
+has the RTL faults that release 1.2 mends, and it was timed with the
+platform's copy of the cell Liberty (revision 0.1.3), whose pin capacitances
+lie below the PDK's.
 
 The global placer does not repeat its result between machines, so a new
 build places every flop afresh. The chain ends, the SRAM clock leaves and the

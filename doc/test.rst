@@ -25,7 +25,7 @@ from its write data. Scan therefore never accesses a macro, and no flop on a
 chain is loaded from a macro output. The SRAMs are tested by the BIST alone.
 
 The main test figures are given in the following table. The chain figures are
-those of run 41, the build of release 1.1, read from its final database.
+those of run 43, the build of release 1.2, read from its final database.
 
 ===========================  ==================================================
 Item                         Value
@@ -33,10 +33,10 @@ Item                         Value
 Instruction register         4 bits, Capture-IR loads 0101
 IDCODE                       0x1B3F0001
 Scan chains                  8, ordered by placement
-Scan flops                   8,486 (``sg13g2_sdfrbpq_1`` and ``_2``)
+Scan flops                   8,503 (``sg13g2_sdfrbpq_1`` and ``_2``)
 Flops off the chains         25, all in the TAP
 Lockup latches               9 (``sg13g2_dllrq_1``)
-Longest chain                1,061 flops, 1,061 shift cycles
+Longest chain                1,063 flops, 1,063 shift cycles
 Shift clock                  20 MHz on ``clk``, ``host_clk`` and ``tck``
 BIST run                     5,129 ``clk`` cycles, 44.5 us at 115.2 MHz
 ===========================  ==================================================
@@ -249,7 +249,7 @@ following table. The supply pads are connected as in functional use.
      - Follow the divider flops as the chains shift
      - Outputs of the divider flops
    * - ``tdo``
-     - Follows the ``tdo`` register, position 1,038 of chain 5
+     - Follows the ``tdo`` register, position 1,040 of chain 5
      - Follows the ``tdo`` register, which a ``tck`` capture loads with 0
 
 3.3 Exit
@@ -300,7 +300,7 @@ The tester holds these pins through every shift:
 - ``tdi`` and the host inputs at fixed levels.
 
 Each chain shifts the number of cycles given in section 4.3. A load or unload
-of all eight chains takes 1,061 cycles (53.05 us), and the chains of 1,060
+of all eight chains takes 1,063 cycles (53.15 us), and the chains of 1,062
 cycles take one leading filler bit. The bit shifted in first ends at the
 highest position of its chain. The unload of one pattern overlaps the load of
 the next, and the first bit of an unload, the captured value of the last
@@ -342,12 +342,12 @@ Step  Action
 A pattern that uses ``rst_n`` asserts it after step 1 and releases it before
 step 3, while every clock is low.
 
-The falling-edge ``tdo`` register sits at position 1,038 of chain 5, between
-two rising-edge flops of ``tck``. In shift it copies position 1,037 half a
-cycle later, so it holds no bit of its own and chain 5 shifts 1,060 cycles.
+The falling-edge ``tdo`` register sits at position 1,040 of chain 5, between
+two rising-edge flops of ``tck``. In shift it copies position 1,039 half a
+cycle later, so it holds no bit of its own and chain 5 shifts 1,062 cycles.
 After a capture it keeps its own captured value, which leaves the chain in
-place of that of position 1,037 (``u_core.u_tap.data_shift[8]``). The
-captured value of position 1,037 is therefore never observed.
+place of that of position 1,039 (``u_core.u_tap.data_shift[12]``). The
+captured value of position 1,039 is therefore never observed.
 
 4.3 Chains
 ==========
@@ -363,26 +363,27 @@ The chain stitch runs after global placement. It cuts the 181 flops of
 slices and 22 in the others, and the flops of ``clk`` into eight bands by
 height. Chain k takes the k-th band from the south and runs through it from
 west to east, walking south to north and back in columns 40 um wide, and then
-takes the k-th slice of ``host_clk`` flops. The 37 flops of ``tck`` join the
+takes the k-th slice of ``host_clk`` flops. The 39 flops of ``tck`` join the
 chain whose band lies nearest them, between its band and its slice. Each band
 is shortened by the flops that follow it, so the chains differ by at most one
 flop. A lockup latch stands wherever the clock tree changes. No segment ends
 on the first stage of a synchronizer, whose output would then reach a lockup
 latch or a scan-out pad, and the stitch moves the last other flop of such a
-segment to its end. The chains of run 41 are listed in the following table.
+segment to its end. The chains of run 43, the build of release 1.2, are listed
+in the following table.
 
 =====  ================  ==================  ======  ======  =======  ======================
 Chain  Scan-in           Scan-out            Flops   Shift   Lockup   Clock trees
                                                      cycles  latches
 =====  ================  ==================  ======  ======  =======  ======================
-0      ``pdm_dat[0]``    ``host_dout[0]``    1,061   1,061   1        ``clk``, ``host_clk``
-1      ``pdm_dat[1]``    ``host_dout[1]``    1,061   1,061   1        ``clk``, ``host_clk``
-2      ``pdm_dat[2]``    ``host_dout[2]``    1,061   1,061   1        ``clk``, ``host_clk``
-3      ``pdm_dat[3]``    ``host_dout[3]``    1,061   1,061   1        ``clk``, ``host_clk``
-4      ``pdm_dat[4]``    ``host_dout[4]``    1,061   1,061   1        ``clk``, ``host_clk``
-5      ``pdm_dat[5]``    ``host_dout[5]``    1,061   1,060   2        ``clk``, ``tck``, ``host_clk``
-6      ``pdm_dat[6]``    ``host_dout[6]``    1,060   1,060   1        ``clk``, ``host_clk``
-7      ``pdm_dat[7]``    ``host_dout[7]``    1,060   1,060   1        ``clk``, ``host_clk``
+0      ``pdm_dat[0]``    ``host_dout[0]``    1,063   1,063   1        ``clk``, ``host_clk``
+1      ``pdm_dat[1]``    ``host_dout[1]``    1,063   1,063   1        ``clk``, ``host_clk``
+2      ``pdm_dat[2]``    ``host_dout[2]``    1,063   1,063   1        ``clk``, ``host_clk``
+3      ``pdm_dat[3]``    ``host_dout[3]``    1,063   1,063   1        ``clk``, ``host_clk``
+4      ``pdm_dat[4]``    ``host_dout[4]``    1,063   1,063   1        ``clk``, ``host_clk``
+5      ``pdm_dat[5]``    ``host_dout[5]``    1,063   1,062   2        ``clk``, ``tck``, ``host_clk``
+6      ``pdm_dat[6]``    ``host_dout[6]``    1,063   1,063   1        ``clk``, ``host_clk``
+7      ``pdm_dat[7]``    ``host_dout[7]``    1,062   1,062   1        ``clk``, ``host_clk``
 =====  ================  ==================  ======  ======  =======  ======================
 
 Positions are counted from the scan-in pad, from 0 for the element that the
@@ -399,15 +400,15 @@ of each chain are given in the following table.
      - Clock
      - Elements
    * - 0 to 4
-     - 0 to 1,037
+     - 0 to 1,039
      - ``clk``
-     - 1,038 flops
+     - 1,040 flops
    * - 0 to 4
-     - 1,038
+     - 1,040
      - ``clk``, transparent while low
      - Lockup latch
    * - 0 to 4
-     - 1,039 to 1,061
+     - 1,041 to 1,063
      - ``host_clk``
      - 23 flops
    * - 5
@@ -419,35 +420,47 @@ of each chain are given in the following table.
      - ``clk``, transparent while low
      - Lockup latch
    * - 5
-     - 1,003 to 1,037
+     - 1,003 to 1,039
      - ``tck``
-     - 35 TAP flops
+     - 37 TAP flops
    * - 5
-     - 1,038
+     - 1,040
      - ``tck``, falling edge
      - ``u_core.u_tap.tdo``
    * - 5
-     - 1,039
+     - 1,041
      - ``tck``
-     - ``u_core.u_tap.data_shift[9]``
+     - ``u_core.u_tap.data_shift[5]``
    * - 5
-     - 1,040
+     - 1,042
      - ``tck``, transparent while low
      - Lockup latch
    * - 5
-     - 1,041 to 1,062
+     - 1,043 to 1,064
      - ``host_clk``
      - 22 flops
-   * - 6, 7
-     - 0 to 1,037
+   * - 6
+     - 0 to 1,040
      - ``clk``
-     - 1,038 flops
-   * - 6, 7
-     - 1,038
+     - 1,041 flops
+   * - 6
+     - 1,041
      - ``clk``, transparent while low
      - Lockup latch
-   * - 6, 7
-     - 1,039 to 1,060
+   * - 6
+     - 1,042 to 1,063
+     - ``host_clk``
+     - 22 flops
+   * - 7
+     - 0 to 1,039
+     - ``clk``
+     - 1,040 flops
+   * - 7
+     - 1,040
+     - ``clk``, transparent while low
+     - Lockup latch
+   * - 7
+     - 1,041 to 1,062
      - ``host_clk``
      - 22 flops
 
@@ -468,29 +481,29 @@ scan-out select.
      - Position 0
      - Last position
    * - 0
-     - ``u_core.u_capture.ring[335]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[4][7]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[229]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[5][1]$_DFFE_PP_``
    * - 1
-     - ``u_core.u_capture.ring[532]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[5][3]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[247]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[4][2]$_DFFE_PP_``
    * - 2
-     - ``u_core.u_capture.ring[748]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[0][0]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[234]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[1][4]$_DFFE_PP_``
    * - 3
-     - ``u_core.u_capture.ring[225]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[5][0]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[637]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[9][0]$_DFFE_PP_``
    * - 4
-     - ``u_core.u_capture.ring[632]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[13][7]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[545]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[13][6]$_DFFE_PP_``
    * - 5
-     - ``u_core.u_capture.ring[486]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[8][0]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[666]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[8][6]$_DFFE_PP_``
    * - 6
-     - ``u_core.u_spectral.lane[0].u_mac_lane.left[17]$_DFFE_PP_``
-     - ``u_core.u_host_link.u_command_fifo.storage[11][3]$_DFFE_PP_``
+     - ``u_core.u_spectral.lane[0].u_mac_lane.left[16]$_DFFE_PP_``
+     - ``u_core.u_host_link.u_command_fifo.storage[13][7]$_DFFE_PP_``
    * - 7
-     - ``u_core.u_spectral.csm1_addr[0]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[11][7]$_DFFE_PP_``
+     - ``u_core.u_spectral.u_pair_engine.row_buffer[1][99]$_DFFE_PP_``
+     - ``u_core.u_host_link.u_command_fifo.storage[15][4]$_DFFE_PP_``
 
 4.4 Chain listing
 =================
@@ -503,7 +516,7 @@ follow from the flop counts alone, but the flop at each position, and the
 chain that takes the ``tck`` flops, follow the placement, which the global
 placer does not repeat between machines or runs. Patterns are therefore
 generated from the listing of the database that is delivered. The figures of
-this section are those of run 41.
+this section are those of run 43, the build of release 1.2.
 
 
 ==============
@@ -589,8 +602,7 @@ table.
 ======================
 
 The test structures have been checked as the following table lists. Every
-entry comes from the checks of run 32, and run 35's checks gave the same
-results.
+entry comes from run 43, the build of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +611,7 @@ results.
    * - Check
      - Result
    * - Chain check on the final database (``scripts/check_chains.tcl``)
-     - Pass. 8 chains of 1,060 and 1,061 flops, 2 lockup latches, the 25 TAP
+     - Pass. 8 chains of 1,062 and 1,063 flops, 9 lockup latches, the 25 TAP
        registers off the chains, every scan enable on the ``scan_en`` pad
    * - Scan shift simulation of the final netlist through every chain
        (``scripts/scan_shift_sim.py``)
@@ -609,13 +621,17 @@ results.
      - Pass. IDCODE, BYPASS, Capture-IR, the BIST registers, the TAP reset by
        ``tms``, the pause states, and SCAN_MODE entry and exit by instruction
        and by ``trst_n`` as seen on ``host_dout``
-   * - Testbench ``bist_idle`` and ``bist_busy`` runs on the RTL and on the
-       final netlist
-     - Pass. 5,129 cycles, result read through the TAP
+   * - Testbench ``bist_idle``, ``bist_busy``, ``bist_test_mode``,
+       ``bist_tck_stopped`` and ``bist_result_hold`` runs on the RTL and on
+       the final netlist
+     - Pass. 5,129 cycles, result read through the TAP, a run in test mode
+       reported as failed, the result shown after ``tck`` stood still and
+       never mixed between runs or at ``rst_n``
    * - Shift and capture timing of the routed layout
-     - Met. Setup and hold in shift and capture at the slow, typical and
-       fast corners with 5% OCV (worst hold +0.068 ns in shift and
-       +0.084 ns in capture, sign-off slack item)
+     - Shift met at the slow, typical and fast corners with 5% OCV (setup
+       +7.928 ns, worst hold +0.082 ns). Capture meets hold (worst
+       +0.082 ns) and misses setup at the slow corner at two functional
+       endpoints, worst -0.463 ns, as func does (sign-off slack item, open)
 
 No pattern generator exists in the project, so neither capture simulation nor
 fault coverage has been run, and no at-speed patterns are defined.

@@ -52,6 +52,8 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 39   130159d  global route, stopped    0.04      0.00      0.08       1                            2026-12-23-fixed-chain-ends.rst
 40   6de4ce1  GDS, no ECO              0.01      0.00      0.08       0         0                  2026-12-23-fixed-chain-ends.rst
 41   8281fea  make signoff, release    +0.034    0         +0.045     0         0       1.24 mm2   2026-12-24-release-1-1.rst
+42   f41d0f1  ECO pass 3, stopped      +0.003    0.00      +0.080     0                            2026-12-24-release-1-2.rst
+43   ed2432a  make signoff, sign-off   -0.463    -0.740    +0.078     0         0       1.26 mm2   2026-12-24-release-1-2.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -141,3 +143,8 @@ Run 41 is ``make signoff THREADS=14`` from a clean checkout of commit
 by hand. Its slack and hold are the sign-off command's (hold at the fast
 corner, in shift), its DRC the sign-off decks'. It gives SIGNOFF PASS, and
 its database is release 1.1.
+Run 42 is release 1.1's RTL with the kit's cell Liberty, stopped in the
+ECO's third pass; its slack and hold are the ECO's own after pass 2.
+Run 43 is ``make signoff THREADS=12`` from a clean checkout of commit
+ed2432a. Its slack and hold are the sign-off command's, and it gives
+SIGNOFF FAIL with the items that ``signoff/pending`` lists.
