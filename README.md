@@ -135,9 +135,9 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
 mutant checks, the model's own test, and the flow from an empty build through
 global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 9 minutes on a
-clean clone of commit ed2432a with an empty HOME, beside the layout of
-run 43.
+and `signoff run --early` on the placed database. It took 8 minutes on a
+clean clone of commit d6689b6 with an empty HOME, beside a probe on
+run 43's database.
 
 | Command | Result |
 |---|---|
