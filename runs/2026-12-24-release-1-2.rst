@@ -211,7 +211,18 @@ routed database as the causes above suggest, routed the changed nets with
         to u_core.u_ring1.bist_fail; 1 of 19029 endpoints miss
 
 so ``csm2_addr[3]`` met setup without the delay cell, shift hold stayed met
-(worst hold +0.078 ns), and the capacitance item passed. These
+(worst hold +0.078 ns), and the capacitance item passed. A second round
+on that result put an ``sg13g2_buf_8`` at the output of each of the three
+gates of the ``ring1`` compare tree that drive the long wires
+(``_180786_``, ``_180832_``, ``_180835_``), routed them (0 violations, no
+antenna net) and gave::
+
+  PASS  electrical   37 of 37 items passed
+  PASS  slack        75 of 75 items passed
+  figures: setup_slack_ns=0.0312 hold_slack_ns=0.078355
+
+The probe ran only those two checks, and not the insertion delay, DRC, LVS
+or the other checks, on a database that no committed script builds. These
 changes are not in the repository. The ECO rules that they point to (a
 final-pass delay cell judged only on wired nets, a buffer beside a macro
 output near its limit, and long-wire buffers below a 2 ns slew on a

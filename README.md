@@ -26,7 +26,10 @@ added for a shift hold miss that it read with unwired nets, and by
 spread over long wires that the last pass only resizes. One SRAM output
 (`ring1` `A_DOUT[57]`) drives 81 fF against its Liberty's 64 fF, since
 the ECO buffers no macro output. The latest clock sink, also a `csm2`
-address register, is at 3.566 ns against the 3.5 ns limit. Hold is met in every mode at every corner (worst +0.078 ns). Release 1.1,
+address register, is at 3.566 ns against the 3.5 ns limit. A scratch probe
+on run 43's routed database, which removed that delay cell and added four
+buffers, met setup (+0.031 ns) and capacitance in sign-off's slack and
+electrical checks, so the ECO rules behind the misses are the next work. Hold is met in every mode at every corner (worst +0.078 ns). Release 1.1,
 the database of run 41, remains the last signed-off database, with the
 earlier RTL and the OpenROAD platform's older copy of the cell Liberty.
 
