@@ -132,10 +132,10 @@ eco: layout
 	    ECO_INPUT=$$input SPEF_STEM=$$stem \
 	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$${pass}_$$mode \
 	      > /dev/null || exit 1; \
-	    MODE=$$mode ECO_FINAL=$$final ECO_INPUT=$$input SPEF_STEM=$$stem ECO_OUTPUT=$$stem.odb \
+	    MODE=$$mode ECO_PASS=$$pass ECO_FINAL=$$final ECO_INPUT=$$input SPEF_STEM=$$stem ECO_OUTPUT=$$stem.odb \
 	      $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$${pass}_$$mode \
 	      > /dev/null || { tail -20 $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; exit 1; }; \
-	    grep -h "^before\|^repaired\|^Long\|^Macro inputs\|^Delay cells\|^Hold endpoints left under the margin for setup:\|^Clock net\|^Pins over\|^Cells\|^Nets changed" \
+	    grep -h "^before\|^repaired\|^Long\|^Macro inputs\|^Macro outputs\|^Slow stages\|^Endpoints with\|^Delay cells\|^Hold endpoints left under the margin for setup:\|^Clock net\|^Pins over\|^Cells\|^Nets changed" \
 	      $(ECO_LOGS)/eco_repair_$${pass}_$$mode.log; \
 	    input=$$stem.odb; \
 	  done; \

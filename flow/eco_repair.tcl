@@ -141,10 +141,17 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     lappend long_wires [get_nets -of_objects $pin]
   }
 }
+set loaded_macro_outputs {}
 foreach name [check_rows -max_capacitance 0.85] {
   set pin [get_pins $name]
-  if {[get_property $pin direction] eq "output" && [driven_by_data $pin]} {
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  if {[driven_by_data $pin]} {
     lappend long_wires [get_nets -of_objects $pin]
+  } elseif {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] &&
+            [[[sta::sta_to_db_pin $pin] getNet] getSigType] ne "CLOCK"} {
+    lappend loaded_macro_outputs $pin
   }
 }
 set long_wires [lsort -unique $long_wires]
@@ -187,6 +194,20 @@ foreach name [check_rows -max_slew 0.9] {
 }
 puts "Macro inputs given a buffer beside the pin: $count"
 
+# An SRAM output has a capacitance limit of 64 fF, and run 43's sign-off read
+# 81 fF on ring1 A_DOUT[57], whose read register stands across a channel
+# mouth. Such an output gets a sg13g2_buf_8 beside the pin, which then drives
+# the wire.
+set output_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
+set count 0
+foreach pin $loaded_macro_outputs {
+  insert_buffer -buffer_cell $output_buffer -net [get_nets -of_objects $pin] \
+    -location [beside_pin [sta::sta_to_db_pin $pin]] \
+    -buffer_name macro_output_${mode}_$count -net_name macro_output_${mode}_${count}_net
+  incr count
+}
+puts "Macro outputs given a buffer beside the pin: $count"
+
 
 # The buffers that repair_design and rebuffering add are sized from the
 # placement estimate, and a net of the last pass is never extracted before
@@ -220,6 +241,33 @@ if {$final_pass} {
 } else {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
+
+# Setup repair sizes a gate on a long wire but rarely buffers it, and the
+# final pass only sizes. In run 43 the BIST compare tree of ring1, which
+# synthesis shares with ring0, kept three stages with 0.96 to 1.37 ns of
+# output slew on 71 to 290 fF and missed setup by 0.277 ns. Each data driver
+# on a failing setup path whose output slew is over 0.75 ns gets a
+# sg13g2_buf_8 at its pin, so that the buffer drives the wire.
+set slow_stage_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
+set slow_stages {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max [expr {$final_pass ? 0.03 : 0.0}]] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.75 &&
+        [driven_by_data $pin]} {
+      lappend slow_stages [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+}
+set slow_stages [lsort -unique $slow_stages]
+set count 0
+foreach name $slow_stages {
+  insert_buffer -buffer_cell $slow_stage_buffer -net [get_nets $name] \
+    -buffer_name slow_stage_${mode}_$count -net_name slow_stage_${mode}_${count}_net
+  incr count
+}
+puts "Slow stages of failing setup paths given a buffer: $count"
 
 # Buffer removal merged loads onto one driver up to a fanout of 19 in the
 # first round, so the setup repair keeps every buffer. It also strings
@@ -297,6 +345,42 @@ if {!$final_pass} {
 # sg13g2_dlygate4sd3_1); an endpoint left under the margin for setup is
 # listed. The path ends are read before the first insertion, which leaves
 # the timer's path ends stale (a crash in sta::Properties::getProperty).
+#
+# A delay cell slows the endpoint in every mode, and a session times only its
+# own. In run 43's final pass the shift session put a sg13g2_dlygate4sd3_1 at
+# csm2_addr[3] for a hold miss of 0.025 ns read on nets that the func session
+# had unwired, and func then missed setup there by 0.463 ns. The setup slack
+# of an endpoint is therefore the least of its own mode's and of what the
+# other modes' latest sessions of this ECO recorded.
+set records [file dirname $::env(ECO_OUTPUT)]
+set pass $::env(ECO_PASS)
+set other_setup [dict create]
+foreach other {func shift capture bist} {
+  if {$other eq $mode} {
+    continue
+  }
+  foreach file [list $records/pass${pass}_$other.setup $records/pass[expr {$pass - 1}]_$other.setup] {
+    if {![file exists $file]} {
+      continue
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+        error "unparsed line in $file: $line"
+      }
+      if {![dict exists $other_setup $name] || $slack < [dict get $other_setup $name]} {
+        dict set other_setup $name $slack
+      }
+    }
+    close $channel
+    break
+  }
+}
+puts "Endpoints with setup slack recorded by other modes: [dict size $other_setup]"
+
 set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
 set short_delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
 set hold_limit [expr {$final_pass ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
@@ -321,6 +405,10 @@ foreach hold_end $hold_ends {
     if {$final_pass} {
       set setup_paths [find_timing_paths -path_delay max -to $pin]
       set setup_slack [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e30}]
+      set name [get_full_name $pin]
+      if {[dict exists $other_setup $name] && [dict get $other_setup $name] < $setup_slack} {
+        set setup_slack [dict get $other_setup $name]
+      }
       if {$::env(HOLD_SLACK_MARGIN) - $slack < 0.1} {
         set cell $short_delay_cell
         set needed 0.6
@@ -463,5 +551,14 @@ foreach net $changed {
 puts "Cells new, resized or moved in $mode: $moved"
 puts "Nets changed in $mode: [llength $changed]"
 slack_line repaired
+
+# Setup slack of every endpoint within 3 ns, for the other modes' delay cells
+set channel [open $records/pass${pass}_$mode.setup w]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max 3.0] {
+  puts $channel [format "%s %.4f" [get_full_name [get_property $path_end endpoint]] \
+    [get_property $path_end slack]]
+}
+close $channel
 
 write_db $::env(ECO_OUTPUT)
