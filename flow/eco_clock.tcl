@@ -140,8 +140,8 @@ puts "Clock buffers split: $split"
 # net get a buffer at their centre, of the net's own leaf size on a trunk and
 # of the driver's size on a leaf, so that only the buffer's input sees the
 # long wire.
-proc free_name {block stem} {
-  for {set index 0} {[$block findInst $stem$index] ne "NULL" || [$block findNet clknet_eco_$index] ne "NULL"} {incr index} {}
+proc free_name {block stem net_stem} {
+  for {set index 0} {[$block findInst $stem$index] ne "NULL" || [$block findNet $net_stem$index] ne "NULL"} {incr index} {}
   return $stem$index
 }
 
@@ -174,7 +174,7 @@ foreach net [$block getNets] {
     continue
   }
   lassign [load_centre $slow] x y
-  set name [free_name $block clkbuf_eco_]
+  set name [free_name $block clkbuf_eco_ clknet_eco_]
   set buffer [new_clock_buffer $block $leaf_master $name $x $y]
   set leaf_net [odb::dbNet_create $block clknet_eco_[string range $name 11 end]]
   $leaf_net setSigType CLOCK
@@ -188,6 +188,96 @@ foreach net [$block getNets] {
   incr buffered
 }
 puts "Clock buffers added at slow register clock pins: $buffered"
+
+# ------------------------------------------------------------------------------
+# Trunk wires round a macro column
+# ------------------------------------------------------------------------------
+
+# The tree builder clusters by distance and does not see the macros. A trunk
+# buffer under the east column fed the csm2 and csm3 address leaves in their
+# pin channel round the end of the column, over 0.547 pF with 0.94 ns of slew
+# at the leaf inputs, and those leaves held the latest sinks (3.414 ns on the
+# routed chip before the ECO, run 44). Clock buffers whose input slew is over
+# 0.5 ns at the slow corner get a repeater of their driver's size at the
+# mouth of their channel on the driver's side, or halfway to the driver
+# outside a channel, so that the wire is cut in two. Below that slew the
+# repeater's own delay takes what the shorter wires save. Only the passes
+# before the last add them, so that the clocks they change are repaired
+# again.
+proc channel_mouth {block loads_x loads_y driver_x driver_y} {
+  set below ""
+  set above ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$loads_x < [$box xMin] || $loads_x > [$box xMax]} {
+      continue
+    }
+    if {[$box yMax] <= $loads_y && ($below eq "" || [$box yMax] > [$below yMax])} {
+      set below $box
+    }
+    if {[$box yMin] >= $loads_y && ($above eq "" || [$box yMin] < [$above yMin])} {
+      set above $box
+    }
+  }
+  set reach [expr {100 * $::dbu}]
+  if {$below eq "" || $above eq "" || $loads_y - [$below yMax] > $reach || [$above yMin] - $loads_y > $reach} {
+    return [list [expr {($loads_x + $driver_x) / 2}] [expr {($loads_y + $driver_y) / 2}]]
+  }
+  set west [expr {max([$below xMin], [$above xMin])}]
+  set east [expr {min([$below xMax], [$above xMax])}]
+  if {abs($driver_x - $west) + $loads_x - $west <= abs($driver_x - $east) + $east - $loads_x} {
+    return [list [expr {$west - 10 * $::dbu}] $loads_y]
+  }
+  return [list [expr {$east + 2 * $::dbu}] $loads_y]
+}
+
+set ::dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+if {!([info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL))} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set far {}
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set pin [get_pins -quiet [string cat [$inst getName] / [[$iterm getMTerm] getName]]]
+      if {$pin ne "" && [get_property $pin slew_max] > 0.5} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    lassign [load_centre $far] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [channel_mouth $block $x $y $driver_x $driver_y] x y
+    set name [free_name $block clkbuf_repeater_ clknet_repeater_]
+    set repeater [new_clock_buffer $block [[$driver getInst] getMaster] $name $x $y]
+    set far_net [odb::dbNet_create $block clknet_repeater_[string range $name 16 end]]
+    $far_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    puts [format "Clock net %s: %d clock buffers moved below %s at (%.1f, %.1f)" [$net getName] [llength $far] \
+      $name [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    incr repeaters
+  }
+}
+puts "Clock repeaters added on trunk wires: $repeaters"
 
 # ------------------------------------------------------------------------------
 # BIST clock pins of the macros
