@@ -353,16 +353,18 @@ if {!$final_pass} {
 # of an endpoint is therefore the least of its own mode's and of what the
 # other modes' latest sessions of this ECO recorded.
 set records [file dirname $::env(ECO_OUTPUT)]
-set pass $::env(ECO_PASS)
+set eco_pass $::env(ECO_PASS)
 set other_setup [dict create]
 foreach other {func shift capture bist} {
   if {$other eq $mode} {
     continue
   }
-  foreach file [list $records/pass${pass}_$other.setup $records/pass[expr {$pass - 1}]_$other.setup] {
+  set found 0
+  foreach file [list $records/pass${eco_pass}_$other.setup $records/pass[expr {$eco_pass - 1}]_$other.setup] {
     if {![file exists $file]} {
       continue
     }
+    set found 1
     set channel [open $file]
     foreach line [split [read $channel] "\n"] {
       if {$line eq ""} {
@@ -377,6 +379,9 @@ foreach other {func shift capture bist} {
     }
     close $channel
     break
+  }
+  if {$final_pass && !$found} {
+    error "no setup record of $other from pass $eco_pass or the pass before it"
   }
 }
 puts "Endpoints with setup slack recorded by other modes: [dict size $other_setup]"
@@ -553,7 +558,7 @@ puts "Nets changed in $mode: [llength $changed]"
 slack_line repaired
 
 # Setup slack of every endpoint within 3 ns, for the other modes' delay cells
-set channel [open $records/pass${pass}_$mode.setup w]
+set channel [open $records/pass${eco_pass}_$mode.setup w]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                     -slack_max 3.0] {
   puts $channel [format "%s %.4f" [get_full_name [get_property $path_end endpoint]] \
