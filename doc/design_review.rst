@@ -407,6 +407,26 @@ table with the run that closes it, or with the reason it does not hold.
      - Runs 26 and 28, sign-off lvs and drc (both pass; the kit's extra
        rules are left out, as at a release)
      - Closed
+   * - L11
+     - A delay cell of the ECO's final pass, judged for setup in its own
+       mode alone, breaks setup in another (run 43, ``csm2_addr[3]``,
+       -0.463 ns in func after a shift delay cell)
+     - Each repair session records its endpoints' setup slack, and a
+       final-pass delay cell must clear the least slack over every mode
+     - Run 44, sign-off slack
+     - Closed
+   * - L12
+     - An SRAM output drives a long wire over its 64 fF limit (run 43,
+       ``ring1`` ``A_DOUT[57]``, 81 fF)
+     - An SRAM output within 15% of its limit gets a buffer beside the pin
+     - Run 44, sign-off electrical
+     - Closed
+   * - L13
+     - Stages of a missed setup path with over 0.75 ns of output slew are
+       only resized (run 43, ``ring1`` BIST compare tree, -0.277 ns)
+     - Each such data driver gets a buffer at its pin in every pass
+     - Run 44, sign-off slack
+     - Closed
 
 The overflow of run 8 was read cell by cell from its congestion report. Of the
 12,190 units, 4,483 lay in the I/O ring, 6,051 over the macros and 275 in the
@@ -465,6 +485,13 @@ judged at that stage. Shorter chains need a shorter pair branch, that is a
 tree of fewer levels or the gates nearer their branches; the latter
 changes the root cluster of the specification's section 11.1 and needs
 its own review.
+
+The ECO of run 44 takes the first step of that fix on the routed
+database. A clock buffer whose input slew is over 0.5 ns gets a repeater
+of its driver's size at the mouth of its channel, which brought the
+``csm2`` and ``csm3`` leaves from 3.414 ns to 3.075 ns and left the
+latest sink at 3.144 ns (``bin_hi`` read registers). The balance chains
+are unchanged, so L8 stays open.
 
 In the second floorplan the last cells of zero capacity with overflow lay at
 the macro edges beside the channel mouths. Every net that leaves a pin

@@ -25,7 +25,7 @@ from its write data. Scan therefore never accesses a macro, and no flop on a
 chain is loaded from a macro output. The SRAMs are tested by the BIST alone.
 
 The main test figures are given in the following table. The chain figures are
-those of run 43, the build of release 1.2, read from its final database.
+those of run 44, the build of release 1.2, read from its final database.
 
 ===========================  ==================================================
 Item                         Value
@@ -369,7 +369,7 @@ is shortened by the flops that follow it, so the chains differ by at most one
 flop. A lockup latch stands wherever the clock tree changes. No segment ends
 on the first stage of a synchronizer, whose output would then reach a lockup
 latch or a scan-out pad, and the stitch moves the last other flop of such a
-segment to its end. The chains of run 43, the build of release 1.2, are listed
+segment to its end. The chains of run 44, the build of release 1.2, are listed
 in the following table.
 
 =====  ================  ==================  ======  ======  =======  ======================
@@ -430,7 +430,7 @@ of each chain are given in the following table.
    * - 5
      - 1,041
      - ``tck``
-     - ``u_core.u_tap.data_shift[5]``
+     - ``u_core.u_tap.data_shift[13]``
    * - 5
      - 1,042
      - ``tck``, transparent while low
@@ -481,28 +481,28 @@ scan-out select.
      - Position 0
      - Last position
    * - 0
-     - ``u_core.u_capture.ring[229]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[5][1]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[319]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[4][0]$_DFFE_PP_``
    * - 1
-     - ``u_core.u_capture.ring[247]$_DFF_PN0_``
+     - ``u_core.u_capture.ring[338]$_DFF_PN0_``
      - ``u_core.u_host_link.u_command_fifo.storage[4][2]$_DFFE_PP_``
    * - 2
-     - ``u_core.u_capture.ring[234]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[1][4]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[517]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[8][0]$_DFFE_PP_``
    * - 3
-     - ``u_core.u_capture.ring[637]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[9][0]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[126]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[9][2]$_DFFE_PP_``
    * - 4
-     - ``u_core.u_capture.ring[545]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[13][6]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[4]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[9][7]$_DFFE_PP_``
    * - 5
-     - ``u_core.u_capture.ring[666]$_DFF_PN0_``
-     - ``u_core.u_host_link.u_command_fifo.storage[8][6]$_DFFE_PP_``
+     - ``u_core.u_capture.ring[287]$_DFF_PN0_``
+     - ``u_core.u_host_link.u_command_fifo.storage[13][5]$_DFFE_PP_``
    * - 6
-     - ``u_core.u_spectral.lane[0].u_mac_lane.left[16]$_DFFE_PP_``
-     - ``u_core.u_host_link.u_command_fifo.storage[13][7]$_DFFE_PP_``
+     - ``u_core.u_spectral.csm_corridor[130]$_DFF_P_``
+     - ``u_core.u_host_link.u_command_fifo.storage[15][0]$_DFFE_PP_``
    * - 7
-     - ``u_core.u_spectral.u_pair_engine.row_buffer[1][99]$_DFFE_PP_``
+     - ``u_core.u_spectral.u_map_unit.u_steering_phase.write_data[62]$_DFFE_PP_``
      - ``u_core.u_host_link.u_command_fifo.storage[15][4]$_DFFE_PP_``
 
 4.4 Chain listing
@@ -516,7 +516,7 @@ follow from the flop counts alone, but the flop at each position, and the
 chain that takes the ``tck`` flops, follow the placement, which the global
 placer does not repeat between machines or runs. Patterns are therefore
 generated from the listing of the database that is delivered. The figures of
-this section are those of run 43, the build of release 1.2.
+this section are those of run 44, the build of release 1.2.
 
 
 ==============
@@ -602,7 +602,7 @@ table.
 ======================
 
 The test structures have been checked as the following table lists. Every
-entry comes from run 43, the build of release 1.2.
+entry comes from run 44, the build of release 1.2.
 
 .. list-table::
    :header-rows: 1
