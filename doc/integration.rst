@@ -14,8 +14,7 @@ Magdalena-BF is delivered as one flat chip, ``magdalena``, with its pad ring,
 seal ring and fill. Its function and floorplan are given in the Magdalena-BF
 Specification, its pins and registers in the Magdalena-BF Interface, and its
 scan chains, TAP and memory BIST in the Magdalena-BF Scan, TAP and BIST
-Description. Release 1.1 is the signed-off database, and release 1.2 is built
-but has open sign-off items (section 7).
+Description. Release 1.2 is the signed-off database (section 7).
 
 1.1 Views
 =========
@@ -340,8 +339,8 @@ with the drive of an ``sg13g2_buf_4``. The host outputs and ``tdo`` are timed
 into 10 pF and the PDM clocks into 24 pF. These board loads lie above the
 pads' Liberty maximum capacitance, although inside their delay tables, and the
 sign-off configuration lists those pad pins with that reason. The routed
-timing of release 1.1 (run 41) and of release 1.2 (run 43) meets these budgets
-at every port in every mode, at the slow, typical and fast corners.
+timing of release 1.2 (run 44) meets these budgets at every port in every
+mode, at the slow, typical and fast corners.
 
 
 ==============
@@ -395,22 +394,14 @@ integration window.
 7. Open items
 =============
 
-Release 1.2 is the database of run 43, built by ``make signoff`` from a
-clean checkout of commit ed2432a. It carries the mended RTL (field of view
+Release 1.2 is the database of run 44, built from a clean checkout with
+the ECO rules of commit 48a2a86. It carries the mended RTL (field of view
 read live during a map, a BIST run in test mode reported as failed, the
-BIST_STATUS hold-off) and is timed with the PDK's cell Liberty of section 1.2.
-Its sign-off left two items open, which ``signoff/pending`` lists with their
-figures. Setup misses at the slow corner in func, bist and capture by
-0.463 ns into ``u_core.u_spectral.csm2_addr[3]`` and by 0.277 ns into the
-BIST fail flag of ``ring1``, and the ``ring1`` output ``A_DOUT[57]`` drives
-81 fF against the macro Liberty's 64 fF. Both follow from rules of the ECO's
-last pass, so release 1.2 is not signed off.
-
-Release 1.1, the database of run 41 built from commit 8281fea, is the last
-signed-off database. Its sign-off and release runs gave SIGNOFF PASS, but it
-has the RTL faults that release 1.2 mends, and it was timed with the
-platform's copy of the cell Liberty (revision 0.1.3), whose pin capacitances
-lie below the PDK's.
+BIST_STATUS hold-off) and is timed with the PDK's cell Liberty of section
+1.2. The sign-off command gave SIGNOFF PASS on it with no open item, and
+the project's own checks pass. Release 1.1 (run 41) remains an earlier
+signed-off database, with the RTL faults that release 1.2 mends and the
+platform's copy of the cell Liberty (revision 0.1.3).
 
 The global placer does not repeat its result between machines, so a new
 build places every flop afresh. The chain ends, the SRAM clock leaves and the

@@ -54,6 +54,7 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 41   8281fea  make signoff, release    +0.034    0         +0.045     0         0       1.24 mm2   2026-12-24-release-1-1.rst
 42   f41d0f1  ECO pass 3, stopped      +0.003    0.00      +0.080     0                            2026-12-24-release-1-2.rst
 43   ed2432a  make signoff, sign-off   -0.463    -0.740    +0.078     0         0       1.26 mm2   2026-12-24-release-1-2.rst
+44   48a2a86  make signoff, release    +0.033    0         +0.080     0         0       1.26 mm2   2026-12-25-release-1-2-closure.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -148,3 +149,8 @@ ECO's third pass; its slack and hold are the ECO's own after pass 2.
 Run 43 is ``make signoff THREADS=12`` from a clean checkout of commit
 ed2432a. Its slack and hold are the sign-off command's, and it gives
 SIGNOFF FAIL with the items that ``signoff/pending`` lists.
+Run 44 is ``make layout`` and ``make signoff`` with ``THREADS=12`` from a
+clean checkout, with the ECO rules of commit 48a2a86 (its record gives the
+commits that the clone passed through). Its slack and hold are the sign-off
+command's, read in a full sign-off run from a clean clone of commit e4e9fdd
+on its database, which gives SIGNOFF PASS. Its database is release 1.2.
