@@ -120,7 +120,7 @@ ECO pass 3                        04:07:27
 ECO pass 4                        04:36:22
 ECO report, stream, seal ring     04:55
 Own checks                        05:30:31     all pass
-Sign-off (second run, from 05:09) 06:22        SIGNOFF PASS, 30 passed
+Sign-off, second run (05:09)      06:22        SIGNOFF PASS, 30 passed
 ================================  ===========  ==============================================
 
 The stages shared the machine with two CI runs of the project (00:34 to
