@@ -3,9 +3,9 @@ Run record: release 1.2, ECO rules and sign-off (44)
 ==============================================================
 
 Run 44 builds release 1.2 again from synthesis, with the ECO rules that
-follow from run 43's open items, and signs it off. It is ``make signoff
-THREADS=12`` on a clean clone with an empty build folder, on a machine that
-had built nothing before. The RTL, constraints and every stage before the
+follow from run 43's open items, and signs it off. It is ``make layout``
+and ``make signoff`` with ``THREADS=12`` on a clean clone with an empty
+build folder, on a machine that had built nothing before. The RTL, constraints and every stage before the
 ECO are those of run 43, and the cells are timed with the kit's Liberty,
 revision 0.1.4.
 
