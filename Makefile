@@ -16,6 +16,7 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds eco-database final-gds-file chains scan-shift power-up bist-sim activity \
         physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
+        stale-congestion lanes-bench \
         ci ci-sim ci-model ci-early vectors roms
 
 # ------------------------------------------------------------------------------
@@ -41,6 +42,13 @@ clock-tree:
 
 global-route:
 	$(ORFS) grt
+
+# The routing stage's first global route on a clock-tree database that holds
+# a congestion marker of an earlier route
+stale-congestion: clock-tree
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/stale_congestion.tcl RUN_LOG_NAME_STEM=stale_congestion
+	grep "^RESULT stale-congestion" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/stale_congestion.log
+	grep -q "^RESULT stale-congestion PASS" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/stale_congestion.log
 
 # Clock tree, routing, fill and the merged GDS
 layout:

@@ -21,15 +21,18 @@ if {[info commands ::global_route_stock] eq ""} {
       lappend args -allow_congestion -congestion_iterations 30
     }
 
-    # The router writes no report when nothing overflows, so the last one is
-    # removed first and GRT-0115 tells whether a new one is due
+    # The router writes its report from the congestion markers that it keeps
+    # in the database, and a route without overflow leaves the markers of an
+    # earlier route in place and writes them out again. The markers and the
+    # last report are therefore removed first, and GRT-0115 tells whether a
+    # new report is due.
     set report [lsearch $args -congestion_report_file]
     if {$report >= 0} {
       set report [lindex $args [expr {$report + 1}]]
       if {[info exists ::route_exit_report]} {
-        file delete -force $::route_exit_report
+        route_exit_clear $::route_exit_report
       } else {
-        file delete -force $report
+        route_exit_clear $report
       }
     } else {
       set report ""

@@ -96,6 +96,17 @@ proc route_exit_over_macro {x y} {
   return 0
 }
 
+# Congestion markers of earlier routes, and their report
+proc route_exit_clear {report} {
+  set block [ord::get_db_block]
+  foreach category [$block getMarkerCategories] {
+    if {[string match "Global route*" [$category getName]]} {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+  file delete -force $report
+}
+
 # ------------------------------------------------------------------------------
 # Nets over the macros, from the congestion report
 # ------------------------------------------------------------------------------
@@ -289,6 +300,11 @@ proc route_exits {report congested} {
 
   ::global_route_stock -start_incremental
   detailed_placement
+  route_exit_clear $report
   ::global_route_stock -end_incremental -allow_congestion
-  file copy -force $report [file rootname $report]_exits_$pass.rpt
+  if {[file exists $report]} {
+    file copy -force $report [file rootname $report]_exits_$pass.rpt
+  } else {
+    puts "Route exits, pass $pass: no overflow after the buffers"
+  }
 }
