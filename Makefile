@@ -16,7 +16,7 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds eco-database final-gds-file chains scan-shift power-up bist-sim activity \
         physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
-        stale-congestion lanes-bench \
+        stale-congestion lanes-bench lanes-bench-2 lanes-bench-3 lanes-bench-fault \
         ci ci-sim ci-model ci-early vectors roms
 
 # ------------------------------------------------------------------------------
@@ -314,10 +314,27 @@ SIGNOFF  = signoff run signoff/magdalena.toml
 CI_PLACE = $(WORK_HOME)/results/ihp-sg13g2/magdalena/ci/3_3_place_gp.odb
 
 # Simulation and flow run side by side: make -j3 ci
-ci: ci-sim ci-model ci-early
+ci: ci-sim ci-model ci-early lanes-bench
 
 ci-sim:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-sim
+
+# The sign-off bench runs the product's single lane. These runs build the
+# same bench on a core of two and of three lanes, which share the map's
+# second-lane paths, and show that the map's lane select fault in tests/faults
+# fails the workload there.
+LANES_BENCH = python3 scripts/lanes_bench.py
+
+lanes-bench: lanes-bench-2 lanes-bench-3 lanes-bench-fault
+
+lanes-bench-2:
+	$(LANES_BENCH) --lanes 2 --work build/lanes/2
+
+lanes-bench-3:
+	$(LANES_BENCH) --lanes 3 --work build/lanes/3
+
+lanes-bench-fault:
+	$(LANES_BENCH) --lanes 3 --work build/lanes/3-fault --patch tests/faults/map_source_lane.patch --expect-fail test=workload
 
 ci-model:
 	python3 model/test_model.py

@@ -290,6 +290,21 @@ rising edge. With the ``test_mode`` bypass of the ``host_clk`` reset
 synchronizer stuck on in a copy of the RTL, the byte is taken at the fourth
 edge and the run fails.
 
+The sign-off bench runs the product's single lane, on which the map forms
+bands 2 and 3 in a second pass through lane 0. The map's lane select for two
+or more lanes (``source_lane`` in ``map_unit``) was therefore never run, and
+with it inverted every test passed. ``make lanes-bench``, part of CI, builds
+the same bench on a copy of the RTL whose core has two or three lanes and
+runs all twelve runs on each, and it applies that fault
+(``tests/faults/map_source_lane.patch``) to a three-lane copy, whose workload
+map then differs from the model in bands 2 and 3. On one lane the inverted
+select reads lane 1 of a one-lane result bus, outside the vector. Verilog
+leaves that value undefined, and Verilator returns lane 0's result, which is
+the right one, so no run on one lane can show the fault. The first
+three-lane build also failed ``bist_busy``, because the bench looked for a
+BIST request time in a high phase of ``pdm_clk`` over 12 ``tck`` periods,
+fewer than the 25 after which the phases repeat. It now looks over 25.
+
 The mutants that still survive were each checked by reading the RTL, as the
 following table shows.
 

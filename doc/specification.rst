@@ -560,14 +560,15 @@ gives the measured figures for each legal setting. The cell counts come from a
 module synthesis of the same RTL (Yosys generic synthesis and ``abc`` with the
 slow Liberty, macros and pads excluded), recorded in
 ``runs/2026-12-20-first-synthesis.rst``, and ``hop_cycles`` comes from the
-testbench's workload run.
+testbench's workload run, on one lane in the sign-off bench and on two and
+three lanes in ``make lanes-bench``.
 
 =====  ================  ====================  ==================  ============
 LANES  Standard cells    Pair work per frame   ``hop_cycles``      Map cycles
 =====  ================  ====================  ==================  ============
 1      45,546            26,131                59,428 (77%)        430,611
-2      56,251            13,843                47,139 (61%)        215,479
-3      63,167            13,077                not run             215,479
+2      56,251            13,843                47,140 (61%)        215,479
+3      63,167            13,077                46,374 (60%)        215,479
 =====  ================  ====================  ==================  ============
 
 Cycles are ``clk`` cycles. The first synthesis of the whole chip at two lanes
@@ -1140,6 +1141,9 @@ of the script, which took the macro pins as outside their channels. With that
 fixed, run 14 needed 447 buffers, and the exits that follow each repair sat
 on repaired paths, so that setup after the tree fell to -1.10 ns. The exits
 now come from the router's own report instead (``flow/route_exits.tcl``).
+The router writes that report from congestion markers that it keeps in the
+database, and a route without overflow writes the markers of an earlier route
+again, so the markers and the last report are removed before every route.
 After the first global route and after each repair, only the nets that it
 still runs on a vertical layer over a macro get a buffer at the corridor end
 of each channel that they leave, and clock nets are left to the tree. In run

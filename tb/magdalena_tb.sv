@@ -630,8 +630,10 @@ endtask
 // synchronizer flops on clk. A run therefore starts in the cycle after the
 // second clk edge and holds capture off from the third. Placed requests keep
 // REQUEST_MARGIN_NS from every clk edge, so that the edge count is exact.
+// The search waits up to 25 tck periods, after which tck, clk and pdm_clk
+// return to nearly the same phases (2,500 ns is 288.0 clk cycles).
 localparam real REQUEST_MARGIN_NS = 1.5;
-localparam int  PLACEMENT_TRIES   = 12;
+localparam int  PLACEMENT_TRIES   = 25;
 
 function automatic realtime request_time_from_pause();
     return jtag.rise_time + 3.0 * tck_period_ns;
