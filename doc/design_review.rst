@@ -771,6 +771,21 @@ findings are listed in the following table.
      - To be measured again once F14 is fixed, since Metal5 over the macros
        then adds horizontal tracks beside every mouth
      - Run 21
+   * - F19
+     - High
+     - ``make signoff`` stopped in the routing stage on other machines with
+       "congestion.rpt lists overflow, but the router reported none". The
+       router writes its report from congestion markers kept in the
+       database, and a route without overflow writes the markers of an
+       earlier route again. Where the stage's first route ended with
+       overflow, the route after the exit pass rewrote that route's report
+     - The markers and the last report are removed before every route that
+       writes a report, and before the exit pass's own route. The stop on a
+       report without GRT-0115 is kept
+     - ``make stale-congestion``, which fails on the earlier hook
+
+Finding F19 came later, from builds of release 1.2 on other machines, and
+was reproduced here on a clock-tree database.
 
 The review also found the cut budget right within 3% (about 1,330 and 1,560
 tracks at the old and new adjustments from the reports' cell capacities),

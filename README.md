@@ -126,10 +126,12 @@ chain ends by construction.
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make -j3 ci`: the sign-off command's lock, design, bench, coverage and
-mutant checks, the model's own test, and the flow from an empty build through
-global placement with scan stitching, the floorplan check, the chain check
-and `signoff run --early` on the placed database. It took 13 minutes on a
-clean clone of commit 48a2a86 with an empty HOME, beside an ECO run.
+mutant checks, the model's own test, the bench on cores of two and three
+lanes with the map's lane select fault (`make lanes-bench`), and the flow
+from an empty build through global placement with scan stitching, the
+floorplan check, the chain check and `signoff run --early` on the placed
+database. It took 13 minutes on a clean clone of commit 48a2a86 with an
+empty HOME, beside an ECO run.
 
 | Command | Result |
 |---|---|
@@ -137,6 +139,8 @@ clean clone of commit 48a2a86 with an empty HOME, beside an ECO run.
 | `make layout` | synthesis to the routed, filled GDS in `build/flow` |
 | `make eco` | three passes of repair on the routed database's extracted parasitics in each sign-off mode and a final pass that adds no buffer sized from an estimate, each routing the changed nets, then the final report and stream, in the flow variant `<variant>_eco`; `ECO_START=N` starts again from pass N-1's routed database |
 | `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record` and the project's own checks beside it (5 h 43 min of stages with `THREADS=12` on 15 cores for run 44, sharing the machine with CI runs, 3 h 01 min with `THREADS=14` for run 41); it exits with an error while an own check fails |
+| `make lanes-bench` | the testbench's twelve runs on cores of two and of three lanes, and the workload run on three lanes with `tests/faults/map_source_lane.patch`, which must fail |
+| `make stale-congestion` | the routing stage's first global route through the flow's hook on the clock-tree database after a route with overflow, which must write no report |
 | `make checks` | the project's own checks on the repaired database, the BIST simulation among them |
 | `make bist-sim` | the memory BIST on the final netlist through the TAP, with and without a planted `auto_ram` fault |
 | `make views` | GDS, LEF, Liberty and SPEF at each corner, netlist, flat SDC of each mode and the scan chain listing in `build/views`, each read back by its consumer |
