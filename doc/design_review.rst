@@ -299,8 +299,10 @@ runs all twelve runs on each, and it applies that fault
 (``tests/faults/map_source_lane.patch``) to a three-lane copy, whose workload
 map then differs from the model in bands 2 and 3. On one lane the inverted
 select reads lane 1 of a one-lane result bus, outside the vector. Verilog
-leaves that value undefined, and Verilator returns lane 0's result, which is
-the right one, so no run on one lane can show the fault. The first
+leaves that value unknown (X in a four-state simulator), and both Yosys,
+which builds the chip, and Verilator take lane 0's result, which is the
+right one. No output of the single-lane chip can therefore show the fault,
+and neither can a run of the sign-off bench. The first
 three-lane build also failed ``bist_busy``, because the bench looked for a
 BIST request time in a high phase of ``pdm_clk`` over 12 ``tck`` periods,
 fewer than the 25 after which the phases repeat. It now looks over 25.
