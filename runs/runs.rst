@@ -55,6 +55,9 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 42   f41d0f1  ECO pass 3, stopped      +0.003    0.00      +0.080     0                            2026-12-24-release-1-2.rst
 43   ed2432a  make signoff, sign-off   -0.463    -0.740    +0.078     0         0       1.26 mm2   2026-12-24-release-1-2.rst
 44   48a2a86  make signoff, release    +0.033    0         +0.080     0         0       1.26 mm2   2026-12-25-release-1-2-closure.rst
+45   a61eb59  global route, stopped                                   0                            2026-12-26-stale-congestion.rst
+46   cc6576d  global route test                                       0                            2026-12-26-stale-congestion.rst
+47   cc6576d  make signoff, sign-off   +0.031    0         +0.081     0         0       1.26 mm2   2026-12-26-stale-congestion.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -154,3 +157,11 @@ clean checkout, with the ECO rules of commit 48a2a86 (its record gives the
 commits that the clone passed through). Its slack and hold are the sign-off
 command's, read in a full sign-off run from a clean clone of commit e4e9fdd
 on its database, which gives SIGNOFF PASS. Its database is release 1.2.
+Run 45 is ``make layout`` with the default eight threads from a clean
+checkout of commit a61eb59, stopped in the routing stage after its exit
+passes. Run 46 is the first global route of the routing stage after a
+planted route with overflow, on run 45's clock-tree database, with the hooks
+of a61eb59 and cc6576d; the first fails as the other machines' builds did.
+Run 47 is ``make signoff THREADS=12`` from a clean checkout of commit
+cc6576d. Its slack and hold are the sign-off command's, and it gives
+SIGNOFF PASS.

@@ -21,7 +21,13 @@ full on that database from a clean checkout of commit e4e9fdd, gave
 SIGNOFF PASS, and every own check passes. Setup is met in every mode at
 every corner (worst +0.033 ns at the slow corner), hold as well (worst
 +0.080 ns at the fast corner), and the latest clock sink is at 3.144 ns
-against 3.5 ns. Release 1.1, the database of run 41, is the earlier
+against 3.5 ns. Commit cc6576d mends the routing stage's hook, which
+stopped `make signoff` on machines whose first global route ended with
+overflow (finding F19). Run 47, `make signoff THREADS=12` from a clean
+checkout of that commit, builds the chip again and also gives SIGNOFF PASS,
+with its power, cell area and wire length within 0.1% of release 1.2's
+and its slacks within 0.002 ns (`runs/2026-12-26-stale-congestion.rst`). Release 1.1, the
+database of run 41, is the earlier
 signed-off release, with the RTL that release 1.2 mends and the OpenROAD
 platform's older copy of the cell Liberty.
 
@@ -96,7 +102,12 @@ chains that end on `host_clk` by construction, a clock leaf for each SRAM
 and straps at every row end; the PDK's own cell Liberty (revision 0.1.4) in
 the flow, sign-off, own scripts and views; the RTL mends of release 1.2, each
 with a bench run that fails on release 1.1 (`view_write`, `bist_test_mode`,
-`bist_tck_stopped`, `bist_result_hold`); and release 1.2 on run 44's
+`bist_tck_stopped`, `bist_result_hold`); the testbench's twelve runs on
+cores of two and three lanes, with a fault in the map's lane select that
+only such a core can show (`make lanes-bench`, in CI); the routing stage's
+hook, which no longer stops on a congestion report that a route without
+overflow rewrote from an earlier route's markers (finding F19,
+`make stale-congestion`); and release 1.2 on run 44's
 database, with SIGNOFF PASS in its sign-off, the hand-off views read back
 (`make views`, 18 of 18) and the BIST simulation on the final netlist
 (`make bist-sim`).
@@ -118,9 +129,11 @@ that only a higher metal joins, marked three nets of release 1.1 at
 cumulative ratios of 200.6 to 208.8 against 200 (gates inside `bin_lo` and
 `bin_hi`, and one `sg13g2_nand3_1`). The kit's own deck passes them, and
 they are left as they are. That reading was not run on release 1.2.
-The design review keeps the layout findings L1 to L13, the reviews
-of the column inset, the channel changes, the routing capacity and the
-chain ends by construction.
+The exit pass that buffers nets over the macros has not run under the
+hook of finding F19, since no first global route on this machine ended
+with overflow. The design review keeps the layout findings L1 to L13, the
+reviews of the column inset, the channel changes, the routing capacity and
+the chain ends by construction.
 
 ## Building and testing
 
@@ -130,15 +143,15 @@ mutant checks, the model's own test, the bench on cores of two and three
 lanes with the map's lane select fault (`make lanes-bench`), and the flow
 from an empty build through global placement with scan stitching, the
 floorplan check, the chain check and `signoff run --early` on the placed
-database. It took 13 minutes on a clean clone of commit 48a2a86 with an
-empty HOME, beside an ECO run.
+database. It took 10 minutes on a clean clone of commit 494ed84 with an
+empty HOME, beside the layout of run 47.
 
 | Command | Result |
 |---|---|
 | `make ci` | the CI run described above |
 | `make layout` | synthesis to the routed, filled GDS in `build/flow` |
 | `make eco` | three passes of repair on the routed database's extracted parasitics in each sign-off mode and a final pass that adds no buffer sized from an estimate, each routing the changed nets, then the final report and stream, in the flow variant `<variant>_eco`; `ECO_START=N` starts again from pass N-1's routed database |
-| `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record` and the project's own checks beside it (5 h 43 min of stages with `THREADS=12` on 15 cores for run 44, sharing the machine with CI runs, 3 h 01 min with `THREADS=14` for run 41); it exits with an error while an own check fails |
+| `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record` and the project's own checks beside it (3 h 11 min with `THREADS=12` on 15 cores for run 47, sharing the machine with other runs, 5 h 43 min for run 44, 3 h 01 min with `THREADS=14` for run 41); it exits with an error while an own check fails |
 | `make lanes-bench` | the testbench's twelve runs on cores of two and of three lanes, and the workload run on three lanes with `tests/faults/map_source_lane.patch`, which must fail |
 | `make stale-congestion` | the routing stage's first global route through the flow's hook on the clock-tree database after a route with overflow, which must write no report |
 | `make checks` | the project's own checks on the repaired database, the BIST simulation among them |
