@@ -43,8 +43,8 @@ clock-tree:
 global-route:
 	$(ORFS) grt
 
-# The routing stage's first global route on a clock-tree database that holds
-# a congestion marker of an earlier route
+# The routing stage's first global route through the hook, on the clock-tree
+# database after a route with overflow
 stale-congestion: clock-tree
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/stale_congestion.tcl RUN_LOG_NAME_STEM=stale_congestion
 	grep "^RESULT stale-congestion" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/stale_congestion.log
