@@ -16,7 +16,7 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds eco-database final-gds-file chains scan-shift power-up bist-sim activity \
         physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
-        stale-congestion lanes-bench lanes-bench-2 lanes-bench-3 lanes-bench-fault wide-metal-space wide-metal-space-fault \
+        stale-congestion clock-split lanes-bench lanes-bench-2 lanes-bench-3 lanes-bench-fault wide-metal-space wide-metal-space-fault \
         ci ci-sim ci-model ci-early vectors roms
 
 # ------------------------------------------------------------------------------
@@ -49,6 +49,15 @@ stale-congestion: clock-tree
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/stale_congestion.tcl RUN_LOG_NAME_STEM=stale_congestion
 	grep "^RESULT stale-congestion" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/stale_congestion.log
 	grep -q "^RESULT stale-congestion PASS" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/stale_congestion.log
+
+# The ECO clock step in two sessions on a root clock buffer with 32 loads
+CLOCK_SPLIT_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/clock_split
+clock-split: clock-tree
+	CLOCK_SPLIT_SESSION=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_split.tcl RUN_LOG_NAME_STEM=clock_split_1
+	grep -q "^RESULT clock-split session 1 done" $(CLOCK_SPLIT_LOGS)_1.log || { grep "^RESULT" $(CLOCK_SPLIT_LOGS)_1.log; exit 1; }
+	CLOCK_SPLIT_SESSION=2 $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_split.tcl RUN_LOG_NAME_STEM=clock_split_2
+	grep "^RESULT clock-split" $(CLOCK_SPLIT_LOGS)_2.log
+	grep -q "^RESULT clock-split PASS" $(CLOCK_SPLIT_LOGS)_2.log
 
 # Clock tree, routing, fill and the merged GDS
 layout:

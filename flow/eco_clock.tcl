@@ -70,7 +70,7 @@ set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match clkbuf_eco_* $name] && ![string match clkbuf_*_twin $name]} {
+  if {![string match clkbuf_eco_* $name] && ![string match clkbuf_*_twin* $name]} {
     continue
   }
   set loads [clock_loads [[$inst findITerm X] getNet]]
@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
   if {[string match clkbuf_eco_* $name] && $registers == [llength $loads] && $registers > 0} {
     continue
   }
-  if {[string match *_twin $name] && [llength $loads] > 0} {
+  if {[string match *_twin* $name] && [llength $loads] > 0} {
     continue
   }
   remove_clock_buffer $block $inst
@@ -90,41 +90,65 @@ puts "Clock buffers of an earlier form removed: $removed"
 # Fanout of the gated branch roots
 # ------------------------------------------------------------------------------
 
-# The tree builder gives the root buffer of the auto and bins register
-# branches 16 loads, twice the Liberty fanout limit. Such a buffer gets a twin
-# of the same size on the same input net, and the loads east of their median
-# move to the twin, so both halves keep one buffer level.
+# Names of the buffers added here are taken free in every session, because
+# each mode's session of each pass runs this script on the database of the
+# session before it
+proc free_index {block stem net_stem} {
+  for {set index 0} {[$block findInst $stem$index] ne "NULL" || [$block findNet $net_stem$index] ne "NULL"} {incr index} {}
+  return $index
+}
+
+# The tree builder follows the placement and can give a root buffer any
+# number of loads over the Liberty fanout limit (16 at the auto and bins
+# register branches, 32 at the host_clk root in another build). The loads
+# are cut in order of x into the fewest groups within the limit. The west
+# group stays on the buffer and every other group gets a buffer of the same
+# size on the same input net at its centre, so all keep one buffer level.
+# A parent that the new buffers take over the limit is split in the next
+# round.
 set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+for {set round 1} {1} {incr round} {
+  set crowded {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver ne "" && [string match clkbuf_* [[$driver getInst] getName]] &&
+        [llength [clock_loads $net]] > $clock_fanout_limit} {
+      lappend crowded $net
+    }
   }
-  set driver [clock_driver $net]
-  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
+  if {[llength $crowded] == 0} {
+    break
   }
-  set loads [clock_loads $net]
-  if {[llength $loads] <= $clock_fanout_limit} {
-    continue
+
+  foreach net $crowded {
+    set buffer [[clock_driver $net] getInst]
+    set input  [[$buffer findITerm A] getNet]
+    set loads  [clock_loads $net]
+    set sorted [lmap pair [lsort -integer -index 0 [lmap iterm $loads {
+      list [lindex [[$iterm getInst] getLocation] 0] $iterm
+    }]] {lindex $pair 1}]
+    set count  [llength $sorted]
+    set groups [expr {($count + $clock_fanout_limit - 1) / $clock_fanout_limit}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set moved [lrange $sorted [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+      lassign [load_centre $moved] x y
+      set index [free_index $block [$buffer getName]_twin [$net getName]_twin]
+      set twin [new_clock_buffer $block [$buffer getMaster] [$buffer getName]_twin$index $x $y]
+      set twin_net [odb::dbNet_create $block [$net getName]_twin$index]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect $input
+      [$twin findITerm X] connect $twin_net
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+    }
+    puts "Clock buffer [$buffer getName]: $count loads in $groups groups (round $round)"
+    incr split
   }
-  set buffer [$driver getInst]
-  set input  [[$buffer findITerm A] getNet]
-  set sorted [lsort -integer -index 0 [lmap iterm $loads {
-    list [lindex [[$iterm getInst] getLocation] 0] $iterm
-  }]]
-  set moved [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $pair 1}]
-  lassign [load_centre $moved] x y
-  set twin [new_clock_buffer $block [$buffer getMaster] [$buffer getName]_twin $x $y]
-  set twin_net [odb::dbNet_create $block [$net getName]_twin]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $input
-  [$twin findITerm X] connect $twin_net
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  puts "Clock buffer [$buffer getName]: [llength $moved] of [llength $loads] loads moved to its twin"
-  incr split
 }
 puts "Clock buffers split: $split"
 
@@ -140,11 +164,6 @@ puts "Clock buffers split: $split"
 # net get a buffer at their centre, of the net's own leaf size on a trunk and
 # of the driver's size on a leaf, so that only the buffer's input sees the
 # long wire.
-proc free_name {block stem net_stem} {
-  for {set index 0} {[$block findInst $stem$index] ne "NULL" || [$block findNet $net_stem$index] ne "NULL"} {incr index} {}
-  return $stem$index
-}
-
 set buffered 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -174,9 +193,10 @@ foreach net [$block getNets] {
     continue
   }
   lassign [load_centre $slow] x y
-  set name [free_name $block clkbuf_eco_ clknet_eco_]
+  set index [free_index $block clkbuf_eco_ clknet_eco_]
+  set name clkbuf_eco_$index
   set buffer [new_clock_buffer $block $leaf_master $name $x $y]
-  set leaf_net [odb::dbNet_create $block clknet_eco_[string range $name 11 end]]
+  set leaf_net [odb::dbNet_create $block clknet_eco_$index]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $leaf_net
@@ -262,9 +282,10 @@ if {!([info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL))} {
     lassign [load_centre $far] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
     lassign [channel_mouth $block $x $y $driver_x $driver_y] x y
-    set name [free_name $block clkbuf_repeater_ clknet_repeater_]
+    set index [free_index $block clkbuf_repeater_ clknet_repeater_]
+    set name clkbuf_repeater_$index
     set repeater [new_clock_buffer $block [[$driver getInst] getMaster] $name $x $y]
-    set far_net [odb::dbNet_create $block clknet_repeater_[string range $name 16 end]]
+    set far_net [odb::dbNet_create $block clknet_repeater_$index]
     $far_net setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm X] connect $far_net
