@@ -16,7 +16,7 @@ ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place placement clock-tree global-route layout eco final-gds eco-database final-gds-file chains scan-shift power-up bist-sim activity \
         physical-checks checks signoff views timing-place congestion picture check-floorplan ci-flow clean-flow \
-        stale-congestion clock-split lanes-bench lanes-bench-2 lanes-bench-3 lanes-bench-fault wide-metal-space wide-metal-space-fault \
+        stale-congestion antenna-recovery clock-split lanes-bench lanes-bench-2 lanes-bench-3 lanes-bench-fault wide-metal-space wide-metal-space-fault \
         ci ci-sim ci-model ci-early vectors roms
 
 # ------------------------------------------------------------------------------
@@ -49,6 +49,12 @@ stale-congestion: clock-tree
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/stale_congestion.tcl RUN_LOG_NAME_STEM=stale_congestion
 	grep "^RESULT stale-congestion" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/stale_congestion.log
 	grep -q "^RESULT stale-congestion PASS" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/stale_congestion.log
+
+# The routing stage's antenna repair on a route with overflow
+antenna-recovery: clock-tree
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/antenna_recovery.tcl RUN_LOG_NAME_STEM=antenna_recovery
+	grep "^RESULT antenna-recovery" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/antenna_recovery.log
+	grep -q "^RESULT antenna-recovery PASS" $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/antenna_recovery.log
 
 # The ECO clock step in two sessions on a root clock buffer with 32 loads
 CLOCK_SPLIT_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/magdalena/$(FLOW_VARIANT)/clock_split
