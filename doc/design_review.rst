@@ -807,11 +807,26 @@ findings are listed in the following table.
      - Where the antenna repair stops on GRT-0232 or ends without routes,
        its diodes stay and every net gets a full route again. The detailed
        route's own antenna repair takes what is left
-     - Run 48, routing stage; the same stop and recovery on a small block
-       with overflow
+     - Runs 48 and 49, routing stage; ``make antenna-recovery``, which
+       fails on the earlier hook
+   * - F21
+     - High
+     - ``make signoff`` stopped in the shift session of the first ECO pass
+       with "invalid command name NULL" where the clock tree gave
+       ``clkbuf_0_host_clk_core`` 32 loads. The ECO clock step split a root
+       buffer over the fanout limit in two and named the new buffer
+       ``<buffer>_twin``, so the next mode's session split both halves of
+       16, and the split of the root asked for the name that the first
+       session had taken
+     - The loads are cut in order of x into the fewest groups within the
+       limit, every new buffer takes a free name, and a parent that the new
+       buffers take over the limit is split in the next round
+     - ``make clock-split``, which fails on the earlier script; run 49
 
 Finding F19 came later, from builds of release 1.2 on other machines, and
 was reproduced here on a clock-tree database. Finding F20 came from run 48.
+Finding F21 came from a build of commit 2c8cfe3 on another machine with
+eight threads, and was reproduced here on a clock-tree database.
 
 The review also found the cut budget right within 3% (about 1,330 and 1,560
 tracks at the old and new adjustments from the reports' cell capacities),

@@ -59,6 +59,9 @@ Run  Commit   Stage reached            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 46   cc6576d  global route test                                       0                            2026-12-26-stale-congestion.rst
 47   cc6576d  make signoff, sign-off   +0.031    0         +0.081     0         0       1.26 mm2   2026-12-26-stale-congestion.rst
 48   d2185c5  GDS, ECO not finished    -6.813    -214.9    -0.282     1         0                  2026-12-27-ring-spacing.rst
+49   a2466de  ECO pass 1, running      -5.390    -155.1    -0.140     0         0                  2026-12-27-eco-clock-split.rst
+50   d50031d  antenna repair test                                                                  2026-12-27-eco-clock-split.rst
+51   a2466de  ECO pass 2, stopped      -6.813    -214.9    -0.282     1         0                  2026-12-27-eco-clock-split.rst
 ===  =======  =======================  ========  ========  =========  ========  ======  =========  ==============================
 
 Run 1 used Yosys's generic script; runs 3 and 4 the flow's synthesis, whose
@@ -171,3 +174,10 @@ d2185c5, whose routing stage was run again from its clock-tree database
 with commits 2b904b9 and 94dec05. Its slack and hold are the ECO's reading
 of the routed layout on its extraction, before any repair, its overflow is
 the last global route's, and its DRC the detailed router's.
+Run 49 is ``make signoff THREADS=8`` from a clean checkout of commit
+a2466de. Its slack and hold are the ECO's reading of the routed layout on
+its extraction before any repair, its overflow the last global route's and
+its DRC the detailed router's. Run 50 is the antenna repair test of
+d50031d on run 48's clock-tree database with the hooks of d2185c5 and
+94dec05. Run 51 is the ECO of a2466de on run 48's layout, with run 48's
+figures.

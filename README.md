@@ -38,11 +38,17 @@ the north and south ring runs give two markers. From commit d2185c5 the
 rings stand 5 um apart, and `make wide-metal-space` holds the final GDS to
 the rule. Run 48, `make signoff` from a clean checkout of that commit, gave
 a routed layout with 0 router violations whose GDS, with seal ring and fill,
-has no such marker, but its ECO and sign-off have not finished, so no
-database with the new grid is signed off
-(`runs/2026-12-27-ring-spacing.rst`). Run 48 also stopped the routing stage
-where the antenna repair met one unit of overflow left by the repairs
-(finding F20), which commit 94dec05 mends.
+has no such marker (`runs/2026-12-27-ring-spacing.rst`). It also stopped the
+routing stage where the antenna repair met one unit of overflow left by the
+repairs (finding F20), which commit 94dec05 mends and `make antenna-recovery`
+tests. A build of the grid on another machine stopped in the ECO where the
+clock tree gave a root buffer 32 loads (finding F21), which commit a2466de
+mends and `make clock-split` tests. Run 49, `make signoff THREADS=8` from a
+clean checkout of a2466de, went through the routing stage's recovery and
+the four repair sessions of the first ECO pass, and was in that pass's
+route when this revision was made, so no database with the new grid is
+signed off
+(`runs/2026-12-27-eco-clock-split.rst`).
 
 ![Routed chip, run 44](runs/2026-12-25-release-1-2-closure/routed.png)
 
@@ -121,7 +127,11 @@ cores of two and three lanes, with a fault in the map's lane select that
 only such a core can show (`make lanes-bench`, in CI); the routing stage's
 hook, which no longer stops on a congestion report that a route without
 overflow rewrote from an earlier route's markers (finding F19,
-`make stale-congestion`); and release 1.2 on run 44's
+`make stale-congestion`), and which routes every net again where its
+antenna repair stops on congestion (finding F20, `make antenna-recovery`);
+the ECO's split of clock buffers over the fanout limit into as many groups
+as the limit needs, with free names (finding F21, `make clock-split`); and
+release 1.2 on run 44's
 database, with SIGNOFF PASS in its sign-off, the hand-off views read back
 (`make views`, 18 of 18) and the BIST simulation on the final netlist
 (`make bist-sim`).
@@ -133,11 +143,15 @@ Known issue, which the sign-off command does not show:
 1.1), where the VDD and VSS core rings stand 2.0 um apart against the
 rule's 5.0 um. The flow from commit d2185c5 sets them 5 um apart, and the
 floorplan and routed GDS of run 48 give no marker, but no database with
-that grid has been repaired by the ECO or signed off. Run 48's last global
-route keeps one unit of overflow on Metal4 under the top edge of `csm3`,
-beside its `A_DIN[20]` pin, which the detailed router routed without a
-violation. The recovery of finding F20 has run only in run 48 and on a
-small block, with no test in CI.
+that grid has been signed off, since run 49 has not finished its ECO. The
+global routes of runs 48 and 49 keep one unit of overflow on Metal4 under
+the top edge of `csm3`, beside its pins, which the exit pass cannot buffer (in run 48 from
+the route after the repair of slew and capacitance, in run 49 from the
+first route). The stock antenna repair then ends without routes (run 48)
+or stops on GRT-0232 (run 49, after 72 minutes), and the recovery's full
+route kept that unit in run 48 and ended without overflow in run 49.
+`make antenna-recovery` and `make clock-split` run outside CI, since each
+needs the clock-tree database.
 
 Still open outside the sign-off: the branch balance by delay chains
 (finding L8). Its cause, far leaves of the pair branch fed round a macro
@@ -154,9 +168,10 @@ that only a higher metal joins, marked three nets of release 1.1 at
 cumulative ratios of 200.6 to 208.8 against 200 (gates inside `bin_lo` and
 `bin_hi`, and one `sg13g2_nand3_1`). The kit's own deck passes them, and
 they are left as they are. That reading was not run on release 1.2.
-The exit pass that buffers nets over the macros has not run under the
-hook of finding F19, since no first global route on this machine ended
-with overflow. The design review keeps the layout findings L1 to L13, the
+Under the hook of finding F19 the exit pass has run on one first global
+route with overflow, run 49's, whose one net over the macros
+(`u_core.u_csm3.macro_dout[4]`) had no channel pin to buffer it. The
+design review keeps the layout findings L1 to L14, the
 reviews of the column inset, the channel changes, the routing capacity and
 the chain ends by construction.
 
@@ -169,8 +184,8 @@ lanes with the map's lane select fault (`make lanes-bench`), the TM2.bR
 check on small layouts of which two must fail (`make wide-metal-space-fault`),
 and the flow from an empty build through global placement with scan
 stitching, the floorplan check, the chain check and `signoff run --early`
-on the placed database. It took 13 minutes on a clean clone of commit
-f6d24ca with an empty HOME, beside the layout of run 48.
+on the placed database. It took 14 minutes on a clean clone of commit
+6b6a62f with an empty HOME, beside the ECO of run 49.
 
 | Command | Result |
 |---|---|
@@ -180,6 +195,8 @@ f6d24ca with an empty HOME, beside the layout of run 48.
 | `make signoff` | the layout, `make eco`, seal ring and fill, the full `signoff run` with `--record` and the project's own checks beside it (3 h 11 min with `THREADS=12` on 15 cores for run 47, sharing the machine with other runs, 5 h 43 min for run 44, 3 h 01 min with `THREADS=14` for run 41); it exits with an error while an own check fails |
 | `make lanes-bench` | the testbench's twelve runs on cores of two and of three lanes, and the workload run on three lanes with `tests/faults/map_source_lane.patch`, which must fail |
 | `make stale-congestion` | the routing stage's first global route through the flow's hook on the clock-tree database after a route with overflow, which must write no report |
+| `make antenna-recovery` | the routing stage's antenna repair through the flow's hook on the clock-tree database without global routes, where the stock repair stops at once, which must leave routes and parasitics |
+| `make clock-split` | the ECO clock step in a func and then a shift session on the clock-tree database with 32 registers on the `host_clk` root buffer, which must end without error and with no clock buffer over 8 loads |
 | `make checks` | the project's own checks on the repaired database, the BIST simulation among them |
 | `make wide-metal-space` | TopMetal2 space beside lines wider than 5.0 um (kit rule TM2.bR) on the final GDS, which the kit's deck as KLayout 0.30.8 runs it does not mark between two wide lines; part of `make checks` |
 | `make bist-sim` | the memory BIST on the final netlist through the TAP, with and without a planted `auto_ram` fault |
